@@ -1,0 +1,560 @@
+Interface of sse_top
+====================
+
+The engine is seen by the chip through six interfaces: two message streams
+from the mailbox, the accelerator link, the register port, the IDE key port and
+the test port. Firmware drives everything through the register port. It parses
+SPDM messages in the buffer windows and issues commands, and the engine does
+the hashing, key derivation, record encryption and key programming. This page
+gives what is seen at the ports and registers. Internal structure is in the
+plan.
+
+Conventions
+-----------
+
+* Every interface is valid/ready. A beat moves on a rising edge of its clock
+  where both are high. A source keeps valid and its data stable until ready.
+* Byte order is little-endian on every bus and in every buffer word. Byte ``i``
+  of a 64-bit beat or word is bits ``[8i+7:8i]``, and beat ``k`` of a frame
+  carries bytes ``8k`` to ``8k+7``. A 32-bit key-port beat carries bytes ``4k``
+  to ``4k+3`` the same way.
+* Digests, secrets, keys and IVs are byte strings in their usual order
+  (a SHA-384 digest starts with the most significant byte of its first state
+  word). They are carried in that byte order.
+* Register addresses are word addresses on ``reg_addr``. Unlisted addresses
+  read zero and ignore writes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - core clock (8.5 ns) and its reset
+   * - ``clk_reg``, ``rst_reg_n``
+     - in
+     - 1
+     -
+     - register-port clock (20 ns) and its reset
+   * - ``clk_key``, ``rst_key_n``
+     - in
+     - 1
+     -
+     - key-port clock (16 ns) and its reset
+   * - ``rx_valid``, ``rx_ready`` (out), ``rx_data``, ``rx_keep``, ``rx_last``
+     - in
+     - 1, 1, 64, 8, 1
+     - clk_core
+     - receive stream from the mailbox
+   * - ``tx_valid``, ``tx_ready`` (in), ``tx_data``, ``tx_keep``, ``tx_last``
+     - out
+     - 1, 1, 64, 8, 1
+     - clk_core
+     - transmit stream to the mailbox
+   * - ``pka_req_valid``, ``pka_req_ready`` (in), ``pka_req_data``, ``pka_req_last``
+     - out
+     - 1, 1, 64, 1
+     - clk_core
+     - requests to the public-key accelerator
+   * - ``pka_rsp_valid``, ``pka_rsp_ready`` (out), ``pka_rsp_data``, ``pka_rsp_last``
+     - in
+     - 1, 1, 64, 1
+     - clk_core
+     - responses from the accelerator
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - clk_reg
+     - register request
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq``
+     - out
+     - 1, 32, 1
+     - clk_reg
+     - register acknowledge, read data and interrupt level
+   * - ``key_valid``, ``key_ready`` (in), ``key_data``, ``key_stream``, ``key_slot``, ``key_last``
+     - out
+     - 1, 1, 32, 8, 4, 1
+     - clk_key
+     - IDE key programming
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 1, 1, 8
+     - each chain's clock
+     - test control and chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - each chain's clock
+     - chain outputs, low while ``scan_mode`` is low
+
+Chains 0 to 5 are clocked by ``clk_core``, chain 6 by ``clk_reg`` and chain 7
+by ``clk_key``.
+
+Resets
+------
+
+Each reset is asynchronous, active low, and is released inside the engine
+through a synchronizer of its own clock. Each must be held low for at least
+100 ns, which is five periods of the slowest clock (``clk_reg``), with every
+clock running. The resets can be asserted and released in any order and at any
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_core_n``
+     - Clears every core register: bank ownership (all banks empty and free),
+       command lanes, results, interrupt status and enables, the register file.
+       A started receive frame is lost. A transmit frame stops at once.
+       The key store and context store are swept to zero (256 cycles after
+       release) and every command is refused with ``NOT_READY`` until the sweep
+       ends. An accelerator request in flight is abandoned, and its response is
+       discarded when it arrives. A register access in flight is completed
+       after the reset with its true data, or not at all. A key frame already
+       started on the key port is finished.
+   * - ``rst_reg_n``
+     - Clears ``reg_ack`` and ``reg_irq``. An access that the core has accepted
+       is completed in the core, and its acknowledge is dropped. Core state is
+       kept.
+   * - ``rst_key_n``
+     - Clears the key port. A frame in flight on ``key_*`` is dropped, and
+       frames queued in the key FIFO are discarded. The push that was running
+       completes in the core. Core state is kept.
+
+No interface accepts a transfer while the logic behind it is in reset:
+``rx_ready``, ``pka_rsp_ready``, ``tx_valid`` and ``pka_req_valid`` are low
+while the core is in reset, ``reg_ack`` stays low while either the register or
+the core domain is in reset, and ``key_valid`` is low while the key domain is in
+reset. The first access in the first cycle after a reset ends is taken.
+
+Message streams
+---------------
+
+A receive frame is written into a free receive bank (``rx0`` before ``rx1``).
+``rx_ready`` is high while a bank is free and the core is out of reset. Each
+bank holds one message of up to 4,096 bytes. The frame's length is
+``8 x (beats - 1)`` plus the number of set bits of ``rx_keep`` on the last beat;
+``rx_keep`` of other beats is ignored, and the set bits of the last beat must
+be the lowest ones. At the last beat the bank becomes full, its length is
+recorded and interrupt ``RX0`` or ``RX1`` is raised. A frame longer than 4,096
+bytes is taken to its end and dropped, the bank stays free and ``RX_ERR`` is
+raised. A bank returns to the stream when firmware writes ``RX_RELEASE``.
+
+A transmit bank belongs to firmware until ``TX_SEND`` names it with a length.
+It is then sent as ``ceil(length / 8)`` beats, with ``tx_keep`` all ones but on
+the last beat and ``tx_last`` on the last beat. After the last beat the bank
+returns to firmware, and interrupt ``TX0`` or ``TX1`` is raised. Banks are sent
+in the order in which ``TX_SEND`` named them. A frame holds
+``tx_valid`` without gaps while ``tx_ready`` is high.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x5353_4501``
+   * - ``0x001``
+     - ``VERSION``
+     - RW
+     - ``[7:4]`` major, ``[3:0]`` minor SPDM version of the labels; reset ``0x12``
+   * - ``0x002``
+     - ``STATUS``
+     - RO
+     - ``[0]`` ready (sweep done), ``[1]`` SHA lane busy, ``[2]`` AES lane busy,
+       ``[3]`` PKA lane busy, ``[4]`` push lane busy, ``[5]`` accelerator request outstanding
+   * - ``0x003``
+     - ``IRQ_STATUS``
+     - RW1C
+     - ``[0]`` RX0, ``[1]`` RX1, ``[2]`` RX_ERR, ``[3]`` TX0, ``[4]`` TX1,
+       ``[5]`` SHA_DONE, ``[6]`` AES_DONE, ``[7]`` PKA_DONE, ``[8]`` PUSH_DONE,
+       ``[9]`` PKA_DISCARD
+   * - ``0x004``
+     - ``IRQ_ENABLE``
+     - RW
+     - same bits; ``reg_irq`` is high while any enabled status bit is set
+   * - ``0x008``
+     - ``CMD``
+     - WO
+     - ``[7:0]`` opcode, ``[8]`` session, ``[9]`` direction (0 request, 1 response),
+       ``[11:10]`` bank (0 ``rx0``, 1 ``rx1``, 2 ``tx0``, 3 ``tx1``), ``[15:12]`` index
+       (context, label or slot); the write issues the command
+   * - ``0x009``
+     - ``ARG0``
+     - RW
+     - ``[11:0]`` byte offset, ``[28:16]`` byte length
+   * - ``0x00A``
+     - ``ARG1``
+     - RW
+     - ``[11:0]`` second byte offset, ``[28:16]`` second byte length
+   * - ``0x00B``
+     - ``ARG2``
+     - RW
+     - ``[7:0]`` key stream, ``[11:8]`` key slot tag, ``[13:12]`` second bank
+   * - ``0x00C``
+     - ``ISSUE``
+     - RO
+     - outcome of the last ``CMD`` write: ``[3:0]`` status code
+   * - ``0x010``
+     - ``SHA_RESULT``
+     - RO
+     - ``[0]`` busy, ``[1]`` done, ``[7:4]`` status code of the last SHA-lane command
+   * - ``0x011``
+     - ``AES_RESULT``
+     - RO
+     - as ``SHA_RESULT``, and ``[8]`` the previous key was used
+   * - ``0x012``
+     - ``PKA_RESULT``
+     - RO
+     - as ``SHA_RESULT``
+   * - ``0x013``
+     - ``PUSH_RESULT``
+     - RO
+     - as ``SHA_RESULT``
+   * - ``0x014``
+     - ``SLOTS``
+     - RO
+     - ``[3:0]`` link-key slot valid, ``[7:4]`` previous receive key valid for
+       (session 0 request, session 0 response, session 1 request, session 1 response)
+   * - ``0x020``
+     - ``RX_STATUS``
+     - RO
+     - ``[1:0]`` bank full (rx0, rx1), ``[3:2]`` bank held by a command
+   * - ``0x021``
+     - ``RX0_LEN``
+     - RO
+     - ``[12:0]`` length in bytes of the frame in ``rx0``
+   * - ``0x022``
+     - ``RX1_LEN``
+     - RO
+     - as ``RX0_LEN`` for ``rx1``
+   * - ``0x023``
+     - ``RX_RELEASE``
+     - WO
+     - ``[0]`` release ``rx0``, ``[1]`` release ``rx1``
+   * - ``0x024``
+     - ``TX_STATUS``
+     - RO
+     - ``[1:0]`` bank queued or being sent (tx0, tx1), ``[3:2]`` bank held by a command
+   * - ``0x025``
+     - ``TX_SEND``
+     - WO
+     - ``[12:0]`` length in bytes (1 to 4,096), ``[16]`` bank (0 ``tx0``, 1 ``tx1``)
+   * - ``0x026``
+     - ``WINDOW``
+     - RW
+     - ``[0]`` receive bank of the receive window, ``[1]`` transmit bank of the transmit window
+   * - ``0x400`` to ``0x7FF``
+     - ``RX_WIN``
+     - RO
+     - receive window: address ``0x400 + 2w + h`` is half ``h`` of word ``w``
+       (``h`` = 0 for bytes ``8w`` to ``8w+3``)
+   * - ``0x800`` to ``0xBFF``
+     - ``TX_WIN``
+     - RW
+     - transmit window, laid out as ``RX_WIN``
+
+The receive window reads a bank only while it is full and no command holds
+it. The transmit window reads and writes a bank only while firmware owns it
+and no command holds it. Otherwise a window read returns zero and a write is
+dropped.
+
+Commands
+--------
+
+Firmware writes ``ARG0`` to ``ARG2`` and then ``CMD``. The command goes to its
+lane. ``ISSUE`` tells at once whether it was accepted. An accepted command sets
+its lane's busy bit and clears done, and when it ends, busy falls, done rises,
+the status code is written and the lane's interrupt is raised. The four lanes
+(SHA, AES, PKA, push) run side by side. A command holds every bank that it
+names until it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - status
+     - meaning
+   * - 0
+     - ``OK``
+     - accepted, or done with success
+   * - 1
+     - ``BUSY``
+     - the lane, a named bank, a session direction or a slot is in use
+   * - 2
+     - ``BAD_ARG``
+     - unknown opcode, a range outside a bank or frame, or a bank that firmware does not own
+   * - 3
+     - ``NOT_READY``
+     - the store sweep after a core reset has not ended
+   * - 4
+     - ``TAG_FAIL``
+     - the GCM tag did not match under the current or the previous key
+   * - 5
+     - ``MISMATCH``
+     - the verify data compare failed
+   * - 6
+     - ``SIG_FAIL``
+     - the accelerator reported a bad signature
+   * - 7
+     - ``NO_KEY``
+     - the slot or traffic key named is not valid
+
+A range (offset, length) lies within the named bank. For a receive bank it
+lies within the received frame. An AES, verify or PKA command needs the bank
+to be full (receive) or owned by firmware (transmit). A hash update may read a
+receive bank or a transmit bank. The checks are made in the order of the
+table below each command list, and the first that fails gives ``ISSUE``.
+
+SHA lane
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - action
+   * - ``0x01``
+     - ``HASH_INIT``
+     - index = context 0 to 3
+     - start a new SHA-384 hash in the context
+   * - ``0x02``
+     - ``HASH_UPDATE``
+     - index, bank, ``ARG0`` range
+     - append the bytes of the range to the context's message
+   * - ``0x03``
+     - ``HASH_FINAL``
+     - index, session; optional ``ARG1`` offset in a transmit bank given by ``ARG2[13:12]`` when ``ARG1`` length is 48
+     - the digest of the message so far becomes the session's transcript digest ``TH``.
+       The context is left as it was, so the hash goes on. With ``ARG1`` length 48 the digest is also written into the bank
+   * - ``0x10``
+     - ``DERIVE_HS``
+     - session
+     - handshake secrets, finished keys and both directions' handshake keys from the
+       session's ECDHE secret and ``TH`` (TH1)
+   * - ``0x11``
+     - ``DERIVE_DATA``
+     - session
+     - master secret, data secrets, export master secret and both directions' data keys from ``TH`` (TH2)
+   * - ``0x12``
+     - ``KEY_UPDATE``
+     - session, direction
+     - new data secret, key and IV of the direction, sequence number 0.
+       The replaced key, IV and sequence number are kept as the direction's previous key
+   * - ``0x13``
+     - ``SIGN_DIGEST``
+     - session, index = context string 0 to 2
+     - the SPDM 1.2 signing digest over ``TH``, kept for ``PKA_SIGN`` and ``PKA_VERIFY``
+   * - ``0x14``
+     - ``VERIFY_WRITE``
+     - session, direction, bank (transmit), ``ARG0`` offset
+     - HMAC of ``TH`` under the direction's finished key, written as 48 bytes at the offset
+   * - ``0x15``
+     - ``VERIFY_CHECK``
+     - session, direction, bank (receive), ``ARG0`` offset
+     - the same HMAC compared in constant time with the 48 bytes at the offset; ``MISMATCH`` if not equal
+
+Context strings: 0 ``responder-key_exchange_rsp signing``, 1
+``requester-finish signing``, 2 ``responder-challenge_auth signing``.
+
+The key schedule is SPDM 1.2 with SHA-384 (hash length 48). ``bin_str`` is
+the 16-bit length (little-endian), the version string (``"spdm1.2 "`` for the
+reset value of ``VERSION``), the label and the context. HKDF-Expand gives one
+HMAC block, truncated to the length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - derivation
+   * - ``DERIVE_HS``
+     - handshake secret
+     - HMAC(48 zero bytes, ECDHE secret)
+   * -
+     - request and response handshake secrets
+     - Expand(handshake secret, ``"req hs data"`` or ``"rsp hs data"``, TH, 48)
+   * -
+     - finished keys
+     - Expand(direction handshake secret, ``"finished"``, none, 48)
+   * -
+     - keys and IVs
+     - Expand(direction secret, ``"key"``, none, 32) and (``"iv"``, none, 12), sequence numbers 0
+   * - ``DERIVE_DATA``
+     - salt
+     - Expand(handshake secret, ``"derived"``, none, 48)
+   * -
+     - master secret
+     - HMAC(salt, 48 zero bytes)
+   * -
+     - data secrets
+     - Expand(master secret, ``"req app data"`` or ``"rsp app data"``, TH, 48)
+   * -
+     - export master secret
+     - Expand(master secret, ``"exp master"``, TH, 48)
+   * -
+     - keys and IVs
+     - as for ``DERIVE_HS``, from the data secrets; previous keys become invalid
+   * - ``KEY_UPDATE``
+     - data secret
+     - Expand(data secret, ``"traffic upd"``, none, 48), then key and IV as above
+
+The signing digest is SHA-384 of 64 bytes of ``"dmtf-spdm-v1.2.*"`` four
+times, zero bytes up to 100 bytes less the context string, the context string,
+and ``TH`` (148 bytes in all).
+
+A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction used by a
+running AES command is refused with ``BUSY``, and so is an AES command on a
+session direction that such a command is deriving. Key, IV and sequence number
+of a direction are always written together.
+
+AES lane
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - action
+   * - ``0x20``
+     - ``ENCRYPT``
+     - session, direction, bank (transmit), ``ARG0`` = AAD length (offset field) and text length (length field)
+     - AES-256-GCM over the bank: bytes 0 to AAD length - 1 are the AAD, the next text length bytes are
+       encrypted in place, and the 16-byte tag follows them
+   * - ``0x21``
+     - ``DECRYPT``
+     - as ``ENCRYPT`` with a receive bank; optional ``ARG1`` range of 40 plaintext bytes and index = link-key slot 0 to 3
+     - the tag after the ciphertext is checked first. On a match the text is decrypted in place.
+       With ``ARG1`` length 40, those plaintext bytes (offsets in the bank) go to the slot and are replaced by zeros in the bank
+
+The nonce is the direction's 12-byte IV with the 64-bit sequence number XORed
+into its first eight bytes, little-endian. The sequence number advances by one
+after every command that ends with ``OK``. A failed tag leaves the bank, the
+sequence numbers and the slots unchanged.
+
+``DECRYPT`` tries the current key of the direction first. If the tag fails and
+the direction has a previous key (after ``KEY_UPDATE``), the previous key and
+its sequence number are tried. ``AES_RESULT[8]`` tells which key was used. A
+record that verifies under the current key discards the previous key.
+
+``DECRYPT`` into a slot clears the slot's valid bit before the first write of
+the slot and sets it after the last. It is refused with ``BUSY`` while the slot
+is being pushed, and a push of a slot with a running decrypt, or that is not
+valid, is refused (``BUSY`` or ``NO_KEY``). An encrypt or decrypt on a
+direction without a key is refused with ``NO_KEY``.
+
+PKA lane
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - request
+     - response
+   * - ``0x30``
+     - ``PKA_ECDHE``
+     - session, bank (receive) and ``ARG0`` offset of the peer's 96-byte public key,
+       ``ARG2[13:12]`` transmit bank and ``ARG1`` offset for the own key
+     - header, 12 beats of the peer's key
+     - header, 12 beats of the own public key (to the transmit bank), 6 beats of the shared secret (to the key store)
+   * - ``0x31``
+     - ``PKA_SIGN``
+     - ``ARG2[13:12]`` transmit bank, ``ARG1`` offset
+     - header, 6 beats of the signing digest
+     - header, 12 beats of signature (to the transmit bank)
+   * - ``0x32``
+     - ``PKA_VERIFY``
+     - bank (receive), ``ARG0`` offset of the 96-byte signature
+     - header, 6 beats of the signing digest, 12 beats of signature
+     - header, 1 beat: ``[0]`` is 1 for a good signature, else ``SIG_FAIL``
+
+The header beat holds the operation code (1 ECDHE, 2 SIGN, 3 VERIFY) in
+``[7:0]`` and a 16-bit request number in ``[31:16]``, other bits zero. The
+accelerator echoes both in its response header. One request is outstanding at a
+time. The request number advances with every request and is not cleared by a
+core reset, so a response to a request from before a reset never matches.
+
+A response is accepted only if its header matches the outstanding request and
+``pka_rsp_last`` comes exactly on the last beat of the operation. Any other
+response is taken to its last beat and discarded, ``PKA_DISCARD`` is raised, and
+the request stays outstanding. Nothing of a discarded response reaches a bank or
+the key store.
+
+Push lane
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - fields
+     - action
+   * - ``0x40``
+     - ``KEY_PUSH``
+     - index = link-key slot, ``ARG2`` stream and slot tag
+     - the slot's 40 bytes go out on the key port as one frame of 10 beats
+
+A key frame carries the 32-byte key and then the 8-byte IFV, with
+``key_stream`` and ``key_slot`` from ``ARG2`` on every beat and ``key_last`` on
+the tenth. ``PUSH_DONE`` means that the frame is in the key FIFO. Frames leave
+in order, whole, and a started frame is never cut by the core. The FIFO holds
+one frame beyond the one being sent, and a push waits for room.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two lanes on one bank
+     - the second command is refused with ``BUSY``
+   * - window access to a bank held by a command, or not owned by firmware
+     - read zero, write dropped
+   * - ``RX_RELEASE`` or ``TX_SEND`` of a bank held by a command
+     - ignored
+   * - ``TX_SEND`` of a bank already queued
+     - ignored
+   * - ``KEY_UPDATE`` or ``DERIVE_*`` while an AES command uses that session direction, or the reverse
+     - the second is refused with ``BUSY``
+   * - ``DECRYPT`` into a slot being pushed, or a push of a slot being written
+     - the second is refused with ``BUSY``
+   * - two commands on one lane
+     - the second is refused with ``BUSY``
+   * - SHA lane commands on two contexts
+     - run one after the other, the context saved and restored at block boundaries
+   * - two hash updates of one context
+     - applied in issue order
+   * - a command in the same cycle as a receive frame's last beat
+     - the bank becomes full first, so the command sees it full
+   * - ``IRQ_STATUS`` clear in the cycle that raises the same bit
+     - the bit stays set
+   * - store accesses of two lanes
+     - arbitrated word by word; a key, IV and sequence number group is never split
