@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. Each finding below held
+for the plan, and the plan was changed. The last column names the test, model
+or run that covers it. Bench runs are named by their plusargs, and tests named
+"scan shift" and "floorplan check" are the project's own scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - KEY_EXCHANGE_RSP under SPDM 1.2: the accelerator was given the bare
+       transcript digest, but 1.2 signs the digest of the combined prefix and
+       the transcript digest, so every requester rejects the signature.
+     - ``SIGN_DIGEST`` forms SHA-384 of the combined prefix, the context string
+       and ``TH`` in a fresh context (two blocks). The prefix and the context
+       strings are a constant table.
+     - bench ``test=session``: the digest on ``pka_req`` equals the model's
+       signing digest
+   * - R2
+     - high
+     - IDE_KM KEY_PROG: the decrypted key stayed in the receive bank, and
+       nothing could move it into the key store, so the key port never had a
+       key.
+     - A decrypt names a 40-byte plaintext range and a key-store slot. The
+       bytes go to the slot and zeros to the bank, and the slot is valid only
+       after a tag match.
+     - bench ``test=key_prog``: key frame equals the model's; a bad tag leaves
+       the slot invalid and the bank unchanged
+   * - R3
+     - medium
+     - KEY_EXCHANGE_RSP needs ResponderVerifyData and FINISH needs a check of
+       RequesterVerifyData, but no engine result reached a transmit bank, there
+       was no compare, and the SHA engine was not allowed to read keys.
+     - ``VERIFY_WRITE`` writes the HMAC into a transmit bank at a byte offset.
+       ``VERIFY_CHECK`` compares 48 bytes in constant time and reports pass or
+       fail. The SHA engine reads finished keys.
+     - bench ``test=session``: both verify data values equal the model's, and
+       a corrupted RequesterVerifyData gives ``MISMATCH``
+   * - R4
+     - medium
+     - ``reg_irq`` was driven from core-domain logic with a ``clk_reg`` budget
+       and no synchronizer.
+     - The interrupt is a core level, cleared by a register write, synchronized
+       into ``clk_reg`` and driven from a ``clk_reg`` flop.
+     - sign-off crossings; bench ``test=session`` raises, reads and clears
+       interrupts through the register port
+   * - R5
+     - high
+     - Key FIFO: ``rst_core_n`` alone in mid-frame reset the Gray write pointer
+       by several bits, so the key side could see a phantom entry or cut a
+       frame, and the consumer joined two keys. ``rst_key_n`` alone was the
+       mirror case.
+     - Whole-frame FIFO. The pointer is published after a frame's last word, a
+       frame starts only when complete and is always finished, the storage has
+       no functional reset, and a one-sided reset realigns the pointers only
+       when both sides are idle.
+     - bench ``test=reset_key`` and ``test=reset_core``: each reset alone in
+       every cycle of a key frame, and an access in the first cycle after it
+   * - R6
+     - high
+     - A core reset while the accelerator computes an ECDHE secret: the next
+       signature request took the stale response and wrote the secret into the
+       transmit bank.
+     - The first beat carries an operation code and a request number, echoed
+       back. One request is outstanding. Mismatched responses are discarded,
+       beat counts checked, responses staged, and only ECDHE secrets reach the
+       key store.
+     - bench ``test=errors``: a mismatched number, a wrong operation and a
+       short response are discarded and nothing is written
+   * - R7
+     - high
+     - Scan during a live session shifted out the AES key, the GHASH subkey and
+       the SHA state, and one capture cycle loaded any key-store word into its
+       read register.
+     - In ``scan_mode`` the stores' ``A_MEN`` is held off and their read
+       registers load zero. The stores are swept after every core reset. The
+       integration notes require resets around every change of
+       ``scan_mode``.
+     - scan shift simulation; bench ``test=reset_core``: commands refused with
+       ``NOT_READY`` until the sweep ends
+   * - R8
+     - medium
+     - ``rst_reg_n`` alone after the core had sampled ``reg_req``: the cleared
+       address and data gave the core a phantom read of word 0 or a write of
+       mixed data. ``rst_core_n`` alone gave a read of zeros acknowledged from
+       a core in reset.
+     - Only the handshake levels and their synchronizers take the resets. The
+       held fields have no reset and load only while idle. The core copies the
+       request when it accepts it. A cut access is done whole or not at all.
+     - bench ``test=reset_reg`` and ``test=reset_core``: each reset alone in
+       every cycle of a read and a write, and an access in the first cycle
+       after each reset
+   * - R9
+     - medium
+     - A key update accepted while a 4 KB encrypt on that direction ran: the
+       encrypt's write-back stored the old key's sequence number over the new
+       key.
+     - A busy bit for each session and direction. Conflicting commands are
+       refused with ``BUSY``. Key, IV and sequence number 0 are written as one
+       group.
+     - command-pipeline model; bench ``test=key_update``: a key update during
+       an encrypt is refused, then accepted after it
+   * - R10
+     - medium
+     - ``u_ctx`` along the north edge east of the buffer column ran 232 um into
+       the notch.
+     - ``u_ctx`` lies against the north edge at about x = 640 to 1,425 um, pins
+       down, with its read registers and the register file below it.
+     - floorplan check in CI: macros inside the L, none on the notch, pins
+       facing the logic
+   * - R11
+     - medium
+     - The ``clk_reg`` chain's scan pins on the south edge were over 1,000 um
+       from every ``clk_reg`` flop.
+     - That chain's ``scan_in`` and ``scan_out`` are on the west edge by the
+       register port.
+     - floorplan check (pin sides); scan shift simulation of every chain
+
+The budget part of the review recomputed the round loop at about 6.8 ns of
+8.5 at the slow corner, the farthest message word at about 6.6 ns, the 512x64
+read path with about 0.9 ns of slack, and the macros' input hold as met with
+about 0.4 ns of delay at the slow corner. Pin counts, area and IR drop held.
+
+Second review
+-------------
+
+A second reading of the plan worked five more cases through it. All five held
+for the plan, and each is fixed in the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12
+     - high
+     - With ``scan_mode`` low and a live session, raising ``scan_en`` alone
+       opened every clock gate and shifted the AES key, the SHA state and the
+       store read registers out of the core chains. Every scan protection
+       depended on ``scan_mode``, which never changed.
+     - Every scan enable and clock-gate test input is driven by ``scan_en AND
+       scan_mode``, and ``scan_out`` is held low while ``scan_mode`` is low.
+     - scan shift simulation: with ``scan_mode`` low, ``scan_en`` high and the
+       clocks running, ``scan_out`` stays low and no register changes
+   * - R13
+     - high
+     - A KEY_PROG decrypt into a valid slot overwrote it with plaintext before
+       the tag was known. The tag then failed but the old valid bit stayed, so
+       a later push sent the altered key. A push during the decrypt read a mix
+       of old and new words.
+     - The tag is checked before anything is written. The slot's valid bit is
+       cleared before its first write and set after its last. A decrypt into a
+       slot being pushed, and a push of a slot being written or not valid, are
+       refused.
+     - bench ``test=key_prog``: a bad-tag KEY_PROG into a valid slot leaves the
+       old key, which is then pushed whole
+   * - R14
+     - high
+     - Link keys left in the key FIFO's storage flops survived the resets held
+       before scan, because the storage has no reset, and full scan shifted
+       them out.
+     - The FIFO storage is cleared while ``scan_mode`` is high and
+       ``rst_core_n`` is low. A core reset in functional mode still lets a
+       started frame finish.
+     - scan shift simulation: after a key push and the reset sequence of the
+       integration notes, the key-side chain shifts out no key bit
+   * - R15
+     - high
+     - An ECDHE response from before a core reset arrived after the first
+       request after it. The cleared request counter had repeated the number,
+       so the old session's secret was taken for the new one.
+     - The request number has no reset and advances with every request, so a
+       number does not repeat within 65,536 requests.
+     - bench ``test=errors``: a response from before a core reset is discarded
+       and the true response after it is taken
+   * - R16
+     - high
+     - KEY_UPDATE overwrote the old receive key. When the acknowledgement was
+       late the requester retried under the old key, the tag failed and the
+       session was lost. A failed first attempt also overwrote the ciphertext.
+     - The previous key, IV and sequence number are kept after a key update
+       until a record verifies under the new key. Decryption checks the tag
+       before it writes, so the other key can be tried on the same ciphertext.
+     - secured-message model; bench ``test=key_update``: a retry under the old
+       key and then a record under the new key are both accepted

@@ -1,0 +1,423 @@
+SPDM secure-session engine: plan
+================================
+
+``sse_top`` does the session cryptography of an SPDM 1.2 responder in
+hardware. It sits between the chip's DOE mailbox and the root-of-trust
+firmware, hashes the transcript, runs the key schedule, encrypts and decrypts
+secured messages with AES-256-GCM, and programs the link's IDE keys. Firmware
+parses the messages in the buffer windows and sequences the engine's commands
+through the register port. Session secrets and traffic keys never reach a
+register address. They are read from the key store only by the SHA engine (as
+HMAC keys and HKDF input), the AES unit and the key port.
+
+The block is hardened flat on IHP SG13G2 at 117.6 MHz, with about 31,000
+placed cells and six SRAM macros. There is one sign-off level, ``sse``. Ports,
+registers and commands are specified in the interface page.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - SHA-384 round engine
+     - ``sse_sha384``
+     - one round a cycle, 84 cycles a 128-byte block
+   * - SHA lane
+     - ``sse_hkdf``
+     - transcript contexts, HMAC and HKDF sequencer, signing digest, verify data and compare
+   * - AES lane
+     - ``sse_aes_gcm``
+     - AES-256-GCM encrypt and decrypt in place, key-store slot capture
+   * - message interface
+     - ``sse_msg_if``
+     - receive frames into banks, send transmit banks
+   * - buffer hub
+     - ``sse_buf_hub``
+     - four 512x64 banks, two channels, byte-stream ports for the lanes
+   * - stores
+     - ``sse_store``
+     - key store and context store, their arbiters and the sweep
+   * - accelerator link
+     - ``sse_pka_link``
+     - tagged requests and checked responses
+   * - key port
+     - ``sse_ide_port``
+     - whole-frame FIFO to ``clk_key``
+   * - register bridge
+     - ``sse_reg_if``
+     - four-phase bridge from ``clk_reg``, interrupt synchronizer
+   * - register file
+     - ``sse_regs``
+     - registers, command issue, busy bits and valid flags
+   * - wrappers
+     - ``sse_sram_512x64``, ``sse_sram_256x64``, ``sse_clock_gate``, ``sse_sync``,
+       ``sse_reset_sync``, ``sse_scan_ctrl``
+     - kit macros and cells behind our own ports
+
+SHA-384 round engine
+~~~~~~~~~~~~~~~~~~~~
+
+The round loop is the block's hardest path and sets the pipeline. The engine
+runs one round a cycle: 80 rounds and 4 cycles of load and feed-forward, so a
+block takes 84 cycles on an idle engine (179 MB/s at 117.6 MHz). The sums
+``h + K + W`` and ``d + h + K + W`` are formed one cycle ahead (``h`` and ``d``
+are the previous ``g`` and ``c``). The new ``a`` then needs one carry-save tree
+of five operands and the new ``e`` one of three, each followed by one 64-bit
+parallel-prefix adder. ``K`` comes from an 80-entry ROM through a register.
+The message schedule is a 16 x 64 shift register whose four-operand sum is off
+the loop. Rounds 0 to 15 take their words straight from the feeder, and the
+round stalls when a word is late.
+
+Estimated round path at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ns
+   * - clock to Q
+     - 0.5
+   * - fan-out and Sigma
+     - 0.8
+   * - state input multiplexer
+     - 0.4
+   * - carry-save tree
+     - 1.7
+   * - prefix adder
+     - 2.3
+   * - scan flop setup
+     - 0.3
+   * - wire
+     - 0.5
+   * - with 5% derate and 0.25 ns uncertainty
+     - 6.8 of 8.5
+
+SHA lane
+~~~~~~~~
+
+The SHA lane runs one command at a time on the round engine. A context (four
+of them, for transcripts and certificate hashing) is saved in the context
+store as its eight state words, a partial block of up to 127 bytes and the
+message length. Switching contexts at a block boundary costs 16 cycles (eight
+words out and eight in). A hash update feeds the partial block first and then
+the bank range, through a byte packer, so any byte offset and length can be
+hashed. ``HASH_FINAL`` pads a copy of the state and leaves the context as it
+was, because the transcript goes on after TH1 and TH2.
+
+HMAC runs over saved pads: the states after ``K xor ipad`` and ``K xor opad``
+are kept in the context store, so each further HMAC under one key costs two
+blocks. Every HKDF-Expand in the SPDM 1.2 schedule fits one inner block
+(``bin_str`` with a 48-byte context and the counter byte is at most 75 bytes),
+so each expand costs two blocks after the pads. The labels are a constant
+table, and the version string comes from the ``VERSION`` register.
+
+The signing digest of SPDM 1.2 is SHA-384 over the combined prefix (64 bytes
+of ``dmtf-spdm-v1.2.*``, zero padding and the 36-byte context field) and
+``TH``, 148 bytes in two blocks, formed in a fresh context. Verify data is an
+HMAC of ``TH`` under a finished key. It is written into a transmit bank at a
+byte offset, or compared in constant time with 48 bytes of a receive bank, and
+only pass or fail is reported.
+
+AES lane
+~~~~~~~~
+
+The AES unit encrypts only, since GCM needs no inverse cipher. It is an
+iterative 128-bit round with on-the-fly round keys, and ``NSBOX`` S-boxes
+shared between the data round and the key schedule, as in "An Efficient
+Hardware Implementation of ARIA Block Cipher Algorithm", section III. A block
+needs 14 x 16 data and 13 x 4 key lookups, 276 in all, so it takes
+``ceil(276 / NSBOX) + 1`` cycles. ``NSBOX`` is the sizing parameter (4 to 16)
+and is set from the first synthesis. GHASH is a 128 x 8 digit-serial
+multiplier, 16 cycles a block, so it keeps pace up to 16 S-boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NSBOX
+     - cycles a block
+     - MB/s at 117.6 MHz
+   * - 4
+     - 70
+     - 27
+   * - 8
+     - 36
+     - 52
+   * - 16
+     - 19
+     - 99
+
+Decryption checks the tag before it writes anything. The first pass runs
+GHASH over the AAD and the ciphertext, and only a matching tag starts the
+second pass that decrypts in place. A failed tag therefore leaves the bank, the
+sequence number and every slot as they were, and the previous key (kept after a
+key update) can be tried on the same ciphertext. A decrypt that names a
+key-store slot captures the 40 plaintext bytes of the IDE key, writes zeros in
+their place in the bank, and writes the slot after the pass. The slot's valid
+bit is cleared before its first word is written and set after its last, so a
+push never reads a mixed key.
+
+Command control
+~~~~~~~~~~~~~~~
+
+The four lanes (SHA, AES, PKA, push) run side by side, one command each. The
+register file checks every command when it is issued, so a lane only starts
+legal work. A busy bit for each session and direction covers the key group
+from the read at the start of an AES command to the sequence-number write-back
+at its end. A key update or derivation on that direction is refused while it is
+set, and an AES command is refused while such a derivation runs. Key, IV and
+sequence number are written as one locked group that the store arbiter never
+splits. The command-pipeline model checks this interlock (see Models below).
+
+A direction whose sequence number has reached its largest value is treated as
+having no key, so a nonce is never used twice.
+
+Accelerator link
+~~~~~~~~~~~~~~~~
+
+The first beat of each request carries an operation code and a 16-bit request
+number, which the accelerator echoes. The counter advances for every request
+and has no reset, so a response from before a core reset never matches the
+request after it. One request is outstanding. A response is staged in the
+stores, checked for its header and beat count, and only then copied to its
+transmit bank and, for ECDHE, to the session's secret in the key store. A
+rejected response leaves no trace.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_rx0``, ``u_rx1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - receive banks
+   * - ``u_tx0``, ``u_tx1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - transmit banks
+   * - ``u_key``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - key store
+   * - ``u_ctx``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - context store
+
+Every read is registered by a flip-flop at the macro's data outputs. ``A_DLY``
+is tied high and the BIST inputs low. ``A_BM`` gives byte writes, which the
+aligners use for unaligned ranges.
+
+Key store map
+~~~~~~~~~~~~~
+
+Session ``s`` (0 or 1) starts at word ``0x70 x s``. Each secret takes six
+words, byte 0 of the string in bits ``[7:0]`` of its first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - contents
+   * - ``0x00``
+     - ECDHE secret
+   * - ``0x06``, ``0x0C``, ``0x12``
+     - handshake secret, request and response handshake secrets
+   * - ``0x18``, ``0x1E``
+     - request and response finished keys
+   * - ``0x24``, ``0x2A``
+     - salt, master secret
+   * - ``0x30``, ``0x36``, ``0x3C``
+     - request and response data secrets, export master secret
+   * - ``0x42``
+     - ECDHE staging
+   * - ``0x48``, ``0x50``
+     - request and response key groups
+   * - ``0x58``, ``0x60``
+     - request and response previous key groups
+
+A key group is eight words: the 32-byte key, the 12-byte IV, the 64-bit
+sequence number and a zero word. Link-key slot ``k`` (0 to 3) starts at
+``0xE0 + 8k`` and holds the 32-byte key and the 8-byte IFV. Valid bits are
+flip-flops in the register file.
+
+Context store map
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - ``0x20 x c``
+     - context ``c`` (0 to 3): state, 16-word partial block, message length
+   * - ``0x80 + 8s``
+     - transcript digest ``TH`` of session ``s``
+   * - ``0x90``
+     - signing digest
+   * - ``0xA0`` to ``0xAF``
+     - HMAC inner and outer states of the current key
+   * - ``0xB0`` to ``0xC7``
+     - accelerator response staging
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 8.5 ns
+     - every unit but the two below
+   * - ``clk_reg``
+     - 20 ns
+     - register port side of the bridge and the interrupt flop
+   * - ``clk_key``
+     - 16 ns
+     - key port side of the key FIFO
+
+The clocks are asynchronous. The crossings are the bridge's request and
+acknowledge levels with held data, the interrupt level, the key FIFO's Gray
+pointers and its reset handshake, and each domain's reset state. Every
+crossing goes through ``sse_sync``.
+
+Each reset asserts asynchronously and is released by its own domain's
+synchronizer. What a reset of one domain alone does is given in the interface
+page. The minimum length is 100 ns, five ``clk_reg`` periods. The longest
+chain that a reset must clear is the other side's view of it: a domain's reset
+state passes a two-flop synchronizer in each other domain, and at 20 ns a
+period that takes at most three ``clk_reg`` edges (60 ns). The rest is margin
+for the release synchronizer.
+
+The register bridge keeps its held address, write flag and data without reset,
+loads them only while its side is idle, and lets only the handshake levels
+take the resets. An access cut by a reset is therefore done whole with its
+true data, or not at all. The key FIFO carries whole frames: the write pointer
+is published after a frame's last word, the key side starts a frame only when
+all of it is present and always finishes it, and a reset of one side reaches
+the other as a synchronized level, with the pointers realigned once both sides
+are idle.
+
+After every core reset the store sweep writes zero to both stores (256 cycles,
+2.2 us) before any command is accepted.
+
+Scan and test
+-------------
+
+Full scan uses eight chains, each inside one clock domain: six in
+``clk_core``, one in ``clk_reg`` with its pins on the west edge by the register
+port, and one in ``clk_key``. Scan flops are inserted and stitched by
+location after global placement, and no chain ends on a synchronizer's first
+stage. At about 6,000 core flops a chain holds about 1,000 flops, which is
+40 us a load at 25 MHz.
+
+Scan is gated by ``scan_mode``. The scan enable of every flop and the test
+input of every clock gate are driven by ``scan_en AND scan_mode``, and each
+``scan_out`` is held low while ``scan_mode`` is low, so ``scan_en`` alone
+shifts nothing out. ``scan_mode`` bypasses the reset synchronizers, holds
+``A_MEN`` of ``u_key`` and ``u_ctx`` off and makes their read registers load
+zero. The key FIFO's storage, which has no functional reset, is cleared while
+``scan_mode`` is high and ``rst_core_n`` is low. The integration notes require
+all three resets to be held for their minimum length around every change of
+``scan_mode``, so every register that holds a key is cleared before a shift
+can start.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is 1.4:1, and a north-east notch of one
+third of the width and 40% of the height holds the chip's TRNG noise source.
+The core is sized for 52% utilization over the L-shaped area. The first
+estimate was about 6,000 scan flops (0.38 mm2), 25,000 other cells
+(0.28 mm2), 15% for the tree and repair, and 0.79 mm2 of macros, which gives a
+core of about 2.9 mm2 and a bounding box near 2,200 x 1,570 um. The outline is
+set from the first synthesis and locked at RTL freeze.
+
+* The four buffer macros form a column along the west side, about 90 um in
+  from the edge to leave room for pins and port flops. From the south:
+  ``u_rx1`` flipped with pins up, the receive channel, ``u_rx0`` with pins
+  down, a gap, then ``u_tx1``, the transmit channel and ``u_tx0``. The stream
+  pins sit at the mouths of their channels.
+* ``u_key`` lies along the south edge at the south-east corner, pins up,
+  beside the key port's logic and below the accelerator link.
+* ``u_ctx`` lies against the north edge at about x = 640 to 1,425 um, pins
+  down, clear of the notch. The 400 um below it, above ``u_tx0``, holds its
+  read registers and the register file.
+* The round engine and the SHA lane sit in the middle of the wide part, east
+  of the buffer column and north of the key store. The AES lane sits between
+  the buffer channels and the round engine. The accelerator link and the key
+  FIFO sit in the leg below the notch. The register bridge sits in the
+  north-west corner, by its pins.
+* Pins: streams and register port on the west edge, the key port on the
+  south edge, the accelerator link on the east edge below the notch, none on
+  the notch.
+* Signals route on Metal1 to Metal5. Over a macro only Metal5 is free.
+
+Power
+-----
+
+Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps form
+the grid. Over each macro, Metal5 straps cross its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. The TopMetal1 straps are the block's supply
+pins, and there is no ring. TopMetal2 belongs to the chip, so the block has no
+shape on it. Static IR drop is judged with sources where a chip TopMetal2 grid
+at the kit's stock pitch crosses the TopMetal1 pins, and must stay within 3%
+per rail.
+
+Timing
+------
+
+Targets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and
+0.05 ns hold uncertainty. Hold is also met at the fast corner.
+
+* Stream inputs have 8.5 - 3.4 - 0.25 = 4.85 ns to their first flop, the
+  accelerator link 4.45 ns, the register port 9.75 ns and the key port 7.75 ns.
+  Every input lands in a flop and every output leaves one.
+* The 512x64 macro gives read data 6.42 ns after its clock (the 256x64
+  5.15 ns), which leaves about 1.3 ns for the wire, derate and setup of the
+  read register. The macros may be clocked up to 0.5 ns ahead of the register
+  tree, which also eases their 1.05 ns data and mask hold requirement.
+* A message word from the farthest read register, over about 1.5 mm, takes
+  about 6.6 ns.
+* Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with
+  ``set_false_path -hold``.
+
+Models
+------
+
+``make model`` runs two Murphi models with rumur, outside CI.
+
+* The secured-message model has one requester and one responder, two-deep
+  channels, sequence numbers per direction up to 4, two key generations and
+  one retry. It covers application records, KEY_UPDATE with its acknowledgement,
+  VerifyNewKey and END_SESSION, and any message that a state does not expect is
+  an error. It found that the responder must keep the previous receive key:
+  after a late acknowledgement the requester retries KEY_UPDATE under the old
+  key, and a responder with only the new key rejects it. It also found that the
+  requester sees a second acknowledgement for each retried request and must
+  drop it.
+* The command-pipeline model has one session with both directions, the AES
+  lane reading the key groups at the start of a command and writing the
+  sequence number back at its end, and the SHA lane writing key groups for a
+  key update or a derivation, with the busy bits as the only interlock. It
+  checks that the sequence number of a key group counts exactly the records
+  under that key and that no nonce is used twice. Without the busy bits it
+  shows the encrypt write-back over a new key. It also showed that a previous
+  key whose sequence number is used up must not be tried.
+
+Each model also runs with its fix taken out and must then show its
+counterexample. The models leave out the record contents, the tag
+computation (a tag result is a free choice), the store arbiter's timing, and
+more than one session.
