@@ -318,11 +318,23 @@ names until it ends.
      - ``NO_KEY``
      - the slot or traffic key named is not valid
 
-A range (offset, length) lies within the named bank. For a receive bank it
-lies within the received frame. An AES, verify or PKA command needs the bank
-to be full (receive) or owned by firmware (transmit). A hash update may read a
-receive bank or a transmit bank. The checks are made in the order of the
-table below each command list, and the first that fails gives ``ISSUE``.
+A range (offset, length) lies within the named bank, and for a receive bank
+within the received frame. A length of zero is out of range. A command that
+reads a receive bank needs it full, and a command that names a transmit bank
+needs it owned by firmware (not queued or being sent). A hash update may read
+a receive bank or a transmit bank. An index beyond its table (context above 3,
+context string above 2, slot above 3) is ``BAD_ARG``. The register file takes
+``ARG0`` to ``ARG2`` at the ``CMD`` write, so they can be rewritten while a
+command runs. The checks are made in this order, and the first that fails
+gives ``ISSUE``:
+
+#. unknown opcode or index: ``BAD_ARG``
+#. lane, bank, session direction or slot in use: ``BUSY``
+#. range, bank kind or ownership: ``BAD_ARG``
+#. sweep not ended: ``NOT_READY``
+#. traffic key or slot not valid: ``NO_KEY``
+
+A refused command changes only ``ISSUE``.
 
 SHA lane
 ~~~~~~~~
@@ -414,7 +426,7 @@ HMAC block, truncated to the length.
      - Expand(master secret, ``"exp master"``, TH, 48)
    * -
      - keys and IVs
-     - as for ``DERIVE_HS``, from the data secrets; previous keys become invalid
+     - as for ``DERIVE_HS``, from the data secrets
    * - ``KEY_UPDATE``
      - data secret
      - Expand(data secret, ``"traffic upd"``, none, 48), then key and IV as above
@@ -423,7 +435,8 @@ The signing digest is SHA-384 of 64 bytes of ``"dmtf-spdm-v1.2.*"`` four
 times, zero bytes up to 100 bytes less the context string, the context string,
 and ``TH`` (148 bytes in all).
 
-A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction used by a
+``DERIVE_HS`` and ``DERIVE_DATA`` make the previous keys of the session
+invalid. A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction used by a
 running AES command is refused with ``BUSY``, and so is an AES command on a
 session direction that such a command is deriving. Key, IV and sequence number
 of a direction are always written together.
@@ -540,7 +553,7 @@ Where requests meet
      - read zero, write dropped
    * - ``RX_RELEASE`` or ``TX_SEND`` of a bank held by a command
      - ignored
-   * - ``TX_SEND`` of a bank already queued
+   * - ``TX_SEND`` of a bank already queued, or with a length of 0 or over 4,096
      - ignored
    * - ``KEY_UPDATE`` or ``DERIVE_*`` while an AES command uses that session direction, or the reverse
      - the second is refused with ``BUSY``
@@ -548,10 +561,9 @@ Where requests meet
      - the second is refused with ``BUSY``
    * - two commands on one lane
      - the second is refused with ``BUSY``
-   * - SHA lane commands on two contexts
-     - run one after the other, the context saved and restored at block boundaries
-   * - two hash updates of one context
-     - applied in issue order
+   * - hash updates of one or two contexts
+     - run one at a time, each accepted only while the SHA lane is idle; a
+       context is saved and restored at block boundaries
    * - a command in the same cycle as a receive frame's last beat
      - the bank becomes full first, so the command sees it full
    * - ``IRQ_STATUS`` clear in the cycle that raises the same bit
