@@ -1,0 +1,513 @@
+// Buffer banks with their two channels, agent streams and message stream ports.
+module sse_buf_hub (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        a0_rd_start,
+  input  logic [1:0]  a0_rd_bank,
+  input  logic [11:0] a0_rd_offset,
+  input  logic [12:0] a0_rd_length,
+  input  logic        a0_rd_ready,
+  output logic        a0_rd_valid,
+  output logic [63:0] a0_rd_data,
+  output logic        a0_rd_last,
+  output logic        a0_rd_busy,
+  input  logic        a0_wr_start,
+  input  logic [1:0]  a0_wr_bank,
+  input  logic [11:0] a0_wr_offset,
+  input  logic [12:0] a0_wr_length,
+  input  logic        a0_wr_valid,
+  input  logic [63:0] a0_wr_data,
+  output logic        a0_wr_ready,
+  output logic        a0_wr_busy,
+
+  input  logic        a1_rd_start,
+  input  logic [1:0]  a1_rd_bank,
+  input  logic [11:0] a1_rd_offset,
+  input  logic [12:0] a1_rd_length,
+  input  logic        a1_rd_ready,
+  output logic        a1_rd_valid,
+  output logic [63:0] a1_rd_data,
+  output logic        a1_rd_last,
+  output logic        a1_rd_busy,
+  input  logic        a1_wr_start,
+  input  logic [1:0]  a1_wr_bank,
+  input  logic [11:0] a1_wr_offset,
+  input  logic [12:0] a1_wr_length,
+  input  logic        a1_wr_valid,
+  input  logic [63:0] a1_wr_data,
+  output logic        a1_wr_ready,
+  output logic        a1_wr_busy,
+
+  input  logic        a2_rd_start,
+  input  logic [1:0]  a2_rd_bank,
+  input  logic [11:0] a2_rd_offset,
+  input  logic [12:0] a2_rd_length,
+  input  logic        a2_rd_ready,
+  output logic        a2_rd_valid,
+  output logic [63:0] a2_rd_data,
+  output logic        a2_rd_last,
+  output logic        a2_rd_busy,
+  input  logic        a2_wr_start,
+  input  logic [1:0]  a2_wr_bank,
+  input  logic [11:0] a2_wr_offset,
+  input  logic [12:0] a2_wr_length,
+  input  logic        a2_wr_valid,
+  input  logic [63:0] a2_wr_data,
+  output logic        a2_wr_ready,
+  output logic        a2_wr_busy,
+
+  input  logic        win_req,
+  input  logic        win_write,
+  input  logic [1:0]  win_bank,
+  input  logic [8:0]  win_addr,
+  input  logic [63:0] win_wdata,
+  input  logic [7:0]  win_wmask,
+  output logic        win_gnt,
+  output logic        win_rvalid,
+  output logic [63:0] win_rdata,
+
+  input  logic        rxs_en,
+  input  logic        rxs_bank,
+  input  logic [8:0]  rxs_addr,
+  input  logic [63:0] rxs_wdata,
+  input  logic [7:0]  rxs_wmask,
+
+  input  logic        txs_en,
+  input  logic        txs_bank,
+  input  logic [8:0]  txs_addr,
+  output logic [63:0] txs_rdata
+);
+
+  localparam int SOURCES = 7;                 // reads 0 to 2, writes 3 to 5, window 6
+  localparam logic [2:0] WINDOW = 3'd6;
+
+  logic        read_req [3];
+  logic [1:0]  read_bank [3];
+  logic [8:0]  read_addr [3];
+  logic [8:0]  read_last_addr [3];
+  logic        read_fetching [3];
+  logic        read_gnt [3];
+  logic        read_valid [3];
+  logic [63:0] read_data [3];
+
+  logic        write_req [3];
+  logic [1:0]  write_bank [3];
+  logic [8:0]  write_addr [3];
+  logic [63:0] write_data [3];
+  logic [7:0]  write_mask [3];
+  logic        write_gnt [3];
+  logic        write_pending [3];
+  logic        write_blocked [3];
+
+  logic                source_req [SOURCES];
+  logic [1:0]          source_bank [SOURCES];
+  logic                source_write [SOURCES];
+  logic [8:0]          source_addr [SOURCES];
+  logic [63:0]         source_wdata [SOURCES];
+  logic [7:0]          source_wmask [SOURCES];
+
+  logic [SOURCES-1:0]  grant [2];
+  logic [2:0]          grant_index [2];
+  logic                grant_any [2];
+  logic [2:0]          last_grant [2];
+  logic                channel_space [2];
+  logic                channel_taken [2];
+
+  logic        pick_sel [2];
+  logic        pick_write [2];
+  logic [8:0]  pick_addr [2];
+  logic [63:0] pick_wdata [2];
+  logic [7:0]  pick_wmask [2];
+
+  logic        channel_valid [2];
+  logic [2:0]  channel_source [2];
+  logic        channel_sel [2];
+  logic        channel_write [2];
+  logic [8:0]  channel_addr [2];
+  logic [63:0] channel_wdata [2];
+  logic [7:0]  channel_wmask [2];
+
+  logic        issued_valid [2];
+  logic [2:0]  issued_source [2];
+  logic        issued_sel [2];
+  logic        return_valid [2];
+  logic [2:0]  return_source [2];
+  logic        return_sel [2];
+  logic [63:0] return_data [2];
+
+  logic        stream_hit [4];
+  logic        macro_en [4];
+  logic        macro_write [4];
+  logic [8:0]  macro_addr [4];
+  logic [63:0] macro_wdata [4];
+  logic [7:0]  macro_wmask [4];
+  logic [63:0] macro_rdata [4];
+
+  logic        txs_sel_first;
+  logic        txs_sel_second;
+
+  // AGENT STREAMS
+  sse_rd_align u_read0 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rd_start       (a0_rd_start),
+    .rd_bank        (a0_rd_bank),
+    .rd_offset      (a0_rd_offset),
+    .rd_length      (a0_rd_length),
+    .rd_ready       (a0_rd_ready),
+    .rd_valid       (a0_rd_valid),
+    .rd_data        (a0_rd_data),
+    .rd_last        (a0_rd_last),
+    .rd_busy        (a0_rd_busy),
+    .word_req       (read_req[0]),
+    .word_bank      (read_bank[0]),
+    .word_addr      (read_addr[0]),
+    .word_last_addr (read_last_addr[0]),
+    .fetch_active   (read_fetching[0]),
+    .word_gnt       (read_gnt[0]),
+    .word_valid     (read_valid[0]),
+    .word_data      (read_data[0])
+  );
+
+  sse_wr_align u_write0 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wr_start     (a0_wr_start),
+    .wr_bank      (a0_wr_bank),
+    .wr_offset    (a0_wr_offset),
+    .wr_length    (a0_wr_length),
+    .wr_valid     (a0_wr_valid),
+    .wr_data      (a0_wr_data),
+    .wr_ready     (a0_wr_ready),
+    .wr_busy      (a0_wr_busy),
+    .word_req     (write_req[0]),
+    .word_bank    (write_bank[0]),
+    .word_addr    (write_addr[0]),
+    .word_data    (write_data[0]),
+    .word_mask    (write_mask[0]),
+    .word_gnt     (write_gnt[0]),
+    .word_pending (write_pending[0])
+  );
+
+  sse_rd_align u_read1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rd_start       (a1_rd_start),
+    .rd_bank        (a1_rd_bank),
+    .rd_offset      (a1_rd_offset),
+    .rd_length      (a1_rd_length),
+    .rd_ready       (a1_rd_ready),
+    .rd_valid       (a1_rd_valid),
+    .rd_data        (a1_rd_data),
+    .rd_last        (a1_rd_last),
+    .rd_busy        (a1_rd_busy),
+    .word_req       (read_req[1]),
+    .word_bank      (read_bank[1]),
+    .word_addr      (read_addr[1]),
+    .word_last_addr (read_last_addr[1]),
+    .fetch_active   (read_fetching[1]),
+    .word_gnt       (read_gnt[1]),
+    .word_valid     (read_valid[1]),
+    .word_data      (read_data[1])
+  );
+
+  sse_wr_align u_write1 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wr_start     (a1_wr_start),
+    .wr_bank      (a1_wr_bank),
+    .wr_offset    (a1_wr_offset),
+    .wr_length    (a1_wr_length),
+    .wr_valid     (a1_wr_valid),
+    .wr_data      (a1_wr_data),
+    .wr_ready     (a1_wr_ready),
+    .wr_busy      (a1_wr_busy),
+    .word_req     (write_req[1]),
+    .word_bank    (write_bank[1]),
+    .word_addr    (write_addr[1]),
+    .word_data    (write_data[1]),
+    .word_mask    (write_mask[1]),
+    .word_gnt     (write_gnt[1]),
+    .word_pending (write_pending[1])
+  );
+
+  sse_rd_align u_read2 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rd_start       (a2_rd_start),
+    .rd_bank        (a2_rd_bank),
+    .rd_offset      (a2_rd_offset),
+    .rd_length      (a2_rd_length),
+    .rd_ready       (a2_rd_ready),
+    .rd_valid       (a2_rd_valid),
+    .rd_data        (a2_rd_data),
+    .rd_last        (a2_rd_last),
+    .rd_busy        (a2_rd_busy),
+    .word_req       (read_req[2]),
+    .word_bank      (read_bank[2]),
+    .word_addr      (read_addr[2]),
+    .word_last_addr (read_last_addr[2]),
+    .fetch_active   (read_fetching[2]),
+    .word_gnt       (read_gnt[2]),
+    .word_valid     (read_valid[2]),
+    .word_data      (read_data[2])
+  );
+
+  sse_wr_align u_write2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wr_start     (a2_wr_start),
+    .wr_bank      (a2_wr_bank),
+    .wr_offset    (a2_wr_offset),
+    .wr_length    (a2_wr_length),
+    .wr_valid     (a2_wr_valid),
+    .wr_data      (a2_wr_data),
+    .wr_ready     (a2_wr_ready),
+    .wr_busy      (a2_wr_busy),
+    .word_req     (write_req[2]),
+    .word_bank    (write_bank[2]),
+    .word_addr    (write_addr[2]),
+    .word_data    (write_data[2]),
+    .word_mask    (write_mask[2]),
+    .word_gnt     (write_gnt[2]),
+    .word_pending (write_pending[2])
+  );
+
+  // In-place rule: a write waits while the read stream of its agent still has
+  // to fetch the same word, so that the old contents are read first.
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      write_blocked[i] = read_fetching[i]
+                       && read_bank[i] == write_bank[i]
+                       && write_addr[i] >= read_addr[i]
+                       && write_addr[i] <= read_last_addr[i];
+    end
+  end
+
+  // REQUESTERS
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      source_req[i] = read_req[i];
+      source_bank[i] = read_bank[i];
+      source_write[i] = 1'b0;
+      source_addr[i] = read_addr[i];
+      source_wdata[i] = 64'd0;
+      source_wmask[i] = 8'd0;
+
+      source_req[i+3] = write_req[i] && !write_blocked[i];
+      source_bank[i+3] = write_bank[i];
+      source_write[i+3] = 1'b1;
+      source_addr[i+3] = write_addr[i];
+      source_wdata[i+3] = write_data[i];
+      source_wmask[i+3] = write_mask[i];
+    end
+
+    source_req[WINDOW] = win_req;
+    source_bank[WINDOW] = win_bank;
+    source_write[WINDOW] = win_write;
+    source_addr[WINDOW] = win_addr;
+    source_wdata[WINDOW] = win_wdata;
+    source_wmask[WINDOW] = win_wmask;
+  end
+
+  // CHANNEL ARBITERS
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      grant[c] = '0;
+      grant_index[c] = 3'd0;
+      grant_any[c] = 1'b0;
+      for (int step = 1; step <= SOURCES; step++) begin
+        logic [3:0] index;
+        index = {1'b0, last_grant[c]} + 4'(step);
+        if (index >= 4'(SOURCES)) begin
+          index = index - 4'(SOURCES);
+        end
+        if (!grant_any[c] && channel_space[c] && source_req[index[2:0]]
+            && source_bank[index[2:0]][1] == 1'(c)) begin
+          grant[c][index[2:0]] = 1'b1;
+          grant_index[c] = index[2:0];
+          grant_any[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      read_gnt[i] = grant[0][i] || grant[1][i];
+      write_gnt[i] = grant[0][i+3] || grant[1][i+3];
+      write_pending[i] = (channel_valid[0] && channel_source[0] == 3'(i + 3))
+                      || (channel_valid[1] && channel_source[1] == 3'(i + 3));
+    end
+  end
+
+  assign win_gnt = grant[win_bank[1]][WINDOW];
+
+  // CHANNEL REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        channel_valid[c] <= 1'b0;
+        channel_source[c] <= 3'd0;
+        last_grant[c] <= 3'd0;
+        issued_valid[c] <= 1'b0;
+        issued_source[c] <= 3'd0;
+        issued_sel[c] <= 1'b0;
+        return_valid[c] <= 1'b0;
+        return_source[c] <= 3'd0;
+        return_sel[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (grant_any[c]) begin
+          channel_valid[c] <= 1'b1;
+          channel_source[c] <= grant_index[c];
+          last_grant[c] <= grant_index[c];
+        end else if (channel_taken[c]) begin
+          channel_valid[c] <= 1'b0;
+        end
+
+        issued_valid[c] <= channel_taken[c] && !channel_write[c];
+        issued_source[c] <= channel_source[c];
+        issued_sel[c] <= channel_sel[c];
+        return_valid[c] <= issued_valid[c];
+        return_source[c] <= issued_source[c];
+        return_sel[c] <= issued_sel[c];
+      end
+    end
+  end
+
+  // Granted word
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pick_sel[c] = 1'b0;
+      pick_write[c] = 1'b0;
+      pick_addr[c] = 9'd0;
+      pick_wdata[c] = 64'd0;
+      pick_wmask[c] = 8'd0;
+      for (int k = 0; k < SOURCES; k++) begin
+        pick_sel[c] = pick_sel[c] | (grant[c][k] & source_bank[k][0]);
+        pick_write[c] = pick_write[c] | (grant[c][k] & source_write[k]);
+        pick_addr[c] = pick_addr[c] | ({9{grant[c][k]}} & source_addr[k]);
+        pick_wdata[c] = pick_wdata[c] | ({64{grant[c][k]}} & source_wdata[k]);
+        pick_wmask[c] = pick_wmask[c] | ({8{grant[c][k]}} & source_wmask[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (grant_any[c]) begin
+        channel_sel[c] <= pick_sel[c];
+        channel_write[c] <= pick_write[c];
+        channel_addr[c] <= pick_addr[c];
+        channel_wdata[c] <= pick_wdata[c];
+        channel_wmask[c] <= pick_wmask[c];
+      end
+    end
+  end
+
+  // MACRO PORTS
+  // The message stream owns its bank for a whole frame and always wins. A
+  // channel word aimed at the same macro stays in its register until the
+  // stream leaves.
+  assign stream_hit[0] = rxs_en && !rxs_bank;
+  assign stream_hit[1] = rxs_en && rxs_bank;
+  assign stream_hit[2] = txs_en && !txs_bank;
+  assign stream_hit[3] = txs_en && txs_bank;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      channel_taken[c] = channel_valid[c] && !stream_hit[{1'(c), channel_sel[c]}];
+      channel_space[c] = !channel_valid[c] || channel_taken[c];
+    end
+
+    for (int m = 0; m < 4; m++) begin
+      macro_en[m] = stream_hit[m]
+                 || (channel_valid[m/2] && channel_sel[m/2] == 1'(m % 2));
+      macro_write[m] = stream_hit[m] ? (m < 2) : channel_write[m/2];
+      macro_wdata[m] = channel_wdata[m/2];
+      macro_wmask[m] = channel_wmask[m/2];
+      if (m < 2) begin
+        macro_addr[m] = stream_hit[m] ? rxs_addr : channel_addr[m/2];
+        if (stream_hit[m]) begin
+          macro_wdata[m] = rxs_wdata;
+          macro_wmask[m] = rxs_wmask;
+        end
+      end else begin
+        macro_addr[m] = stream_hit[m] ? txs_addr : channel_addr[m/2];
+      end
+    end
+  end
+
+  sse_sram_512x64 u_rx0 (
+    .clk      (clk),
+    .en       (macro_en[0]),
+    .write    (macro_write[0]),
+    .addr     (macro_addr[0]),
+    .wdata    (macro_wdata[0]),
+    .wmask    (macro_wmask[0]),
+    .hold_off (1'b0),
+    .rdata    (macro_rdata[0])
+  );
+
+  sse_sram_512x64 u_rx1 (
+    .clk      (clk),
+    .en       (macro_en[1]),
+    .write    (macro_write[1]),
+    .addr     (macro_addr[1]),
+    .wdata    (macro_wdata[1]),
+    .wmask    (macro_wmask[1]),
+    .hold_off (1'b0),
+    .rdata    (macro_rdata[1])
+  );
+
+  sse_sram_512x64 u_tx0 (
+    .clk      (clk),
+    .en       (macro_en[2]),
+    .write    (macro_write[2]),
+    .addr     (macro_addr[2]),
+    .wdata    (macro_wdata[2]),
+    .wmask    (macro_wmask[2]),
+    .hold_off (1'b0),
+    .rdata    (macro_rdata[2])
+  );
+
+  sse_sram_512x64 u_tx1 (
+    .clk      (clk),
+    .en       (macro_en[3]),
+    .write    (macro_write[3]),
+    .addr     (macro_addr[3]),
+    .wdata    (macro_wdata[3]),
+    .wmask    (macro_wmask[3]),
+    .hold_off (1'b0),
+    .rdata    (macro_rdata[3])
+  );
+
+  // READ RETURN
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      return_data[c] = return_sel[c] ? macro_rdata[2*c+1] : macro_rdata[2*c];
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      read_valid[i] = (return_valid[0] && return_source[0] == 3'(i))
+                   || (return_valid[1] && return_source[1] == 3'(i));
+      read_data[i] = return_data[read_bank[i][1]];
+    end
+  end
+
+  assign win_rvalid = (return_valid[0] && return_source[0] == WINDOW)
+                   || (return_valid[1] && return_source[1] == WINDOW);
+  assign win_rdata = (return_valid[1] && return_source[1] == WINDOW) ? return_data[1] : return_data[0];
+
+  // STREAM READ RETURN
+  always_ff @(posedge clk) begin
+    txs_sel_first <= txs_bank;
+    txs_sel_second <= txs_sel_first;
+  end
+
+  assign txs_rdata = txs_sel_second ? macro_rdata[3] : macro_rdata[2];
+
+endmodule
