@@ -136,7 +136,11 @@ No interface accepts a transfer while the logic behind it is in reset:
 ``rx_ready``, ``pka_rsp_ready``, ``tx_valid`` and ``pka_req_valid`` are low
 while the core is in reset, ``reg_ack`` stays low while either the register or
 the core domain is in reset, and ``key_valid`` is low while the key domain is in
-reset. The first access in the first cycle after a reset ends is taken.
+reset. Ready signals and ``reg_ack`` follow the synchronized release, so an
+interface is ready again within four cycles of its own clock after its reset
+pin rises (after the sweep for commands). A transfer offered from the first
+cycle after the reset pin rises is held by its valid/ready or four-phase
+handshake and taken without loss.
 
 Message streams
 ---------------

@@ -1,0 +1,543 @@
+// Accelerator link for ECDHE, signing and signature verification.
+module sse_pka_link (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cmd_start,
+  input  logic [7:0]  cmd_opcode,
+  input  logic        cmd_session,
+  input  logic [1:0]  cmd_rx_bank,
+  input  logic [11:0] cmd_rx_offset,
+  input  logic [1:0]  cmd_tx_bank,
+  input  logic [11:0] cmd_tx_offset,
+  output logic        cmd_busy,
+  output logic        cmd_done,
+  output logic [3:0]  cmd_status,
+  output logic        outstanding,
+  output logic        discard,
+
+  output logic        rd_start,
+  output logic [1:0]  rd_bank,
+  output logic [11:0] rd_offset,
+  output logic [12:0] rd_length,
+  output logic        rd_ready,
+  input  logic        rd_valid,
+  input  logic [63:0] rd_data,
+  input  logic        rd_last,
+  input  logic        rd_busy,
+
+  output logic        wr_start,
+  output logic [1:0]  wr_bank,
+  output logic [11:0] wr_offset,
+  output logic [12:0] wr_length,
+  output logic        wr_valid,
+  output logic [63:0] wr_data,
+  input  logic        wr_ready,
+  input  logic        wr_busy,
+
+  output logic        ks_req,
+  output logic        ks_write,
+  output logic [7:0]  ks_addr,
+  output logic [63:0] ks_wdata,
+  output logic        ks_lock,
+  input  logic        ks_gnt,
+  input  logic        ks_rvalid,
+  input  logic [63:0] ks_rdata,
+
+  output logic        cs_req,
+  output logic        cs_write,
+  output logic [7:0]  cs_addr,
+  output logic [63:0] cs_wdata,
+  output logic        cs_lock,
+  input  logic        cs_gnt,
+  input  logic        cs_rvalid,
+  input  logic [63:0] cs_rdata,
+
+  output logic        pka_req_valid,
+  input  logic        pka_req_ready,
+  output logic [63:0] pka_req_data,
+  output logic        pka_req_last,
+
+  input  logic        pka_rsp_valid,
+  output logic        pka_rsp_ready,
+  input  logic [63:0] pka_rsp_data,
+  input  logic        pka_rsp_last
+);
+
+  localparam logic [1:0] OP_ECDHE  = 2'd1;
+  localparam logic [1:0] OP_SIGN   = 2'd2;
+  localparam logic [1:0] OP_VERIFY = 2'd3;
+
+  localparam logic [3:0] STATUS_OK       = 4'd0;
+  localparam logic [3:0] STATUS_BAD_ARG  = 4'd2;
+  localparam logic [3:0] STATUS_SIG_FAIL = 4'd6;
+
+  localparam logic [7:0] CTX_DIGEST  = 8'h90;
+  localparam logic [7:0] CTX_STAGING = 8'hB0;
+  localparam logic [7:0] KEY_STAGING = 8'h42;
+
+  localparam logic [12:0] KEY_BYTES = 13'd96;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    HEADER,
+    DIGEST,
+    RX_START,
+    RX_STREAM,
+    WAIT_RSP,
+    COPY_KEY,
+    TX_START,
+    COPY_TX,
+    TX_DRAIN,
+    FINISH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    WORD_READ,
+    WORD_WAIT,
+    WORD_WRITE
+  } copy_phase_t;
+
+  state_t      state;
+  copy_phase_t copy_phase;
+
+  logic [1:0]  op;
+  logic        session;
+  logic [1:0]  rx_bank;
+  logic [11:0] rx_offset;
+  logic [1:0]  tx_bank;
+  logic [11:0] tx_offset;
+  logic [7:0]  key_base;
+  logic [3:0]  finish_status;
+
+  logic [15:0] request_number;          // no reset
+  logic [2:0]  digest_index;
+  logic        digest_pending;
+  logic [3:0]  copy_index;
+  logic [63:0] copy_data;
+
+  logic        response_accept;
+  logic        verify_good;
+
+  assign key_base = session ? 8'h70 : 8'h00;
+
+  // REQUEST NUMBER
+  // The request number has no reset. After a core reset the next request
+  // carries a new number, and a late response to an abandoned request cannot
+  // match it.
+  always_ff @(posedge clk)
+    if (cmd_start && state == IDLE)
+      request_number <= request_number + 16'd1;
+
+  // REQUEST OUTPUT STAGE
+  logic        push_valid;
+  logic [63:0] push_data;
+  logic        push_last;
+  logic        push_ready;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        out_free;
+
+  assign push_ready = !skid_valid;
+
+  // pka_req_ready only selects the hold path of the port and skid registers,
+  // which keeps it one mux away from its flops.
+  assign out_free = !pka_req_valid || pka_req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pka_req_valid <= 1'b0;
+      pka_req_data <= '0;
+      pka_req_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        pka_req_valid <= 1'b1;
+        pka_req_data <= skid_data;
+        pka_req_last <= skid_last;
+        skid_valid <= 1'b0;
+      end else begin
+        pka_req_valid <= push_valid;
+        if (push_valid) begin
+          pka_req_data <= push_data;
+          pka_req_last <= push_last;
+        end
+      end
+    end else if (push_valid) begin
+      skid_valid <= 1'b1;
+      skid_data <= push_data;
+      skid_last <= push_last;
+    end
+  end
+
+  // REQUEST BEATS
+  always_comb begin
+    push_valid = 1'b0;
+    push_data = '0;
+    push_last = 1'b0;
+    case (state)
+      HEADER: begin
+        push_valid = push_ready;
+        push_data = {32'd0, request_number, 14'd0, op};
+      end
+      DIGEST: begin
+        push_valid = cs_rvalid;
+        push_data = cs_rdata;
+        push_last = op == OP_SIGN && digest_index == 3'd5;
+      end
+      RX_STREAM: begin
+        push_valid = rd_valid && push_ready;
+        push_data = rd_data;
+        push_last = rd_last;
+      end
+      default: ;
+    endcase
+  end
+
+  assign rd_ready = state == RX_STREAM && push_ready;
+  assign rd_bank = rx_bank;
+  assign rd_offset = rx_offset;
+  assign rd_length = KEY_BYTES;
+
+  // RESPONSE INPUT STAGE
+  logic        rsp_valid_q;
+  logic [63:0] rsp_data_q;
+  logic        rsp_last_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pka_rsp_ready <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      rsp_data_q <= '0;
+      rsp_last_q <= 1'b0;
+    end else begin
+      pka_rsp_ready <= 1'b1;
+      rsp_valid_q <= pka_rsp_valid && pka_rsp_ready;
+      if (pka_rsp_valid && pka_rsp_ready) begin
+        rsp_data_q <= pka_rsp_data;
+        rsp_last_q <= pka_rsp_last;
+      end
+    end
+  end
+
+  // RESPONSE CHECK
+  logic       rsp_active;
+  logic       rsp_match;
+  logic       rsp_long;
+  logic       rsp_lost;
+  logic [4:0] rsp_count;
+  logic [4:0] rsp_expected;
+  logic [4:0] beat_number;
+  logic       header_match;
+  logic       payload_beat;
+  logic       beat_wanted;
+  logic       stage_ctx;
+  logic       stage_key;
+  logic       stage_missed;
+
+  always_comb begin
+    case (op)
+      OP_ECDHE: rsp_expected = 5'd18;
+      OP_SIGN:  rsp_expected = 5'd12;
+      default:  rsp_expected = 5'd1;
+    endcase
+  end
+
+  assign header_match = outstanding
+                        && rsp_data_q[7:0] == {6'd0, op}
+                        && rsp_data_q[31:16] == request_number;
+  assign payload_beat = rsp_valid_q && rsp_active;
+  assign beat_number = rsp_count + 5'd1;
+  assign beat_wanted = payload_beat && rsp_match && !rsp_long && beat_number <= rsp_expected;
+  assign stage_ctx = beat_wanted && op != OP_VERIFY && beat_number <= 5'd12;
+  assign stage_key = beat_wanted && op == OP_ECDHE && beat_number > 5'd12;
+  assign stage_missed = (stage_ctx && !cs_gnt) || (stage_key && !ks_gnt);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_active <= 1'b0;
+      rsp_match <= 1'b0;
+      rsp_long <= 1'b0;
+      rsp_lost <= 1'b0;
+      rsp_count <= '0;
+      verify_good <= 1'b0;
+      response_accept <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      response_accept <= 1'b0;
+      discard <= 1'b0;
+
+      // header
+      if (rsp_valid_q && !rsp_active) begin
+        rsp_match <= header_match;
+        rsp_long <= 1'b0;
+        rsp_lost <= 1'b0;
+        rsp_count <= '0;
+        if (rsp_last_q)
+          discard <= 1'b1;
+        else
+          rsp_active <= 1'b1;
+      end
+
+      // payload
+      if (payload_beat) begin
+        rsp_count <= beat_number;
+        if (beat_number > rsp_expected)
+          rsp_long <= 1'b1;
+        if (stage_missed)
+          rsp_lost <= 1'b1;
+        if (beat_wanted && op == OP_VERIFY)
+          verify_good <= rsp_data_q[0];
+        if (rsp_last_q) begin
+          rsp_active <= 1'b0;
+          if (rsp_match && !rsp_long && !rsp_lost && !stage_missed
+              && beat_number == rsp_expected)
+            response_accept <= 1'b1;
+          else
+            discard <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // STORE PORTS
+  // Staging writes only happen while the request is outstanding, when no other
+  // access of this lane is active.
+  always_comb begin
+    cs_req = 1'b0;
+    cs_write = 1'b0;
+    cs_addr = '0;
+    cs_wdata = '0;
+    ks_req = 1'b0;
+    ks_write = 1'b0;
+    ks_addr = '0;
+    ks_wdata = '0;
+
+    if (stage_ctx) begin
+      cs_req = 1'b1;
+      cs_write = 1'b1;
+      cs_addr = CTX_STAGING + 8'(rsp_count);
+      cs_wdata = rsp_data_q;
+    end else if (state == DIGEST) begin
+      cs_req = !digest_pending && !cs_rvalid && push_ready;
+      cs_addr = CTX_DIGEST + 8'(digest_index);
+    end else if (state == COPY_TX && copy_phase == WORD_READ) begin
+      cs_req = 1'b1;
+      cs_addr = CTX_STAGING + 8'(copy_index);
+    end
+
+    if (stage_key) begin
+      ks_req = 1'b1;
+      ks_write = 1'b1;
+      ks_addr = key_base + KEY_STAGING + 8'(rsp_count) - 8'd12;
+      ks_wdata = rsp_data_q;
+    end else if (state == COPY_KEY && copy_phase == WORD_READ) begin
+      ks_req = 1'b1;
+      ks_addr = key_base + KEY_STAGING + 8'(copy_index);
+    end else if (state == COPY_KEY && copy_phase == WORD_WRITE) begin
+      ks_req = 1'b1;
+      ks_write = 1'b1;
+      ks_addr = key_base + 8'(copy_index);
+      ks_wdata = copy_data;
+    end
+  end
+
+  assign ks_lock = 1'b0;
+  assign cs_lock = 1'b0;
+
+  // TRANSMIT BANK STREAM
+  assign wr_bank = tx_bank;
+  assign wr_offset = tx_offset;
+  assign wr_length = KEY_BYTES;
+  assign wr_valid = state == COPY_TX && copy_phase == WORD_WRITE;
+  assign wr_data = copy_data;
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      copy_phase <= WORD_READ;
+      op <= OP_ECDHE;
+      session <= 1'b0;
+      rx_bank <= '0;
+      rx_offset <= '0;
+      tx_bank <= '0;
+      tx_offset <= '0;
+      finish_status <= STATUS_OK;
+      digest_index <= '0;
+      digest_pending <= 1'b0;
+      copy_index <= '0;
+      copy_data <= '0;
+      outstanding <= 1'b0;
+      rd_start <= 1'b0;
+      wr_start <= 1'b0;
+      cmd_done <= 1'b0;
+      cmd_status <= STATUS_OK;
+    end else begin
+      rd_start <= 1'b0;
+      wr_start <= 1'b0;
+      cmd_done <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (cmd_start) begin
+            session <= cmd_session;
+            rx_bank <= cmd_rx_bank;
+            rx_offset <= cmd_rx_offset;
+            tx_bank <= cmd_tx_bank;
+            tx_offset <= cmd_tx_offset;
+            digest_index <= '0;
+            digest_pending <= 1'b0;
+            copy_index <= '0;
+            copy_phase <= WORD_READ;
+            finish_status <= STATUS_OK;
+            case (cmd_opcode)
+              8'h30: begin
+                op <= OP_ECDHE;
+                state <= HEADER;
+              end
+              8'h31: begin
+                op <= OP_SIGN;
+                state <= HEADER;
+              end
+              8'h32: begin
+                op <= OP_VERIFY;
+                state <= HEADER;
+              end
+              default: begin
+                finish_status <= STATUS_BAD_ARG;
+                state <= FINISH;
+              end
+            endcase
+          end
+        end
+
+        HEADER: begin
+          if (push_ready && op == OP_ECDHE)
+            state <= RX_START;
+          else if (push_ready)
+            state <= DIGEST;
+        end
+
+        // digest words one at a time, so each return finds the skid register free
+        DIGEST: begin
+          if (cs_req && cs_gnt)
+            digest_pending <= 1'b1;
+          if (cs_rvalid) begin
+            digest_pending <= 1'b0;
+            digest_index <= digest_index + 3'd1;
+            if (digest_index == 3'd5) begin
+              if (op == OP_SIGN) begin
+                outstanding <= 1'b1;
+                state <= WAIT_RSP;
+              end else begin
+                state <= RX_START;
+              end
+            end
+          end
+        end
+
+        RX_START: begin
+          if (!rd_busy) begin
+            rd_start <= 1'b1;
+            state <= RX_STREAM;
+          end
+        end
+
+        RX_STREAM: begin
+          if (rd_valid && rd_ready && rd_last) begin
+            outstanding <= 1'b1;
+            state <= WAIT_RSP;
+          end
+        end
+
+        WAIT_RSP: begin
+          if (response_accept) begin
+            outstanding <= 1'b0;
+            copy_index <= '0;
+            copy_phase <= WORD_READ;
+            case (op)
+              OP_ECDHE: state <= COPY_KEY;
+              OP_SIGN:  state <= TX_START;
+              default: begin
+                finish_status <= verify_good ? STATUS_OK : STATUS_SIG_FAIL;
+                state <= FINISH;
+              end
+            endcase
+          end
+        end
+
+        // secret from the staging words into the session ECDHE slot
+        COPY_KEY: begin
+          case (copy_phase)
+            WORD_READ: if (ks_gnt) copy_phase <= WORD_WAIT;
+            WORD_WAIT: begin
+              if (ks_rvalid) begin
+                copy_data <= ks_rdata;
+                copy_phase <= WORD_WRITE;
+              end
+            end
+            default: begin
+              if (ks_gnt) begin
+                copy_phase <= WORD_READ;
+                copy_index <= copy_index + 4'd1;
+                if (copy_index == 4'd5) begin
+                  copy_index <= '0;
+                  state <= TX_START;
+                end
+              end
+            end
+          endcase
+        end
+
+        TX_START: begin
+          if (!wr_busy) begin
+            wr_start <= 1'b1;
+            copy_phase <= WORD_READ;
+            state <= COPY_TX;
+          end
+        end
+
+        // staged key or signature into the transmit bank
+        COPY_TX: begin
+          case (copy_phase)
+            WORD_READ: if (cs_gnt) copy_phase <= WORD_WAIT;
+            WORD_WAIT: begin
+              if (cs_rvalid) begin
+                copy_data <= cs_rdata;
+                copy_phase <= WORD_WRITE;
+              end
+            end
+            default: begin
+              if (wr_ready) begin
+                copy_phase <= WORD_READ;
+                copy_index <= copy_index + 4'd1;
+                if (copy_index == 4'd11)
+                  state <= TX_DRAIN;
+              end
+            end
+          endcase
+        end
+
+        TX_DRAIN: begin
+          if (!wr_busy) begin
+            copy_data <= '0;
+            state <= FINISH;
+          end
+        end
+
+        default: begin
+          cmd_done <= 1'b1;
+          cmd_status <= finish_status;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign cmd_busy = state != IDLE;
+
+endmodule
