@@ -264,6 +264,8 @@ Context store map
      - transcript digest ``TH`` of session ``s``
    * - ``0x90``
      - signing digest
+   * - ``0x98``
+     - inner HMAC digest of the current command
    * - ``0xA0`` to ``0xAF``
      - HMAC inner and outer states of the current key
    * - ``0xB0`` to ``0xC7``

@@ -1,0 +1,1338 @@
+// SHA lane: hashing, HMAC and HKDF key schedule over sse_sha384.
+module sse_hkdf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+
+  input  logic        cmd_start,
+  input  logic [7:0]  cmd_opcode,
+  input  logic        cmd_session,
+  input  logic        cmd_direction,
+  input  logic [3:0]  cmd_index,
+  input  logic [1:0]  cmd_bank,
+  input  logic [11:0] cmd_offset,
+  input  logic [12:0] cmd_length,
+  input  logic [11:0] cmd_offset2,
+  input  logic [12:0] cmd_length2,
+  input  logic [1:0]  cmd_bank2,
+  input  logic [7:0]  version,
+  output logic        cmd_busy,
+  output logic        cmd_done,
+  output logic [3:0]  cmd_status,
+
+  output logic        key_event,
+  output logic        key_event_session,
+  output logic        key_event_direction,
+  output logic        key_event_both,
+  output logic        key_event_keep_prev,
+
+  output logic        rd_start,
+  output logic [1:0]  rd_bank,
+  output logic [11:0] rd_offset,
+  output logic [12:0] rd_length,
+  output logic        rd_ready,
+  input  logic        rd_valid,
+  input  logic [63:0] rd_data,
+  input  logic        rd_last,
+  input  logic        rd_busy,
+
+  output logic        wr_start,
+  output logic [1:0]  wr_bank,
+  output logic [11:0] wr_offset,
+  output logic [12:0] wr_length,
+  output logic        wr_valid,
+  output logic [63:0] wr_data,
+  input  logic        wr_ready,
+  input  logic        wr_busy,
+
+  output logic        ks_req,
+  output logic        ks_write,
+  output logic [7:0]  ks_addr,
+  output logic [63:0] ks_wdata,
+  output logic        ks_lock,
+  input  logic        ks_gnt,
+  input  logic        ks_rvalid,
+  input  logic [63:0] ks_rdata,
+
+  output logic        cs_req,
+  output logic        cs_write,
+  output logic [7:0]  cs_addr,
+  output logic [63:0] cs_wdata,
+  output logic        cs_lock,
+  input  logic        cs_gnt,
+  input  logic        cs_rvalid,
+  input  logic [63:0] cs_rdata
+);
+
+  // OPCODES AND STATUS
+  localparam logic [7:0] OP_HASH_INIT    = 8'h01;
+  localparam logic [7:0] OP_HASH_UPDATE  = 8'h02;
+  localparam logic [7:0] OP_HASH_FINAL   = 8'h03;
+  localparam logic [7:0] OP_DERIVE_HS    = 8'h10;
+  localparam logic [7:0] OP_DERIVE_DATA  = 8'h11;
+  localparam logic [7:0] OP_KEY_UPDATE   = 8'h12;
+  localparam logic [7:0] OP_SIGN_DIGEST  = 8'h13;
+  localparam logic [7:0] OP_VERIFY_WRITE = 8'h14;
+  localparam logic [7:0] OP_VERIFY_CHECK = 8'h15;
+
+  localparam logic [3:0] STATUS_OK       = 4'd0;
+  localparam logic [3:0] STATUS_BAD_ARG  = 4'd2;
+  localparam logic [3:0] STATUS_MISMATCH = 4'd5;
+
+  // CONTEXT STORE ADDRESSES
+  localparam logic [7:0] CS_TH     = 8'h80;
+  localparam logic [7:0] CS_SIGN   = 8'h90;
+  localparam logic [7:0] CS_INNER  = 8'h98;  // inner HMAC digest, spare words
+  localparam logic [7:0] CS_IPAD   = 8'hA0;
+  localparam logic [7:0] CS_OPAD   = 8'hA8;
+
+  // KEY STORE OFFSETS IN A SESSION
+  localparam logic [6:0] KS_ECDHE     = 7'h00;
+  localparam logic [6:0] KS_HS        = 7'h06;
+  localparam logic [6:0] KS_REQ_HS    = 7'h0C;
+  localparam logic [6:0] KS_RSP_HS    = 7'h12;
+  localparam logic [6:0] KS_REQ_FIN   = 7'h18;
+  localparam logic [6:0] KS_RSP_FIN   = 7'h1E;
+  localparam logic [6:0] KS_SALT      = 7'h24;
+  localparam logic [6:0] KS_MASTER    = 7'h2A;
+  localparam logic [6:0] KS_REQ_DATA  = 7'h30;
+  localparam logic [6:0] KS_RSP_DATA  = 7'h36;
+  localparam logic [6:0] KS_EXPORT    = 7'h3C;
+  localparam logic [6:0] KS_REQ_GROUP = 7'h48;
+  localparam logic [6:0] KS_RSP_GROUP = 7'h50;
+  localparam logic [6:0] KS_PREV_STEP = 7'h10;  // previous group above the current one
+
+  // LABELS
+  localparam logic [3:0] LABEL_REQ_HS   = 4'd0;
+  localparam logic [3:0] LABEL_RSP_HS   = 4'd1;
+  localparam logic [3:0] LABEL_FINISHED = 4'd2;
+  localparam logic [3:0] LABEL_KEY      = 4'd3;
+  localparam logic [3:0] LABEL_IV       = 4'd4;
+  localparam logic [3:0] LABEL_DERIVED  = 4'd5;
+  localparam logic [3:0] LABEL_REQ_APP  = 4'd6;
+  localparam logic [3:0] LABEL_RSP_APP  = 4'd7;
+  localparam logic [3:0] LABEL_EXPORT   = 4'd8;
+  localparam logic [3:0] LABEL_UPDATE   = 4'd9;
+
+  function automatic logic [4:0] label_length(input logic [3:0] label);
+    case (label)
+      LABEL_REQ_HS:   return 5'd11;
+      LABEL_RSP_HS:   return 5'd11;
+      LABEL_FINISHED: return 5'd8;
+      LABEL_KEY:      return 5'd3;
+      LABEL_IV:       return 5'd2;
+      LABEL_DERIVED:  return 5'd7;
+      LABEL_REQ_APP:  return 5'd12;
+      LABEL_RSP_APP:  return 5'd12;
+      LABEL_EXPORT:   return 5'd10;
+      default:        return 5'd11;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] label_byte(input logic [3:0] label, input logic [4:0] position);
+    logic [95:0] text;
+    case (label)
+      LABEL_REQ_HS:   text = 96'("req hs data");
+      LABEL_RSP_HS:   text = 96'("rsp hs data");
+      LABEL_FINISHED: text = 96'("finished");
+      LABEL_KEY:      text = 96'("key");
+      LABEL_IV:       text = 96'("iv");
+      LABEL_DERIVED:  text = 96'("derived");
+      LABEL_REQ_APP:  text = 96'("req app data");
+      LABEL_RSP_APP:  text = 96'("rsp app data");
+      LABEL_EXPORT:   text = 96'("exp master");
+      default:        text = 96'("traffic upd");
+    endcase
+    return text[8*(label_length(label) - 5'd1 - position) +: 8];
+  endfunction
+
+  // SIGNING CONTEXT STRINGS
+  function automatic logic [5:0] sign_context_length(input logic [1:0] index);
+    case (index)
+      2'd0:    return 6'd34;
+      2'd1:    return 6'd24;
+      default: return 6'd32;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] sign_context_byte(input logic [1:0] index, input logic [5:0] position);
+    logic [271:0] text;
+    case (index)
+      2'd0:    text = 272'("responder-key_exchange_rsp signing");
+      2'd1:    text = 272'("requester-finish signing");
+      default: text = 272'("responder-challenge_auth signing");
+    endcase
+    return text[8*(sign_context_length(index) - 6'd1 - position) +: 8];
+  endfunction
+
+  localparam logic [127:0] SIGN_PREFIX = "dmtf-spdm-v1.2.*";
+
+  function automatic logic [63:0] byte_swap(input logic [63:0] value);
+    for (int i = 0; i < 8; i++) begin
+      byte_swap[8*i +: 8] = value[8*(7-i) +: 8];
+    end
+  endfunction
+
+  // MACRO PROGRAMS
+  typedef enum logic [3:0] {
+    M_END,
+    M_KEYSET,
+    M_HMAC,
+    M_COPY,
+    M_EVENT,
+    M_SIGN,
+    M_CTX_INIT,
+    M_UPDATE,
+    M_FINAL
+  } macro_kind_t;
+
+  typedef enum logic [3:0] {
+    MSG_IPAD,
+    MSG_OPAD,
+    MSG_ECDHE,
+    MSG_ZERO,
+    MSG_TH,
+    MSG_OUTER,
+    MSG_INFO,
+    MSG_SIGN,
+    MSG_UPDATE,
+    MSG_FINAL
+  } message_t;
+
+  typedef enum logic [2:0] {
+    D_SECRET,
+    D_KEY,
+    D_GROUP,
+    D_BANK,
+    D_COMPARE
+  } dest_t;
+
+  typedef struct packed {
+    macro_kind_t kind;
+    logic        zero_key;
+    logic [6:0]  key_offset;
+    message_t    message;
+    logic [3:0]  label;
+    logic        with_th;
+    logic [7:0]  out_length;
+    dest_t       dest;
+    logic [6:0]  dest_offset;
+  } macro_t;
+
+  function automatic macro_t plain(input macro_kind_t kind);
+    macro_t m;
+    m = '0;
+    m.kind = kind;
+    return m;
+  endfunction
+
+  function automatic macro_t keyset(input logic zero_key, input logic [6:0] key_offset);
+    macro_t m;
+    m = plain(M_KEYSET);
+    m.zero_key = zero_key;
+    m.key_offset = key_offset;
+    return m;
+  endfunction
+
+  function automatic macro_t hmac(input message_t message, input dest_t dest, input logic [6:0] dest_offset);
+    macro_t m;
+    m = plain(M_HMAC);
+    m.message = message;
+    m.dest = dest;
+    m.dest_offset = dest_offset;
+    return m;
+  endfunction
+
+  function automatic macro_t expand(input logic [3:0] label, input logic with_th, input logic [7:0] out_length,
+                                    input dest_t dest, input logic [6:0] dest_offset);
+    macro_t m;
+    m = hmac(MSG_INFO, dest, dest_offset);
+    m.label = label;
+    m.with_th = with_th;
+    m.out_length = out_length;
+    return m;
+  endfunction
+
+  function automatic macro_t macro_at(input logic [7:0] opcode, input logic [3:0] pc, input logic direction);
+    logic [6:0] secret_step;
+    logic [6:0] group_step;
+    secret_step = direction ? 7'd6 : 7'd0;
+    group_step  = direction ? 7'd8 : 7'd0;
+    macro_at = plain(M_END);
+    case (opcode)
+      OP_HASH_INIT: begin
+        if (pc == 4'd0) macro_at = plain(M_CTX_INIT);
+      end
+      OP_HASH_UPDATE: begin
+        if (pc == 4'd0) macro_at = plain(M_UPDATE);
+      end
+      OP_HASH_FINAL: begin
+        if (pc == 4'd0) macro_at = plain(M_FINAL);
+      end
+      OP_SIGN_DIGEST: begin
+        if (pc == 4'd0) macro_at = plain(M_SIGN);
+      end
+      OP_DERIVE_HS: begin
+        case (pc)
+          4'd0:  macro_at = keyset(1'b1, 7'd0);
+          4'd1:  macro_at = hmac(MSG_ECDHE, D_SECRET, KS_HS);
+          4'd2:  macro_at = keyset(1'b0, KS_HS);
+          4'd3:  macro_at = expand(LABEL_REQ_HS, 1'b1, 8'd48, D_SECRET, KS_REQ_HS);
+          4'd4:  macro_at = expand(LABEL_RSP_HS, 1'b1, 8'd48, D_SECRET, KS_RSP_HS);
+          4'd5:  macro_at = keyset(1'b0, KS_REQ_HS);
+          4'd6:  macro_at = expand(LABEL_FINISHED, 1'b0, 8'd48, D_SECRET, KS_REQ_FIN);
+          4'd7:  macro_at = expand(LABEL_KEY, 1'b0, 8'd32, D_KEY, 7'd0);
+          4'd8:  macro_at = expand(LABEL_IV, 1'b0, 8'd12, D_GROUP, KS_REQ_GROUP);
+          4'd9:  macro_at = keyset(1'b0, KS_RSP_HS);
+          4'd10: macro_at = expand(LABEL_FINISHED, 1'b0, 8'd48, D_SECRET, KS_RSP_FIN);
+          4'd11: macro_at = expand(LABEL_KEY, 1'b0, 8'd32, D_KEY, 7'd0);
+          4'd12: macro_at = expand(LABEL_IV, 1'b0, 8'd12, D_GROUP, KS_RSP_GROUP);
+          4'd13: macro_at = plain(M_EVENT);
+          default: ;
+        endcase
+      end
+      OP_DERIVE_DATA: begin
+        case (pc)
+          4'd0:  macro_at = keyset(1'b0, KS_HS);
+          4'd1:  macro_at = expand(LABEL_DERIVED, 1'b0, 8'd48, D_SECRET, KS_SALT);
+          4'd2:  macro_at = keyset(1'b0, KS_SALT);
+          4'd3:  macro_at = hmac(MSG_ZERO, D_SECRET, KS_MASTER);
+          4'd4:  macro_at = keyset(1'b0, KS_MASTER);
+          4'd5:  macro_at = expand(LABEL_REQ_APP, 1'b1, 8'd48, D_SECRET, KS_REQ_DATA);
+          4'd6:  macro_at = expand(LABEL_RSP_APP, 1'b1, 8'd48, D_SECRET, KS_RSP_DATA);
+          4'd7:  macro_at = expand(LABEL_EXPORT, 1'b1, 8'd48, D_SECRET, KS_EXPORT);
+          4'd8:  macro_at = keyset(1'b0, KS_REQ_DATA);
+          4'd9:  macro_at = expand(LABEL_KEY, 1'b0, 8'd32, D_KEY, 7'd0);
+          4'd10: macro_at = expand(LABEL_IV, 1'b0, 8'd12, D_GROUP, KS_REQ_GROUP);
+          4'd11: macro_at = keyset(1'b0, KS_RSP_DATA);
+          4'd12: macro_at = expand(LABEL_KEY, 1'b0, 8'd32, D_KEY, 7'd0);
+          4'd13: macro_at = expand(LABEL_IV, 1'b0, 8'd12, D_GROUP, KS_RSP_GROUP);
+          4'd14: macro_at = plain(M_EVENT);
+          default: ;
+        endcase
+      end
+      OP_KEY_UPDATE: begin
+        case (pc)
+          4'd0: begin
+            macro_at = plain(M_COPY);
+            macro_at.dest_offset = KS_REQ_GROUP + group_step;
+          end
+          4'd1:  macro_at = keyset(1'b0, KS_REQ_DATA + secret_step);
+          4'd2:  macro_at = expand(LABEL_UPDATE, 1'b0, 8'd48, D_SECRET, KS_REQ_DATA + secret_step);
+          4'd3:  macro_at = keyset(1'b0, KS_REQ_DATA + secret_step);
+          4'd4:  macro_at = expand(LABEL_KEY, 1'b0, 8'd32, D_KEY, 7'd0);
+          4'd5:  macro_at = expand(LABEL_IV, 1'b0, 8'd12, D_GROUP, KS_REQ_GROUP + group_step);
+          4'd6:  macro_at = plain(M_EVENT);
+          default: ;
+        endcase
+      end
+      OP_VERIFY_WRITE: begin
+        case (pc)
+          4'd0:  macro_at = keyset(1'b0, KS_REQ_FIN + secret_step);
+          4'd1:  macro_at = hmac(MSG_TH, D_BANK, 7'd0);
+          default: ;
+        endcase
+      end
+      OP_VERIFY_CHECK: begin
+        case (pc)
+          4'd0:  macro_at = keyset(1'b0, KS_REQ_FIN + secret_step);
+          4'd1:  macro_at = hmac(MSG_TH, D_COMPARE, 7'd0);
+          default: ;
+        endcase
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // PHASES
+  typedef enum logic [4:0] {
+    P_IDLE,
+    P_DECODE,
+    P_SHA_INIT,
+    P_LOAD_LENGTH,
+    P_LOAD_STATE,
+    P_MESSAGE,
+    P_SAVE_STATE,
+    P_SAVE_DIGEST,
+    P_STORE_SECRET,
+    P_KEY_CAPTURE,
+    P_GROUP_WRITE,
+    P_GROUP_COPY,
+    P_BANK_WRITE,
+    P_BANK_COMPARE,
+    P_ADD_LENGTH,
+    P_WRITE_LENGTH,
+    P_EVENT,
+    P_SKIP,
+    P_FINISH
+  } phase_t;
+
+  // COMMAND REGISTERS
+  logic [7:0]  opcode;
+  logic        session;
+  logic        direction;
+  logic [1:0]  context_index;
+  logic [1:0]  bank;
+  logic [11:0] offset;
+  logic [12:0] length;
+  logic [11:0] offset2;
+  logic        write_digest;  // HASH_FINAL also writes the digest into a bank
+  logic [1:0]  bank2;
+  logic [7:0]  version_copy;
+
+  phase_t      phase;
+  logic [3:0]  macro_pc;
+  logic [2:0]  step;
+  macro_t      macro;
+  logic [7:0]  phase_address;
+  message_t    message;
+  logic [3:0]  word_count;
+  logic [3:0]  return_count;
+  logic        mismatch;
+
+  logic [7:0]  session_base;
+  logic [7:0]  context_base;
+
+  assign session_base = session ? 8'h70 : 8'h00;
+  assign context_base = {1'b0, context_index, 5'd0};
+  assign macro        = macro_at(opcode, macro_pc, direction);
+
+  macro_t first_macro;  // an opcode without a program is refused
+
+  assign first_macro = macro_at(opcode, 4'd0, 1'b0);
+
+  // MICRO STEPS
+  phase_t      micro_phase;
+  logic [7:0]  micro_address;
+  message_t    micro_message;
+  logic        micro_last;
+
+  always_comb begin
+    micro_phase   = P_FINISH;
+    micro_address = '0;
+    micro_message = MSG_IPAD;
+    micro_last    = 1'b1;
+    case (macro.kind)
+      M_KEYSET: begin
+        micro_last = (step == 3'd5);
+        case (step)
+          3'd0: micro_phase = P_SHA_INIT;
+          3'd1: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_IPAD;
+          end
+          3'd2: begin
+            micro_phase   = P_SAVE_STATE;
+            micro_address = CS_IPAD;
+          end
+          3'd3: micro_phase = P_SHA_INIT;
+          3'd4: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_OPAD;
+          end
+          default: begin
+            micro_phase   = P_SAVE_STATE;
+            micro_address = CS_OPAD;
+          end
+        endcase
+      end
+      M_HMAC: begin
+        micro_last = (step == 3'd5);
+        case (step)
+          3'd0: begin
+            micro_phase   = P_LOAD_STATE;
+            micro_address = CS_IPAD;
+          end
+          3'd1: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = macro.message;
+          end
+          3'd2: begin
+            micro_phase   = P_SAVE_DIGEST;
+            micro_address = CS_INNER;
+          end
+          3'd3: begin
+            micro_phase   = P_LOAD_STATE;
+            micro_address = CS_OPAD;
+          end
+          3'd4: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_OUTER;
+          end
+          default: begin
+            micro_address = session_base + {1'b0, macro.dest_offset};
+            case (macro.dest)
+              D_SECRET:  micro_phase = P_STORE_SECRET;
+              D_KEY:     micro_phase = P_KEY_CAPTURE;
+              D_GROUP:   micro_phase = P_GROUP_WRITE;
+              D_BANK:    micro_phase = P_BANK_WRITE;
+              default:   micro_phase = P_BANK_COMPARE;
+            endcase
+          end
+        endcase
+      end
+      M_COPY: begin
+        micro_phase   = P_GROUP_COPY;
+        micro_address = session_base + {1'b0, macro.dest_offset};
+      end
+      M_EVENT: begin
+        micro_phase = P_EVENT;
+      end
+      M_SIGN: begin
+        micro_last = (step == 3'd2);
+        case (step)
+          3'd0: micro_phase = P_SHA_INIT;
+          3'd1: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_SIGN;
+          end
+          default: begin
+            micro_phase   = P_SAVE_DIGEST;
+            micro_address = CS_SIGN;
+          end
+        endcase
+      end
+      M_CTX_INIT: begin
+        micro_last = (step == 3'd2);
+        case (step)
+          3'd0: micro_phase = P_SHA_INIT;
+          3'd1: begin
+            micro_phase   = P_SAVE_STATE;
+            micro_address = context_base;
+          end
+          default: begin
+            micro_phase   = P_WRITE_LENGTH;
+            micro_address = context_base + 8'h18;
+          end
+        endcase
+      end
+      M_UPDATE: begin
+        micro_last = (step == 3'd5);
+        case (step)
+          3'd0: begin
+            micro_phase   = P_LOAD_LENGTH;
+            micro_address = context_base + 8'h18;
+          end
+          3'd1: begin
+            micro_phase   = P_LOAD_STATE;
+            micro_address = context_base;
+          end
+          3'd2: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_UPDATE;
+          end
+          3'd3: begin
+            micro_phase   = P_SAVE_STATE;
+            micro_address = context_base;
+          end
+          3'd4: micro_phase = P_ADD_LENGTH;
+          default: begin
+            micro_phase   = P_WRITE_LENGTH;
+            micro_address = context_base + 8'h18;
+          end
+        endcase
+      end
+      M_FINAL: begin
+        micro_last = (step == 3'd4);
+        case (step)
+          3'd0: begin
+            micro_phase   = P_LOAD_LENGTH;
+            micro_address = context_base + 8'h18;
+          end
+          3'd1: begin
+            micro_phase   = P_LOAD_STATE;
+            micro_address = context_base;
+          end
+          3'd2: begin
+            micro_phase   = P_MESSAGE;
+            micro_message = MSG_FINAL;
+          end
+          3'd3: begin
+            micro_phase   = P_SAVE_DIGEST;
+            micro_address = CS_TH + {4'd0, session, 3'd0};
+          end
+          default: begin
+            if (write_digest) begin
+              micro_phase = P_BANK_WRITE;
+            end else begin
+              micro_phase = P_SKIP;
+            end
+          end
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  // SHA ENGINE
+  logic        sha_init;
+  logic        sha_load_valid;
+  logic [2:0]  sha_load_index;
+  logic        sha_start;
+  logic        sha_msg_valid;
+  logic [63:0] sha_msg_data;
+  logic        sha_msg_ready;
+  logic        sha_done;
+  logic        sha_busy;
+  logic [2:0]  state_index;
+  logic [63:0] state_word;
+  logic [63:0] digest_word;
+
+  assign digest_word = byte_swap(state_word);
+
+  sse_sha384 u_sha (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .init        (sha_init),
+    .load_valid  (sha_load_valid),
+    .load_index  (sha_load_index),
+    .load_data   (cs_rdata),
+    .start       (sha_start),
+    .msg_valid   (sha_msg_valid),
+    .msg_data    (sha_msg_data),
+    .msg_ready   (sha_msg_ready),
+    .done        (sha_done),
+    .busy        (sha_busy),
+    .state_index (state_index),
+    .state_word  (state_word)
+  );
+
+  // MESSAGE SEGMENTS
+  // Each message is up to three data segments, then 0x80, the zero fill and
+  // the bit length. A segment of length zero is skipped.
+  typedef enum logic [2:0] {
+    S_NONE,
+    S_FILL,
+    S_CONST,
+    S_KS,
+    S_CS,
+    S_BANK,
+    S_LENGTH
+  } segment_t;
+
+  logic [2:0]  segment_index;
+  logic        segment_active;
+  segment_t    segment_type;
+  logic [12:0] segment_remaining;
+  logic [7:0]  segment_address;
+  logic [7:0]  segment_value;
+  logic [6:0]  segment_position;
+  logic        segments_done;
+  logic        read_outstanding;
+  logic [3:0]  read_bytes;
+  logic        bank_started;
+
+  logic [63:0] pad_total;       // message length for the padding
+  logic [9:0]  sha_words;       // words of the message that go to the engine
+  logic [9:0]  out_word_index;
+  logic        block_open;
+  logic [63:0] context_length;
+  logic [6:0]  partial_length;
+  logic [4:0]  info_length;
+
+  assign partial_length = context_length[6:0];
+  assign info_length    = 5'd10 + label_length(macro.label);
+
+  segment_t    next_type;
+  logic [12:0] next_count;
+  logic [7:0]  next_address;
+  logic [7:0]  next_value;
+  logic        padded;
+  logic [7:0]  pad_byte;
+
+  assign padded   = (message != MSG_IPAD) && (message != MSG_OPAD) && (message != MSG_UPDATE);
+  assign pad_byte = (message == MSG_IPAD) ? 8'h36 : 8'h5c;
+
+  always_comb begin
+    next_type    = S_NONE;
+    next_count   = '0;
+    next_address = '0;
+    next_value   = '0;
+    case (segment_index)
+      3'd0: begin
+        case (message)
+          MSG_IPAD, MSG_OPAD: begin
+            next_type    = S_KS;
+            next_count   = 13'd48;
+            if (macro.zero_key) begin
+              next_type = S_FILL;
+            end
+            next_address = session_base + {1'b0, macro.key_offset};
+            next_value   = pad_byte;
+          end
+          MSG_ECDHE: begin
+            next_type    = S_KS;
+            next_count   = 13'd48;
+            next_address = session_base + {1'b0, KS_ECDHE};
+          end
+          MSG_ZERO: begin
+            next_type  = S_FILL;
+            next_count = 13'd48;
+          end
+          MSG_TH: begin
+            next_type    = S_CS;
+            next_count   = 13'd48;
+            next_address = CS_TH + {4'd0, session, 3'd0};
+          end
+          MSG_OUTER: begin
+            next_type    = S_CS;
+            next_count   = 13'd48;
+            next_address = CS_INNER;
+          end
+          MSG_INFO: begin
+            next_type  = S_CONST;
+            next_count = {8'd0, info_length};
+          end
+          MSG_SIGN: begin
+            next_type  = S_CONST;
+            next_count = 13'd100;
+          end
+          default: begin
+            next_type    = S_CS;
+            next_count   = {6'd0, partial_length};
+            next_address = context_base + 8'h08;
+          end
+        endcase
+      end
+      3'd1: begin
+        case (message)
+          MSG_IPAD, MSG_OPAD: begin
+            next_type  = S_FILL;
+            next_count = 13'd80;
+            next_value = pad_byte;
+          end
+          MSG_INFO, MSG_SIGN: begin
+            next_type    = S_CS;
+            next_count   = ((message == MSG_SIGN) || macro.with_th) ? 13'd48 : 13'd0;
+            next_address = CS_TH + {4'd0, session, 3'd0};
+          end
+          MSG_UPDATE: begin
+            next_type  = S_BANK;
+            next_count = length;
+          end
+          default: ;
+        endcase
+      end
+      3'd2: begin
+        if (message == MSG_INFO) begin
+          next_type  = S_FILL;
+          next_count = 13'd1;
+          next_value = 8'h01;
+        end
+      end
+      3'd3: begin
+        next_type  = S_FILL;
+        next_count = padded ? 13'd1 : 13'd0;
+        next_value = 8'h80;
+      end
+      3'd4: begin
+        next_type  = S_FILL;
+        next_count = padded ? (13'(7'(7'd111 - pad_total[6:0])) + 13'd8) : 13'd0;
+      end
+      3'd5: begin
+        next_type  = S_LENGTH;
+        next_count = padded ? 13'd8 : 13'd0;
+      end
+      default: ;
+    endcase
+  end
+
+  // CONSTANT BYTES
+  logic [7:0] const_byte;
+  logic [6:0] sign_context_start;
+
+  assign sign_context_start = 7'd100 - {1'b0, sign_context_length(context_index)};
+
+  always_comb begin
+    const_byte = 8'h00;
+    if (message == MSG_SIGN) begin
+      if (segment_position < 7'd64) begin
+        const_byte = SIGN_PREFIX[8*(15 - segment_position[3:0]) +: 8];
+      end else if (segment_position >= sign_context_start) begin
+        const_byte = sign_context_byte(context_index, 6'(segment_position - sign_context_start));
+      end
+    end else begin
+      case (segment_position)
+        7'd0:    const_byte = macro.out_length;
+        7'd1:    const_byte = 8'h00;
+        7'd2:    const_byte = "s";
+        7'd3:    const_byte = "p";
+        7'd4:    const_byte = "d";
+        7'd5:    const_byte = "m";
+        7'd6:    const_byte = 8'h30 + {4'd0, version_copy[7:4]};
+        7'd7:    const_byte = ".";
+        7'd8:    const_byte = 8'h30 + {4'd0, version_copy[3:0]};
+        7'd9:    const_byte = " ";
+        default: const_byte = label_byte(macro.label, 5'(segment_position - 7'd10));
+      endcase
+    end
+  end
+
+  // PACKER
+  // Bytes queue in stream order from bit 0. A store read is issued only while
+  // at most 8 bytes are held, so its data always fits when it returns.
+  logic [127:0] pack_data;
+  logic [4:0]   pack_count;
+  logic         pack_out_valid;
+  logic         pack_pop;
+  logic [4:0]   count_after_pop;
+  logic [127:0] data_after_pop;
+  logic         in_valid;
+  logic         in_ready;
+  logic         in_fire;
+  logic [63:0]  in_data;
+  logic [3:0]   in_bytes;
+  logic [3:0]   chunk_bytes;
+  logic [63:0]  in_masked;
+  logic         to_sha;
+  logic         tail_pop;
+  logic         read_issue;
+  logic         read_granted;
+
+  assign chunk_bytes    = (segment_remaining >= 13'd8) ? 4'd8 : segment_remaining[3:0];
+  assign to_sha         = (out_word_index < sha_words);
+  assign pack_out_valid = (phase == P_MESSAGE) && ((pack_count >= 5'd8) || (segments_done && (pack_count != 5'd0)));
+  assign pack_pop       = (sha_msg_valid && sha_msg_ready) || tail_pop;
+
+  always_comb begin
+    in_valid = 1'b0;
+    in_data  = '0;
+    in_bytes = chunk_bytes;
+    if ((phase == P_MESSAGE) && segment_active) begin
+      case (segment_type)
+        S_FILL: begin
+          in_valid = 1'b1;
+          in_data  = {8{segment_value}};
+        end
+        S_CONST: begin
+          in_valid = 1'b1;
+          in_data  = {56'd0, const_byte};
+          in_bytes = 4'd1;
+        end
+        S_LENGTH: begin
+          in_valid = 1'b1;
+          in_data  = byte_swap({pad_total[60:0], 3'd0});
+          in_bytes = 4'd8;
+        end
+        S_KS: begin
+          in_valid = read_outstanding && ks_rvalid;
+          in_data  = ks_rdata ^ {8{segment_value}};
+          in_bytes = read_bytes;
+        end
+        S_CS: begin
+          in_valid = read_outstanding && cs_rvalid;
+          in_data  = cs_rdata;
+          in_bytes = read_bytes;
+        end
+        S_BANK: begin
+          in_valid = bank_started && rd_valid;
+          in_data  = rd_data;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      in_masked[8*i +: 8] = (4'(i) < in_bytes) ? in_data[8*i +: 8] : 8'h00;
+    end
+  end
+
+  assign count_after_pop = !pack_pop ? pack_count : ((pack_count >= 5'd8) ? pack_count - 5'd8 : 5'd0);
+  assign data_after_pop  = pack_pop ? {64'd0, pack_data[127:64]} : pack_data;
+  assign in_ready        = (count_after_pop <= 5'd8);
+  assign in_fire         = in_valid && in_ready;
+
+  assign read_issue = (phase == P_MESSAGE) && segment_active && ((segment_type == S_KS) || (segment_type == S_CS)) &&
+                      (segment_remaining != 13'd0) && !read_outstanding && (pack_count <= 5'd8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_data  <= '0;
+      pack_count <= '0;
+    end else if (phase == P_FINISH) begin
+      pack_data  <= '0;
+      pack_count <= '0;
+    end else begin
+      pack_data  <= data_after_pop | (in_fire ? ({64'd0, in_masked} << {count_after_pop, 3'd0}) : 128'd0);
+      pack_count <= count_after_pop + (in_fire ? {1'b0, in_bytes} : 5'd0);
+    end
+  end
+
+  // ENGINE FEED
+  assign sha_msg_valid = pack_out_valid && to_sha;
+  assign sha_msg_data  = byte_swap(pack_data[63:0]);
+  assign sha_start     = (phase == P_MESSAGE) && to_sha && !block_open && !sha_busy;
+
+  // STORE PORT REQUESTS
+  // A request is held with the same address and data until it is granted.
+  typedef enum logic [1:0] {
+    CS_NONE,
+    CS_READ,
+    CS_WRITE
+  } cs_request_t;
+
+  cs_request_t cs_held;
+  cs_request_t cs_message_request;
+  logic        ks_read_request;
+
+  always_comb begin
+    cs_message_request = cs_held;
+    if (cs_held == CS_NONE) begin
+      if (read_issue && (segment_type == S_CS)) begin
+        cs_message_request = CS_READ;
+      end else if (pack_out_valid && !to_sha) begin
+        cs_message_request = CS_WRITE;
+      end
+    end
+  end
+
+  assign tail_pop        = (cs_message_request == CS_WRITE) && cs_gnt;
+  assign ks_read_request = read_issue && (segment_type == S_KS);
+  assign read_granted    = ((cs_message_request == CS_READ) && cs_gnt) || (ks_read_request && ks_gnt);
+
+  always_comb begin
+    cs_req   = 1'b0;
+    cs_write = 1'b0;
+    cs_addr  = phase_address + {4'd0, word_count};
+    cs_wdata = '0;
+    cs_lock  = 1'b0;
+    case (phase)
+      P_LOAD_STATE: begin
+        cs_req = (word_count < 4'd8);
+      end
+      P_LOAD_LENGTH: begin
+        cs_req  = (word_count == 4'd0);
+        cs_addr = phase_address;
+      end
+      P_SAVE_STATE: begin
+        cs_req   = (word_count < 4'd8);
+        cs_write = 1'b1;
+        cs_wdata = state_word;
+      end
+      P_SAVE_DIGEST: begin
+        cs_req   = (word_count < 4'd6);
+        cs_write = 1'b1;
+        cs_wdata = digest_word;
+      end
+      P_WRITE_LENGTH: begin
+        cs_req   = (word_count == 4'd0);
+        cs_write = 1'b1;
+        cs_addr  = phase_address;
+        cs_wdata = context_length;
+      end
+      P_MESSAGE: begin
+        cs_req   = (cs_message_request != CS_NONE);
+        cs_write = (cs_message_request == CS_WRITE);
+        cs_addr  = (cs_message_request == CS_WRITE) ? (context_base + 8'h08 + {4'd0, out_word_index[3:0]}) : segment_address;
+        cs_wdata = pack_data[63:0];
+      end
+      default: ;
+    endcase
+  end
+
+  // KEY STORE PORT
+  logic [63:0] key_word [0:3];
+  logic [63:0] copy_word;
+  logic        copy_pending;      // group copy: word read, write not yet issued
+  logic        copy_waiting;      // group copy: read granted, data not yet back
+
+  always_comb begin
+    ks_req   = 1'b0;
+    ks_write = 1'b0;
+    ks_addr  = phase_address + {4'd0, word_count};
+    ks_wdata = '0;
+    ks_lock  = 1'b0;
+    case (phase)
+      P_MESSAGE: begin
+        ks_req  = ks_read_request;
+        ks_addr = segment_address;
+      end
+      P_STORE_SECRET: begin
+        ks_req   = (word_count < 4'd6);
+        ks_write = 1'b1;
+        ks_wdata = digest_word;
+      end
+      P_GROUP_WRITE: begin
+        ks_req   = (word_count < 4'd8);
+        ks_write = 1'b1;
+        ks_lock  = 1'b1;
+        case (word_count)
+          4'd0, 4'd1, 4'd2, 4'd3: ks_wdata = key_word[word_count[1:0]];
+          4'd4:                   ks_wdata = digest_word;
+          4'd5:                   ks_wdata = {32'd0, digest_word[31:0]};
+          default:                ks_wdata = '0;
+        endcase
+      end
+      P_GROUP_COPY: begin
+        ks_req   = (word_count < 4'd8) && !copy_waiting;
+        ks_write = copy_pending;
+        ks_addr  = phase_address + (copy_pending ? {1'b0, KS_PREV_STEP} : 8'd0) + {4'd0, word_count};
+        ks_wdata = copy_word;
+      end
+      default: ;
+    endcase
+  end
+
+  // STATE WORD SELECT
+  always_comb begin
+    if (phase == P_GROUP_WRITE) begin
+      state_index = (word_count == 4'd5) ? 3'd1 : 3'd0;
+    end else begin
+      state_index = word_count[2:0];
+    end
+  end
+
+  // ENGINE CONTROL
+  assign sha_init       = ((phase == P_SHA_INIT) && (word_count == 4'd0)) || (phase == P_FINISH);
+  assign sha_load_valid = (phase == P_LOAD_STATE) && cs_rvalid;
+  assign sha_load_index = return_count[2:0];
+
+  // BANK STREAMS
+  assign rd_bank   = bank;
+  assign rd_offset = offset;
+  assign rd_length = (phase == P_BANK_COMPARE) ? 13'd48 : length;
+  assign rd_start  = ((phase == P_MESSAGE) && segment_active && (segment_type == S_BANK) && !bank_started && !rd_busy) ||
+                     ((phase == P_BANK_COMPARE) && (word_count == 4'd0) && !bank_started && !rd_busy);
+  assign rd_ready  = ((phase == P_MESSAGE) && segment_active && (segment_type == S_BANK) && bank_started && in_ready) ||
+                     ((phase == P_BANK_COMPARE) && bank_started && (word_count < 4'd6));
+
+  assign wr_bank   = (opcode == OP_HASH_FINAL) ? bank2 : bank;
+  assign wr_offset = (opcode == OP_HASH_FINAL) ? offset2 : offset;
+  assign wr_length = 13'd48;
+  assign wr_start  = (phase == P_BANK_WRITE) && !bank_started && !wr_busy;
+  assign wr_valid  = (phase == P_BANK_WRITE) && bank_started && (word_count < 4'd6);
+  assign wr_data   = digest_word;
+
+  // PHASE COMPLETION
+  logic phase_complete;
+  logic message_complete;
+
+  assign message_complete = segments_done && (pack_count == 5'd0) && !to_sha && !block_open && !sha_busy &&
+                            (cs_held == CS_NONE);
+
+  always_comb begin
+    case (phase)
+      P_SHA_INIT:     phase_complete = (word_count != 4'd0) && !sha_busy;
+      P_LOAD_LENGTH:  phase_complete = (word_count != 4'd0) && cs_rvalid;
+      P_LOAD_STATE:   phase_complete = (return_count == 4'd7) && cs_rvalid;
+      P_MESSAGE:      phase_complete = message_complete;
+      P_SAVE_STATE:   phase_complete = (word_count == 4'd7) && cs_gnt;
+      P_SAVE_DIGEST:  phase_complete = (word_count == 4'd5) && cs_gnt;
+      P_STORE_SECRET: phase_complete = (word_count == 4'd5) && ks_gnt;
+      P_KEY_CAPTURE:  phase_complete = (word_count == 4'd3);
+      P_GROUP_WRITE:  phase_complete = (word_count == 4'd7) && ks_gnt;
+      P_GROUP_COPY:   phase_complete = (word_count == 4'd7) && copy_pending && ks_gnt;
+      P_BANK_WRITE:   phase_complete = (word_count == 4'd6) && !wr_busy;
+      P_BANK_COMPARE: phase_complete = (word_count == 4'd6);
+      P_WRITE_LENGTH: phase_complete = cs_gnt;
+      default:        phase_complete = 1'b1;
+    endcase
+  end
+
+  // SEQUENCER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase         <= P_IDLE;
+      macro_pc      <= '0;
+      step          <= '0;
+      phase_address <= '0;
+      message       <= MSG_IPAD;
+      word_count    <= '0;
+      return_count  <= '0;
+      opcode        <= '0;
+      session       <= 1'b0;
+      direction     <= 1'b0;
+      context_index <= '0;
+      bank          <= '0;
+      offset        <= '0;
+      length        <= '0;
+      offset2       <= '0;
+      write_digest  <= 1'b0;
+      bank2         <= '0;
+      version_copy  <= '0;
+      cmd_busy      <= 1'b0;
+      cmd_done      <= 1'b0;
+      cmd_status    <= STATUS_OK;
+      key_event     <= 1'b0;
+      mismatch      <= 1'b0;
+    end else begin
+      cmd_done  <= 1'b0;
+      key_event <= 1'b0;
+
+      case (phase)
+        P_IDLE: begin
+          if (cmd_start) begin
+            opcode        <= cmd_opcode;
+            session       <= cmd_session;
+            direction     <= cmd_direction;
+            context_index <= cmd_index[1:0];
+            bank          <= cmd_bank;
+            offset        <= cmd_offset;
+            length        <= cmd_length;
+            offset2       <= cmd_offset2;
+            write_digest  <= (cmd_length2 == 13'd48);
+            bank2         <= cmd_bank2;
+            version_copy  <= version;
+            cmd_busy      <= 1'b1;
+            cmd_status    <= STATUS_OK;
+            mismatch      <= 1'b0;
+            macro_pc      <= '0;
+            step          <= '0;
+            phase         <= P_DECODE;
+          end
+        end
+
+        P_DECODE: begin
+          phase         <= micro_phase;
+          phase_address <= micro_address;
+          message       <= micro_message;
+          word_count    <= '0;
+          return_count  <= '0;
+        end
+
+        P_FINISH: begin
+          cmd_busy <= 1'b0;
+          cmd_done <= 1'b1;
+          if (first_macro.kind == M_END) begin
+            cmd_status <= STATUS_BAD_ARG;
+          end else if (mismatch) begin
+            cmd_status <= STATUS_MISMATCH;
+          end
+          mismatch <= 1'b0;
+          phase    <= P_IDLE;
+        end
+
+        default: begin
+          // per-phase counters
+          case (phase)
+            P_SHA_INIT:     word_count <= 4'd1;
+            P_LOAD_LENGTH:  if (cs_gnt) word_count <= 4'd1;
+            P_LOAD_STATE: begin
+              if (cs_req && cs_gnt) word_count <= word_count + 4'd1;
+              if (cs_rvalid) return_count <= return_count + 4'd1;
+            end
+            P_SAVE_STATE, P_SAVE_DIGEST, P_WRITE_LENGTH: begin
+              if (cs_req && cs_gnt) word_count <= word_count + 4'd1;
+            end
+            P_STORE_SECRET, P_GROUP_WRITE: begin
+              if (ks_req && ks_gnt) word_count <= word_count + 4'd1;
+            end
+            P_GROUP_COPY: begin
+              if (copy_pending && ks_gnt) word_count <= word_count + 4'd1;
+            end
+            P_KEY_CAPTURE: word_count <= word_count + 4'd1;
+            P_BANK_WRITE: begin
+              if (wr_valid && wr_ready) word_count <= word_count + 4'd1;
+            end
+            P_BANK_COMPARE: begin
+              if (rd_ready && rd_valid) begin
+                word_count <= word_count + 4'd1;
+                if (rd_data != digest_word) mismatch <= 1'b1;
+              end
+            end
+            P_EVENT: key_event <= 1'b1;
+            default: ;
+          endcase
+
+          if (phase_complete) begin
+            phase <= P_DECODE;
+            if (micro_last) begin
+              macro_pc <= macro_pc + 4'd1;
+              step     <= '0;
+            end else begin
+              step <= step + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign key_event_session   = session;
+  assign key_event_direction = direction;
+  assign key_event_both      = (opcode == OP_DERIVE_HS) || (opcode == OP_DERIVE_DATA);
+  assign key_event_keep_prev = (opcode == OP_KEY_UPDATE);
+
+  // MESSAGE CONTROL
+  logic [12:0] update_total;
+  logic [63:0] message_total;
+
+  assign update_total = {6'd0, partial_length} + length;
+
+  always_comb begin
+    case (micro_message)
+      MSG_INFO:  message_total = 64'd139 + {59'd0, label_length(macro.label)} + (macro.with_th ? 64'd48 : 64'd0);
+      MSG_SIGN:  message_total = 64'd148;
+      MSG_FINAL: message_total = context_length;
+      default:   message_total = 64'd176;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_index     <= '0;
+      segment_active    <= 1'b0;
+      segment_type      <= S_NONE;
+      segment_remaining <= '0;
+      segment_address   <= '0;
+      segment_value     <= '0;
+      segment_position  <= '0;
+      segments_done     <= 1'b0;
+      read_outstanding  <= 1'b0;
+      read_bytes        <= '0;
+      bank_started      <= 1'b0;
+      pad_total         <= '0;
+      sha_words         <= '0;
+      out_word_index    <= '0;
+      block_open        <= 1'b0;
+      cs_held           <= CS_NONE;
+    end else if (phase == P_DECODE) begin
+      segment_index    <= '0;
+      segment_active   <= 1'b0;
+      segments_done    <= 1'b0;
+      read_outstanding <= 1'b0;
+      bank_started     <= 1'b0;
+      out_word_index   <= '0;
+      block_open       <= 1'b0;
+      cs_held          <= CS_NONE;
+      pad_total        <= message_total;
+      case (micro_message)
+        MSG_SIGN:   sha_words <= 10'd32;
+        MSG_UPDATE: sha_words <= {update_total[12:7], 4'd0};
+        MSG_FINAL:  sha_words <= (partial_length <= 7'd111) ? 10'd16 : 10'd32;
+        default:    sha_words <= 10'd16;
+      endcase
+    end else if (phase == P_MESSAGE) begin
+      // next segment
+      if (!segment_active && !segments_done) begin
+        if (segment_index == 3'd6) begin
+          segments_done <= 1'b1;
+        end else begin
+          segment_index <= segment_index + 3'd1;
+          if (next_count != 13'd0) begin
+            segment_active    <= 1'b1;
+            segment_type      <= next_type;
+            segment_remaining <= next_count;
+            segment_address   <= next_address;
+            segment_value     <= next_value;
+            segment_position  <= '0;
+          end
+        end
+      end
+
+      // segment progress
+      if (segment_active) begin
+        if ((segment_type == S_KS) || (segment_type == S_CS)) begin
+          if (read_granted) begin
+            read_outstanding  <= 1'b1;
+            read_bytes        <= chunk_bytes;
+            segment_remaining <= segment_remaining - {9'd0, chunk_bytes};
+            segment_address   <= segment_address + 8'd1;
+          end else if (in_fire) begin
+            read_outstanding <= 1'b0;
+            if (segment_remaining == 13'd0) begin
+              segment_active <= 1'b0;
+            end
+          end
+        end else if (in_fire) begin
+          segment_remaining <= segment_remaining - {9'd0, in_bytes};
+          segment_position  <= segment_position + 7'd1;
+          if (segment_remaining == {9'd0, in_bytes}) begin
+            segment_active <= 1'b0;
+            bank_started   <= 1'b0;
+          end
+        end
+        if (rd_start && (phase == P_MESSAGE)) begin
+          bank_started <= 1'b1;
+        end
+      end
+
+      // output words
+      if (pack_pop) begin
+        out_word_index <= out_word_index + 10'd1;
+      end
+      if (sha_start) begin
+        block_open <= 1'b1;
+      end else if (sha_msg_valid && sha_msg_ready && (out_word_index[3:0] == 4'd15)) begin
+        block_open <= 1'b0;
+      end
+
+      if (cs_gnt) begin
+        cs_held <= CS_NONE;
+      end else begin
+        cs_held <= cs_message_request;
+      end
+    end else if ((phase == P_BANK_WRITE) && wr_start) begin
+      bank_started <= 1'b1;
+    end else if ((phase == P_BANK_COMPARE) && rd_start) begin
+      bank_started <= 1'b1;
+    end
+  end
+
+  // CONTEXT LENGTH
+  logic [63:0] length_sum;
+
+  sse_sha_adder #(
+    .BRENT_KUNG (1'b1)
+  ) u_length_adder (
+    .a   (context_length),
+    .b   ({51'd0, length}),
+    .sum (length_sum)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_length <= '0;
+    end else if ((phase == P_IDLE) && cmd_start) begin
+      context_length <= '0;
+    end else if ((phase == P_LOAD_LENGTH) && cs_rvalid) begin
+      context_length <= cs_rdata;
+    end else if (phase == P_ADD_LENGTH) begin
+      context_length <= length_sum;
+    end
+  end
+
+  // SECRETS
+  // The traffic key, the copied group word and the compare result are
+  // cleared at the end of every command.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_word    <= '0;
+      copy_pending <= 1'b0;
+      copy_waiting <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        key_word[i] <= '0;
+      end
+    end else if (phase == P_FINISH) begin
+      copy_word    <= '0;
+      copy_pending <= 1'b0;
+      copy_waiting <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        key_word[i] <= '0;
+      end
+    end else begin
+      if (phase == P_KEY_CAPTURE) begin
+        key_word[word_count[1:0]] <= digest_word;
+      end
+
+      if (phase == P_GROUP_COPY) begin
+        if (ks_req && ks_gnt && !copy_pending) begin
+          copy_waiting <= 1'b1;
+        end
+        if (copy_waiting && ks_rvalid) begin
+          copy_word    <= ks_rdata;
+          copy_waiting <= 1'b0;
+          copy_pending <= 1'b1;
+        end
+        if (copy_pending && ks_gnt) begin
+          copy_pending <= 1'b0;
+          copy_word    <= '0;
+        end
+      end
+    end
+  end
+
+endmodule

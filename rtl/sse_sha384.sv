@@ -1,0 +1,486 @@
+// SHA-384 block engine, one round per clock.
+module sse_sha384 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_enable,
+  input  logic        init,
+  input  logic        load_valid,
+  input  logic [2:0]  load_index,
+  input  logic [63:0] load_data,
+  input  logic        start,
+  input  logic        msg_valid,
+  input  logic [63:0] msg_data,
+  output logic        msg_ready,
+  output logic        done,
+  output logic        busy,
+  input  logic [2:0]  state_index,
+  output logic [63:0] state_word
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SCRUB,
+    LOAD,
+    PRIME,
+    ROUND,
+    FEED
+  } phase_t;
+
+  phase_t      phase;
+  logic [6:0]  round;
+  logic        advance;
+
+  logic [63:0] state [0:7];    // chaining value H0..H7
+  logic [63:0] a, b, c, e, f, g;
+  logic [63:0] hkw;            // h + K + W of the next round
+  logic [63:0] dhkw;           // d + h + K + W of the next round
+  logic [63:0] k_word;
+  logic [63:0] schedule [0:14];
+  logic [63:0] schedule_next;
+
+  // CONTROL
+  // msg_ready is a flop of its own because it selects the word of 65
+  // registers and sits at the head of the next-round sums.
+  assign advance = (phase == LOAD) || (msg_ready ? msg_valid : (phase == ROUND));
+  assign busy    = (phase != IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      msg_ready <= 1'b0;
+    end else if (phase == LOAD) begin
+      msg_ready <= 1'b1;
+    end else if ((phase == ROUND) && advance && (round == 7'd14)) begin
+      msg_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      round <= '0;
+      done  <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (init) begin
+            phase <= SCRUB;
+          end else if (start) begin
+            phase <= LOAD;
+          end
+        end
+        SCRUB: begin
+          phase <= IDLE;
+        end
+        LOAD: begin
+          phase <= PRIME;
+        end
+        PRIME: begin
+          round <= '0;
+          if (msg_valid) begin
+            phase <= ROUND;
+          end
+        end
+        ROUND: begin
+          if (advance) begin
+            round <= round + 7'd1;
+            if (round == 7'd79) begin
+              phase <= FEED;
+            end
+          end
+        end
+        FEED: begin
+          phase <= IDLE;
+          done  <= 1'b1;
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ROUND CONSTANTS
+  logic [6:0]  k_index;
+  logic [63:0] k_rom;
+
+  always_comb begin
+    case (phase)
+      LOAD:    k_index = 7'd0;
+      PRIME:   k_index = 7'd1;
+      default: k_index = round + 7'd2;
+    endcase
+  end
+
+  always_comb begin
+    case (k_index)
+      7'd0 : k_rom = 64'h428a2f98d728ae22;
+      7'd1 : k_rom = 64'h7137449123ef65cd;
+      7'd2 : k_rom = 64'hb5c0fbcfec4d3b2f;
+      7'd3 : k_rom = 64'he9b5dba58189dbbc;
+      7'd4 : k_rom = 64'h3956c25bf348b538;
+      7'd5 : k_rom = 64'h59f111f1b605d019;
+      7'd6 : k_rom = 64'h923f82a4af194f9b;
+      7'd7 : k_rom = 64'hab1c5ed5da6d8118;
+      7'd8 : k_rom = 64'hd807aa98a3030242;
+      7'd9 : k_rom = 64'h12835b0145706fbe;
+      7'd10: k_rom = 64'h243185be4ee4b28c;
+      7'd11: k_rom = 64'h550c7dc3d5ffb4e2;
+      7'd12: k_rom = 64'h72be5d74f27b896f;
+      7'd13: k_rom = 64'h80deb1fe3b1696b1;
+      7'd14: k_rom = 64'h9bdc06a725c71235;
+      7'd15: k_rom = 64'hc19bf174cf692694;
+      7'd16: k_rom = 64'he49b69c19ef14ad2;
+      7'd17: k_rom = 64'hefbe4786384f25e3;
+      7'd18: k_rom = 64'h0fc19dc68b8cd5b5;
+      7'd19: k_rom = 64'h240ca1cc77ac9c65;
+      7'd20: k_rom = 64'h2de92c6f592b0275;
+      7'd21: k_rom = 64'h4a7484aa6ea6e483;
+      7'd22: k_rom = 64'h5cb0a9dcbd41fbd4;
+      7'd23: k_rom = 64'h76f988da831153b5;
+      7'd24: k_rom = 64'h983e5152ee66dfab;
+      7'd25: k_rom = 64'ha831c66d2db43210;
+      7'd26: k_rom = 64'hb00327c898fb213f;
+      7'd27: k_rom = 64'hbf597fc7beef0ee4;
+      7'd28: k_rom = 64'hc6e00bf33da88fc2;
+      7'd29: k_rom = 64'hd5a79147930aa725;
+      7'd30: k_rom = 64'h06ca6351e003826f;
+      7'd31: k_rom = 64'h142929670a0e6e70;
+      7'd32: k_rom = 64'h27b70a8546d22ffc;
+      7'd33: k_rom = 64'h2e1b21385c26c926;
+      7'd34: k_rom = 64'h4d2c6dfc5ac42aed;
+      7'd35: k_rom = 64'h53380d139d95b3df;
+      7'd36: k_rom = 64'h650a73548baf63de;
+      7'd37: k_rom = 64'h766a0abb3c77b2a8;
+      7'd38: k_rom = 64'h81c2c92e47edaee6;
+      7'd39: k_rom = 64'h92722c851482353b;
+      7'd40: k_rom = 64'ha2bfe8a14cf10364;
+      7'd41: k_rom = 64'ha81a664bbc423001;
+      7'd42: k_rom = 64'hc24b8b70d0f89791;
+      7'd43: k_rom = 64'hc76c51a30654be30;
+      7'd44: k_rom = 64'hd192e819d6ef5218;
+      7'd45: k_rom = 64'hd69906245565a910;
+      7'd46: k_rom = 64'hf40e35855771202a;
+      7'd47: k_rom = 64'h106aa07032bbd1b8;
+      7'd48: k_rom = 64'h19a4c116b8d2d0c8;
+      7'd49: k_rom = 64'h1e376c085141ab53;
+      7'd50: k_rom = 64'h2748774cdf8eeb99;
+      7'd51: k_rom = 64'h34b0bcb5e19b48a8;
+      7'd52: k_rom = 64'h391c0cb3c5c95a63;
+      7'd53: k_rom = 64'h4ed8aa4ae3418acb;
+      7'd54: k_rom = 64'h5b9cca4f7763e373;
+      7'd55: k_rom = 64'h682e6ff3d6b2b8a3;
+      7'd56: k_rom = 64'h748f82ee5defb2fc;
+      7'd57: k_rom = 64'h78a5636f43172f60;
+      7'd58: k_rom = 64'h84c87814a1f0ab72;
+      7'd59: k_rom = 64'h8cc702081a6439ec;
+      7'd60: k_rom = 64'h90befffa23631e28;
+      7'd61: k_rom = 64'ha4506cebde82bde9;
+      7'd62: k_rom = 64'hbef9a3f7b2c67915;
+      7'd63: k_rom = 64'hc67178f2e372532b;
+      7'd64: k_rom = 64'hca273eceea26619c;
+      7'd65: k_rom = 64'hd186b8c721c0c207;
+      7'd66: k_rom = 64'heada7dd6cde0eb1e;
+      7'd67: k_rom = 64'hf57d4f7fee6ed178;
+      7'd68: k_rom = 64'h06f067aa72176fba;
+      7'd69: k_rom = 64'h0a637dc5a2c898a6;
+      7'd70: k_rom = 64'h113f9804bef90dae;
+      7'd71: k_rom = 64'h1b710b35131c471b;
+      7'd72: k_rom = 64'h28db77f523047d84;
+      7'd73: k_rom = 64'h32caab7b40c72493;
+      7'd74: k_rom = 64'h3c9ebe0a15c9bebc;
+      7'd75: k_rom = 64'h431d67c49c100d4c;
+      7'd76: k_rom = 64'h4cc5d4becb3e42b6;
+      7'd77: k_rom = 64'h597f299cfc657e2a;
+      7'd78: k_rom = 64'h5fcb6fab3ad6faec;
+      7'd79: k_rom = 64'h6c44198c4a475817;
+      default: k_rom = '0;
+    endcase
+  end
+
+  // CARRY-SAVE STEP
+  function automatic logic [63:0] csa_sum(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [63:0] csa_carry(input logic [63:0] x, input logic [63:0] y, input logic [63:0] z);
+    return {(x[62:0] & y[62:0]) | (x[62:0] & z[62:0]) | (y[62:0] & z[62:0]), 1'b0};
+  endfunction
+
+  // ROUND FUNCTIONS
+  logic [63:0] big_sigma0;
+  logic [63:0] big_sigma1;
+  logic [63:0] choose;
+  logic [63:0] majority;
+
+  assign big_sigma0 = {a[27:0], a[63:28]} ^ {a[33:0], a[63:34]} ^ {a[38:0], a[63:39]};
+  assign big_sigma1 = {e[13:0], e[63:14]} ^ {e[17:0], e[63:18]} ^ {e[40:0], e[63:41]};
+  assign choose     = (e & f) ^ (~e & g);
+  assign majority   = (a & b) ^ (a & c) ^ (b & c);
+
+  // NEW E
+  logic [63:0] e_sum;
+  logic [63:0] e_carry;
+  logic [63:0] e_new;
+
+  assign e_sum   = csa_sum(dhkw, choose, big_sigma1);
+  assign e_carry = csa_carry(dhkw, choose, big_sigma1);
+
+  sse_sha_adder u_e_adder (
+    .a   (e_sum),
+    .b   (e_carry),
+    .sum (e_new)
+  );
+
+  // NEW A
+  logic [63:0] a_sum1;
+  logic [63:0] a_carry1;
+  logic [63:0] a_sum2;
+  logic [63:0] a_carry2;
+  logic [63:0] a_sum3;
+  logic [63:0] a_carry3;
+  logic [63:0] a_new;
+
+  assign a_sum1   = csa_sum(hkw, choose, big_sigma1);
+  assign a_carry1 = csa_carry(hkw, choose, big_sigma1);
+
+  assign a_sum2   = csa_sum(a_sum1, a_carry1, majority);
+  assign a_carry2 = csa_carry(a_sum1, a_carry1, majority);
+
+  assign a_sum3   = csa_sum(a_sum2, a_carry2, big_sigma0);
+  assign a_carry3 = csa_carry(a_sum2, a_carry2, big_sigma0);
+
+  sse_sha_adder u_a_adder (
+    .a   (a_sum3),
+    .b   (a_carry3),
+    .sum (a_new)
+  );
+
+  // MESSAGE SCHEDULE
+  logic [63:0] word;
+  logic [63:0] small_sigma0;
+  logic [63:0] small_sigma1;
+  logic [63:0] schedule_sum1;
+  logic [63:0] schedule_carry1;
+  logic [63:0] schedule_sum2;
+  logic [63:0] schedule_carry2;
+  logic [63:0] schedule_word;
+
+  assign word = msg_ready ? msg_data : schedule_next;
+
+  assign small_sigma0 = {schedule[1][0], schedule[1][63:1]} ^ {schedule[1][7:0], schedule[1][63:8]} ^ (schedule[1] >> 7);
+  assign small_sigma1 = {schedule[14][18:0], schedule[14][63:19]} ^ {schedule[14][60:0], schedule[14][63:61]} ^ (schedule[14] >> 6);
+
+  assign schedule_sum1   = csa_sum(small_sigma1, schedule[9], small_sigma0);
+  assign schedule_carry1 = csa_carry(small_sigma1, schedule[9], small_sigma0);
+
+  assign schedule_sum2   = csa_sum(schedule_sum1, schedule_carry1, schedule[0]);
+  assign schedule_carry2 = csa_carry(schedule_sum1, schedule_carry1, schedule[0]);
+
+  sse_sha_adder #(
+    .BRENT_KUNG (1'b1)
+  ) u_schedule_adder (
+    .a   (schedule_sum2),
+    .b   (schedule_carry2),
+    .sum (schedule_word)
+  );
+
+  // NEXT ROUND SUMS
+  // Before round 0 the working registers hold round 0 itself, so h and d come
+  // from the chaining value instead of g and c.
+  logic [63:0] h_term;
+  logic [63:0] d_term;
+  logic [63:0] kw_sum;
+  logic [63:0] kw_carry;
+  logic [63:0] dkw_sum;
+  logic [63:0] dkw_carry;
+  logic [63:0] hkw_next;
+  logic [63:0] dhkw_next;
+
+  assign h_term = (phase == PRIME) ? state[7] : g;
+  assign d_term = (phase == PRIME) ? state[3] : c;
+
+  assign kw_sum   = csa_sum(h_term, k_word, word);
+  assign kw_carry = csa_carry(h_term, k_word, word);
+
+  assign dkw_sum   = csa_sum(kw_sum, kw_carry, d_term);
+  assign dkw_carry = csa_carry(kw_sum, kw_carry, d_term);
+
+  sse_sha_adder u_hkw_adder (
+    .a   (kw_sum),
+    .b   (kw_carry),
+    .sum (hkw_next)
+  );
+
+  sse_sha_adder u_dhkw_adder (
+    .a   (dkw_sum),
+    .b   (dkw_carry),
+    .sum (dhkw_next)
+  );
+
+  // CLOCK GATES
+  // The gated groups have no hold path of their own, so each enable is also
+  // the stall of its group.
+  logic working_enable;
+  logic schedule_enable;
+  logic working_clk;
+  logic schedule_clk;
+
+  assign working_enable  = (phase == SCRUB) || (phase == LOAD) || ((phase == ROUND) && advance);
+  assign schedule_enable = advance;
+
+  sse_clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (working_enable),
+    .test_enable (scan_enable),
+    .gclk        (working_clk)
+  );
+
+  sse_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_enable),
+    .test_enable (scan_enable),
+    .gclk        (schedule_clk)
+  );
+
+  // WORKING REGISTERS
+  // After init the scrub phase loads the IV, so no trace of a keyed hash
+  // stays in the working registers.
+  logic load_select;
+
+  assign load_select = (phase == SCRUB) || (phase == LOAD);
+
+  always_ff @(posedge working_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a <= '0;
+      b <= '0;
+      c <= '0;
+      e <= '0;
+      f <= '0;
+      g <= '0;
+    end else if (load_select) begin
+      a <= state[0];
+      b <= state[1];
+      c <= state[2];
+      e <= state[4];
+      f <= state[5];
+      g <= state[6];
+    end else begin
+      a <= a_new;
+      b <= a;
+      c <= b;
+      e <= e_new;
+      f <= e;
+      g <= f;
+    end
+  end
+
+  // SCHEDULE REGISTERS
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hkw           <= '0;
+      dhkw          <= '0;
+      k_word        <= '0;
+      schedule_next <= '0;
+    end else begin
+      hkw           <= hkw_next;
+      dhkw          <= dhkw_next;
+      k_word        <= k_rom;
+      schedule_next <= schedule_word;
+    end
+  end
+
+  for (genvar i = 0; i < 15; i++) begin : g_schedule
+    always_ff @(posedge schedule_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        schedule[i] <= '0;
+      end else if (i == 14) begin
+        schedule[i] <= word;
+      end else begin
+        schedule[i] <= schedule[i+1];
+      end
+    end
+  end
+
+  // FEED-FORWARD
+  // The words that end in b, c and d (f, g and h) pass through a (e) in the
+  // last three rounds, so two adders add them into H one pair per cycle.
+  logic [1:0]  feed_index;
+  logic        feed_active;
+  logic [63:0] feed_a_sum;
+  logic [63:0] feed_e_sum;
+
+  assign feed_active = (phase == FEED) || ((phase == ROUND) && (round >= 7'd77));
+
+  always_comb begin
+    case (round[1:0])
+      2'd1:    feed_index = 2'd3;
+      2'd2:    feed_index = 2'd2;
+      2'd3:    feed_index = 2'd1;
+      default: feed_index = 2'd0;
+    endcase
+    if (phase == FEED) begin
+      feed_index = 2'd0;
+    end
+  end
+
+  sse_sha_adder #(
+    .BRENT_KUNG (1'b1)
+  ) u_feed_a_adder (
+    .a   (state[{1'b0, feed_index}]),
+    .b   (a),
+    .sum (feed_a_sum)
+  );
+
+  sse_sha_adder #(
+    .BRENT_KUNG (1'b1)
+  ) u_feed_e_adder (
+    .a   (state[{1'b1, feed_index}]),
+    .b   (e),
+    .sum (feed_e_sum)
+  );
+
+  // CHAINING VALUE
+  localparam logic [511:0] IV = {
+    64'hcbbb9d5dc1059ed8,
+    64'h629a292a367cd507,
+    64'h9159015a3070dd17,
+    64'h152fecd8f70e5939,
+    64'h67332667ffc00b31,
+    64'h8eb44a8768581511,
+    64'hdb0c2e0d64f98fa7,
+    64'h47b5481dbefa4fa4
+  };
+
+  for (genvar i = 0; i < 8; i++) begin : g_state
+    logic        state_enable;
+    logic        state_clk;
+    logic [63:0] value;
+
+    assign state_enable = init || (load_valid && (load_index == 3'(i))) || (feed_active && (feed_index == 2'(i % 4)));
+
+    sse_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_enable),
+      .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (init) begin
+        value <= IV[64*(7-i) +: 64];
+      end else if (load_valid) begin
+        value <= load_data;
+      end else begin
+        value <= (i < 4) ? feed_a_sum : feed_e_sum;
+      end
+    end
+
+    assign state[i] = value;
+  end
+
+  assign state_word = state[state_index];
+
+endmodule
