@@ -1,0 +1,95 @@
+BUILD ?= build
+THREADS ?= 4
+PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SHELL := /bin/bash
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/sse_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/sse_shift.sdc constraints/sse_interfaces.sdc
+COMMON := flow/common.tcl flow/layer_rc.tcl $(SDC_FILES) $(BUILD)/tech/manifest.txt
+
+TECH := $(BUILD)/tech
+STAGE_ENV = TECH_DIR=$(abspath $(TECH)) STAGE_DIR=$(abspath $(@D)) SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS)
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all tech synth floorplan pdn place ci-flow check-floorplan early clean FORCE
+
+all: place
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes: each stamp holds a hash of
+# them and is rewritten only when that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) | cut -d' ' -f1; echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# TECHNOLOGY
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+KIT_FILES := $(PDK)/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+	$(foreach sram,$(SRAMS),$(PDK)/sg13g2_sram/lef/$(sram).lef \
+		$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(PDK)/sg13g2_sram/lib/$(sram)_$(corner).lib)) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+tech: $(TECH)/manifest.txt
+
+$(TECH)/inputs.sha256: flow/tech_setup.py $(KIT_FILES) FORCE
+	$(call stamp,$(PDK_ROOT) $(FLOW_HOME))
+
+$(TECH)/manifest.txt: $(TECH)/inputs.sha256
+	python3 flow/tech_setup.py $(TECH)
+
+# SYNTHESIS
+synth: $(BUILD)/synth/sse_top.v
+
+$(BUILD)/synth/inputs.sha256: flow/synth.tcl $(RTL_FILES) $(TECH)/manifest.txt FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: give RTL_FILES or design.json"; exit 1; }
+	$(call stamp,$(RTL_FILES))
+
+$(BUILD)/synth/sse_top.v: $(BUILD)/synth/inputs.sha256
+	$(STAGE_ENV) RTL_FILES="$(abspath $(RTL_FILES))" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@tail -n 4 $(@D)/cells.txt
+
+# FLOORPLAN AND POWER GRID
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+pdn: $(BUILD)/pdn/pdn.odb
+
+$(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl $(COMMON) $(BUILD)/synth/sse_top.v FORCE
+	$(call stamp)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	$(STAGE_ENV) NETLIST=$(abspath $(BUILD)/synth/sse_top.v) $(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn/inputs.sha256: flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call stamp)
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/floorplan/floorplan.odb) $(OPENROAD) -log $(@D)/pdn.log flow/pdn.tcl
+
+# PLACEMENT
+place: $(BUILD)/place/place.odb
+
+$(BUILD)/place/inputs.sha256: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(BUILD)/pdn/pdn.odb FORCE
+	$(call stamp)
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/pdn/pdn.odb) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
+
+# CI
+# OpenSTA only warns about a constraint that matches nothing, so the logs are searched for it.
+check-floorplan: $(BUILD)/place/place.odb
+	openroad -no_init -no_splash -exit -python checks/floorplan.py $(BUILD)/place/place.odb
+
+early: $(BUILD)/place/place.odb
+	signoff run signoff/sse.toml --early $(BUILD)/place/place.odb
+
+ci-flow: place
+	@! grep -H -E '\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)' \
+		$(BUILD)/floorplan/floorplan.log $(BUILD)/pdn/pdn.log $(BUILD)/place/place.log
+	$(MAKE) check-floorplan early
+
+clean:
+	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place

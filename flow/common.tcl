@@ -1,0 +1,83 @@
+source $::env(TECH_DIR)/tech.tcl
+set flow_dir [file dirname [info script]]
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# LIBRARIES
+proc read_libraries {} {
+    global libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_technology {} {
+    global tech_lef cell_lef macro_lefs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+}
+
+# STAGE START
+proc open_checkpoint {db} {
+    global flow_dir dont_use
+    read_libraries
+    read_db $db
+    read_sdc $::env(SDC)
+    source $flow_dir/layer_rc.tcl
+    set_dont_use $dont_use
+}
+
+# NOTCH
+# The floorplan stores the notch on the block, so that later stages and the checks read it back.
+proc notch_box {} {
+    set property [odb::dbStringProperty_find [ord::get_db_block] sse_notch]
+    if {$property eq "NULL"} {
+        error "the block carries no notch; run the floorplan stage"
+    }
+    return [$property getValue]
+}
+
+# STAGE REPORT
+proc write_stage_report {stage} {
+    global stage_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master isCore]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    lassign [notch_box] notch_x notch_y
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set notch_area [expr {($core_area > 0) ? ([$core xMax] / double($dbu) - $notch_x) * ([$core yMax] / double($dbu) - $notch_y) : 0}]
+    set l_area [expr {$core_area - $notch_area}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+
+    set file [open $stage_dir/$stage.rpt w]
+    puts $file "stage          $stage"
+    puts $file [format "wns_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts $file [format "tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $file [format "whs_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $file "cells          $cells"
+    puts $file [format "cell_area_um2  %.0f" $cell_area]
+    puts $file [format "macro_area_um2 %.0f" $macro_area]
+    puts $file [format "l_core_um2     %.0f" $l_area]
+    puts $file [format "utilization    %.1f" $utilization]
+    close $file
+    puts [exec cat $stage_dir/$stage.rpt]
+}

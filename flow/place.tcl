@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan_chains.tcl
+
+open_checkpoint $::env(INPUT_DB)
+
+# ROUTING LAYERS
+# Signals route on Metal2 to Metal5 above the cells' Metal1 pins, and TopMetal1 carries the
+# supply pins. Metal2 and Metal3 are derated most, since pin access and the macro buses crowd them.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL PLACEMENT
+# Timing only weights the nets here. With its resizer changes kept, the placer rebuffers every
+# failing net on its own, ahead of the repair below.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+set block [ord::get_db_block]
+set domains [dict create clk_core {} clk_reg {} clk_key {}]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set port [clock_port_of [$inst findITerm CLK]]
+    if {![dict exists $domains $port]} {
+        error "scan flop [$inst getName] is clocked from '$port'"
+    }
+    dict lappend domains $port $inst
+}
+set index 0
+foreach chain [order_chains [dict get $domains clk_core] 6] {
+    stitch_chain $chain $index clk_core
+    incr index
+}
+stitch_chain [lindex [order_chains [dict get $domains clk_reg] 1] 0] 6 clk_reg
+stitch_chain [lindex [order_chains [dict get $domains clk_key] 1] 0] 7 clk_key
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [utl::redirectStringEnd]
+if {[regexp {(\d+) unconstrained endpoints} $unconstrained -> count] && $count > 0} {
+    error "$count unconstrained endpoints"
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "macro [$inst getName] is not fixed"
+    }
+}
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$term getMTerm] getName] is unconnected"
+        }
+    }
+}
+
+# CHECKPOINT
+write_db $stage_dir/place.odb
+write_verilog $stage_dir/sse_top.v
+write_stage_report place
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/place_paths.rpt
+report_checks -path_delay max -digits 3 >> $stage_dir/place_paths.rpt

@@ -1,0 +1,62 @@
+yosys -import
+plugin -i slang
+
+set tech_dir $::env(TECH_DIR)
+set out_dir $::env(STAGE_DIR)
+source $tech_dir/tech.tcl
+set slow_lib [lindex $libs(slow) 0]
+
+# KIT CELLS AND MACROS
+# The RTL instantiates the clock gate and a few AND cells of the kit, and the SRAM wrappers
+# instantiate the macros. All of them are read as black boxes from their slow Liberty.
+foreach lib $libs(slow) {
+    read_liberty -lib $lib
+}
+
+# ELABORATION
+read_slang --top sse_top {*}$::env(RTL_FILES)
+hierarchy -check -top sse_top
+
+# GENERIC SYNTHESIS
+synth -top sse_top -flatten -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+
+# REGISTER NAMES
+# Each flop is named after the register it holds, so equivalence and the scan script can match it.
+splitnets
+opt_clean -purge
+yosys rename -wire t:*DFF*
+
+# MAPPING
+set dont_use_args {}
+foreach cell $dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt -undriven -purge
+
+set abc_constraints $out_dir/abc.constr
+set file [open $abc_constraints w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 0.02"
+close $file
+# ABC maps with its classic mapper. On the SHA-384 unit alone, without wires, Yosys's default
+# script for -D gave 13.5 ns at the slow corner and this one 4.4 ns, for about a fifth more area.
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+abc -D 8500 -script $abc_script -liberty $slow_lib -constr $abc_constraints {*}$dont_use_args
+opt_clean -purge
+
+# CLEAN-UP
+setundef -zero
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+check -assert
+
+# NETLIST AND CELL COUNT
+tee -o $out_dir/cells.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/sse_top.v
