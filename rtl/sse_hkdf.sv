@@ -364,6 +364,7 @@ module sse_hkdf (
     P_WRITE_LENGTH,
     P_EVENT,
     P_SKIP,
+    P_WIPE,
     P_FINISH
   } phase_t;
 
@@ -384,11 +385,14 @@ module sse_hkdf (
   logic [3:0]  macro_pc;
   logic [2:0]  step;
   macro_t      macro;
+  macro_t      active_macro;  // macro registered at decode, steady while its phase runs
   logic [7:0]  phase_address;
   message_t    message;
   logic [3:0]  word_count;
   logic [3:0]  return_count;
   logic        mismatch;
+  logic        scratch_used;  // HMAC scratch in the context store holds key material
+  logic [1:0]  in_message;    // phase is P_MESSAGE, for the packer and for the segments
 
   logic [7:0]  session_base;
   logic [7:0]  context_base;
@@ -632,7 +636,7 @@ module sse_hkdf (
   logic [4:0]  info_length;
 
   assign partial_length = context_length[6:0];
-  assign info_length    = 5'd10 + label_length(macro.label);
+  assign info_length    = 5'd10 + label_length(active_macro.label);
 
   segment_t    next_type;
   logic [12:0] next_count;
@@ -655,10 +659,10 @@ module sse_hkdf (
           MSG_IPAD, MSG_OPAD: begin
             next_type    = S_KS;
             next_count   = 13'd48;
-            if (macro.zero_key) begin
+            if (active_macro.zero_key) begin
               next_type = S_FILL;
             end
-            next_address = session_base + {1'b0, macro.key_offset};
+            next_address = session_base + {1'b0, active_macro.key_offset};
             next_value   = pad_byte;
           end
           MSG_ECDHE: begin
@@ -704,7 +708,7 @@ module sse_hkdf (
           end
           MSG_INFO, MSG_SIGN: begin
             next_type    = S_CS;
-            next_count   = ((message == MSG_SIGN) || macro.with_th) ? 13'd48 : 13'd0;
+            next_count   = ((message == MSG_SIGN) || active_macro.with_th) ? 13'd48 : 13'd0;
             next_address = CS_TH + {4'd0, session, 3'd0};
           end
           MSG_UPDATE: begin
@@ -754,7 +758,7 @@ module sse_hkdf (
       end
     end else begin
       case (segment_position)
-        7'd0:    const_byte = macro.out_length;
+        7'd0:    const_byte = active_macro.out_length;
         7'd1:    const_byte = 8'h00;
         7'd2:    const_byte = "s";
         7'd3:    const_byte = "p";
@@ -764,7 +768,7 @@ module sse_hkdf (
         7'd7:    const_byte = ".";
         7'd8:    const_byte = 8'h30 + {4'd0, version_copy[3:0]};
         7'd9:    const_byte = " ";
-        default: const_byte = label_byte(macro.label, 5'(segment_position - 7'd10));
+        default: const_byte = label_byte(active_macro.label, 5'(segment_position - 7'd10));
       endcase
     end
   end
@@ -792,14 +796,14 @@ module sse_hkdf (
 
   assign chunk_bytes    = (segment_remaining >= 13'd8) ? 4'd8 : segment_remaining[3:0];
   assign to_sha         = (out_word_index < sha_words);
-  assign pack_out_valid = (phase == P_MESSAGE) && ((pack_count >= 5'd8) || (segments_done && (pack_count != 5'd0)));
+  assign pack_out_valid = in_message[0] && ((pack_count >= 5'd8) || (segments_done && (pack_count != 5'd0)));
   assign pack_pop       = (sha_msg_valid && sha_msg_ready) || tail_pop;
 
   always_comb begin
     in_valid = 1'b0;
     in_data  = '0;
     in_bytes = chunk_bytes;
-    if ((phase == P_MESSAGE) && segment_active) begin
+    if (in_message[0] && segment_active) begin
       case (segment_type)
         S_FILL: begin
           in_valid = 1'b1;
@@ -845,7 +849,7 @@ module sse_hkdf (
   assign in_ready        = (count_after_pop <= 5'd8);
   assign in_fire         = in_valid && in_ready;
 
-  assign read_issue = (phase == P_MESSAGE) && segment_active && ((segment_type == S_KS) || (segment_type == S_CS)) &&
+  assign read_issue = in_message[0] && segment_active && ((segment_type == S_KS) || (segment_type == S_CS)) &&
                       (segment_remaining != 13'd0) && !read_outstanding && (pack_count <= 5'd8);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -864,7 +868,7 @@ module sse_hkdf (
   // ENGINE FEED
   assign sha_msg_valid = pack_out_valid && to_sha;
   assign sha_msg_data  = byte_swap(pack_data[63:0]);
-  assign sha_start     = (phase == P_MESSAGE) && to_sha && !block_open && !sha_busy;
+  assign sha_start     = in_message[0] && to_sha && !block_open && !sha_busy;
 
   // STORE PORT REQUESTS
   // A request is held with the same address and data until it is granted.
@@ -922,6 +926,11 @@ module sse_hkdf (
         cs_write = 1'b1;
         cs_addr  = phase_address;
         cs_wdata = context_length;
+      end
+      P_WIPE: begin
+        cs_req   = 1'b1;
+        cs_write = 1'b1;
+        cs_addr  = phase_address;
       end
       P_MESSAGE: begin
         cs_req   = (cs_message_request != CS_NONE);
@@ -994,9 +1003,9 @@ module sse_hkdf (
   assign rd_bank   = bank;
   assign rd_offset = offset;
   assign rd_length = (phase == P_BANK_COMPARE) ? 13'd48 : length;
-  assign rd_start  = ((phase == P_MESSAGE) && segment_active && (segment_type == S_BANK) && !bank_started && !rd_busy) ||
+  assign rd_start  = (in_message[1] && segment_active && (segment_type == S_BANK) && !bank_started && !rd_busy) ||
                      ((phase == P_BANK_COMPARE) && (word_count == 4'd0) && !bank_started && !rd_busy);
-  assign rd_ready  = ((phase == P_MESSAGE) && segment_active && (segment_type == S_BANK) && bank_started && in_ready) ||
+  assign rd_ready  = (in_message[1] && segment_active && (segment_type == S_BANK) && bank_started && in_ready) ||
                      ((phase == P_BANK_COMPARE) && bank_started && (word_count < 4'd6));
 
   assign wr_bank   = (opcode == OP_HASH_FINAL) ? bank2 : bank;
@@ -1032,6 +1041,24 @@ module sse_hkdf (
     endcase
   end
 
+  // MESSAGE PHASE COPIES
+  // The packer and the segment counters decode P_MESSAGE on many loads, so
+  // they use their own flops instead of the phase register.
+  logic message_next;
+
+  assign message_next = ((phase == P_DECODE) && (micro_phase == P_MESSAGE)) || ((phase == P_MESSAGE) && !phase_complete);
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_in_message
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_message[copy] <= 1'b0;
+      end else begin
+        in_message[copy] <= message_next;
+      end
+    end
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1058,6 +1085,8 @@ module sse_hkdf (
       cmd_status    <= STATUS_OK;
       key_event     <= 1'b0;
       mismatch      <= 1'b0;
+      scratch_used  <= 1'b0;
+      active_macro  <= '0;
     end else begin
       cmd_done  <= 1'b0;
       key_event <= 1'b0;
@@ -1079,6 +1108,7 @@ module sse_hkdf (
             cmd_busy      <= 1'b1;
             cmd_status    <= STATUS_OK;
             mismatch      <= 1'b0;
+            scratch_used  <= 1'b0;
             macro_pc      <= '0;
             step          <= '0;
             phase         <= P_DECODE;
@@ -1091,6 +1121,26 @@ module sse_hkdf (
           message       <= micro_message;
           word_count    <= '0;
           return_count  <= '0;
+          active_macro  <= macro;
+          if ((macro.kind == M_KEYSET) || (macro.kind == M_HMAC)) begin
+            scratch_used <= 1'b1;
+          end
+          if ((micro_phase == P_FINISH) && scratch_used) begin
+            phase         <= P_WIPE;
+            phase_address <= CS_INNER;
+          end
+        end
+
+        // The inner digest (0x98-0x9D) and the pad states (0xA0-0xAF) are
+        // overwritten with zero before the command ends.
+        P_WIPE: begin
+          if (cs_gnt) begin
+            phase_address <= (phase_address == CS_INNER + 8'd5) ? CS_IPAD : phase_address + 8'd1;
+            if (phase_address == CS_OPAD + 8'd7) begin
+              scratch_used <= 1'b0;
+              phase        <= P_FINISH;
+            end
+          end
         end
 
         P_FINISH: begin
@@ -1205,7 +1255,7 @@ module sse_hkdf (
         MSG_FINAL:  sha_words <= (partial_length <= 7'd111) ? 10'd16 : 10'd32;
         default:    sha_words <= 10'd16;
       endcase
-    end else if (phase == P_MESSAGE) begin
+    end else if (in_message[1]) begin
       // next segment
       if (!segment_active && !segments_done) begin
         if (segment_index == 3'd6) begin
@@ -1245,7 +1295,7 @@ module sse_hkdf (
             bank_started   <= 1'b0;
           end
         end
-        if (rd_start && (phase == P_MESSAGE)) begin
+        if (rd_start) begin
           bank_started <= 1'b1;
         end
       end
@@ -1275,9 +1325,7 @@ module sse_hkdf (
   // CONTEXT LENGTH
   logic [63:0] length_sum;
 
-  sse_sha_adder #(
-    .BRENT_KUNG (1'b1)
-  ) u_length_adder (
+  sse_sha_adder u_length_adder (
     .a   (context_length),
     .b   ({51'd0, length}),
     .sum (length_sum)

@@ -39,20 +39,29 @@ module sse_sha384 (
   logic [63:0] schedule_next;
 
   // CONTROL
-  // msg_ready is a flop of its own because it selects the word of 65
+  // msg_ready is a flop. A second copy drives the word select, which loads 65
   // registers and sits at the head of the next-round sums.
-  assign advance = (phase == LOAD) || (msg_ready ? msg_valid : (phase == ROUND));
-  assign busy    = (phase != IDLE);
+  logic       ready_next;
+  logic [1:0] ready;
+  logic       word_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      msg_ready <= 1'b0;
-    end else if (phase == LOAD) begin
-      msg_ready <= 1'b1;
-    end else if ((phase == ROUND) && advance && (round == 7'd14)) begin
-      msg_ready <= 1'b0;
+  assign advance    = (phase == LOAD) || (msg_ready ? msg_valid : (phase == ROUND));
+  assign busy       = (phase != IDLE);
+  assign ready_next = (phase == LOAD) || (msg_ready && !((phase == ROUND) && advance && (round == 7'd14)));
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ready[copy] <= 1'b0;
+      end else begin
+        ready[copy] <= ready_next;
+      end
     end
   end
+
+  assign msg_ready   = ready[0];
+  assign word_select = ready[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,6 +106,62 @@ module sse_sha384 (
           phase <= IDLE;
         end
       endcase
+    end
+  end
+
+  // DECODED SELECTS
+  // Every select that fans out over a register group is a flop loaded a cycle
+  // ahead, with a copy for each group of about 64 loads. The copies carry
+  // keep so that synthesis does not merge them back into one.
+  logic            load_next;
+  logic            scrub_next;
+  logic            prime_next;
+  logic [3:0]      feed_next;
+  logic [1:0]      load_select;   // SCRUB or LOAD, a side and e side
+  logic [1:0]      prime_select;  // PRIME, h term and d term
+  logic [3:0][3:0] feed_select;   // one-hot chaining word being fed, per half of each feed adder
+  logic [2:0]      scrub_select;  // SCRUB, hkw, dhkw and schedule_next
+
+  assign load_next  = (phase == IDLE) && (init || start);
+  assign scrub_next = (phase == IDLE) && init;
+  assign prime_next = (phase == LOAD) || ((phase == PRIME) && !msg_valid);
+
+  // Rounds 15 to 79 never stall, so the feed index runs as a shift register
+  // from round 77 (H3 and H7) to the FEED phase (H0 and H4).
+  assign feed_next = ((phase == ROUND) && (round == 7'd76)) ? 4'b1000 : (feed_select[0] >> 1);
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load_select[copy]  <= 1'b0;
+        prime_select[copy] <= 1'b0;
+      end else begin
+        load_select[copy]  <= load_next;
+        prime_select[copy] <= prime_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_feed
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_select[copy] <= '0;
+      end else begin
+        feed_select[copy] <= feed_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_scrub
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scrub_select[copy] <= 1'b0;
+      end else begin
+        scrub_select[copy] <= scrub_next;
+      end
     end
   end
 
@@ -241,14 +306,16 @@ module sse_sha384 (
   logic [63:0] a_carry3;
   logic [63:0] a_new;
 
-  assign a_sum1   = csa_sum(hkw, choose, big_sigma1);
-  assign a_carry1 = csa_carry(hkw, choose, big_sigma1);
+  // The two sigma terms are the slowest inputs, so they enter at the second
+  // level together.
+  assign a_sum1   = csa_sum(hkw, choose, majority);
+  assign a_carry1 = csa_carry(hkw, choose, majority);
 
-  assign a_sum2   = csa_sum(a_sum1, a_carry1, majority);
-  assign a_carry2 = csa_carry(a_sum1, a_carry1, majority);
+  assign a_sum2   = csa_sum(big_sigma1, big_sigma0, a_sum1);
+  assign a_carry2 = csa_carry(big_sigma1, big_sigma0, a_sum1);
 
-  assign a_sum3   = csa_sum(a_sum2, a_carry2, big_sigma0);
-  assign a_carry3 = csa_carry(a_sum2, a_carry2, big_sigma0);
+  assign a_sum3   = csa_sum(a_sum2, a_carry2, a_carry1);
+  assign a_carry3 = csa_carry(a_sum2, a_carry2, a_carry1);
 
   sse_sha_adder u_a_adder (
     .a   (a_sum3),
@@ -266,7 +333,7 @@ module sse_sha384 (
   logic [63:0] schedule_carry2;
   logic [63:0] schedule_word;
 
-  assign word = msg_ready ? msg_data : schedule_next;
+  assign word = word_select ? msg_data : schedule_next;
 
   assign small_sigma0 = {schedule[1][0], schedule[1][63:1]} ^ {schedule[1][7:0], schedule[1][63:8]} ^ (schedule[1] >> 7);
   assign small_sigma1 = {schedule[14][18:0], schedule[14][63:19]} ^ {schedule[14][60:0], schedule[14][63:61]} ^ (schedule[14] >> 6);
@@ -297,8 +364,8 @@ module sse_sha384 (
   logic [63:0] hkw_next;
   logic [63:0] dhkw_next;
 
-  assign h_term = (phase == PRIME) ? state[7] : g;
-  assign d_term = (phase == PRIME) ? state[3] : c;
+  assign h_term = prime_select[0] ? state[7] : g;
+  assign d_term = prime_select[1] ? state[3] : c;
 
   assign kw_sum   = csa_sum(h_term, k_word, word);
   assign kw_carry = csa_carry(h_term, k_word, word);
@@ -326,8 +393,8 @@ module sse_sha384 (
   logic working_clk;
   logic schedule_clk;
 
-  assign working_enable  = (phase == SCRUB) || (phase == LOAD) || ((phase == ROUND) && advance);
-  assign schedule_enable = advance;
+  assign working_enable  = load_select[0] || ((phase == ROUND) && advance);
+  assign schedule_enable = advance || scrub_select[2];
 
   sse_clock_gate u_working_gate (
     .clk         (clk),
@@ -346,29 +413,32 @@ module sse_sha384 (
   // WORKING REGISTERS
   // After init the scrub phase loads the IV, so no trace of a keyed hash
   // stays in the working registers.
-  logic load_select;
-
-  assign load_select = (phase == SCRUB) || (phase == LOAD);
-
   always_ff @(posedge working_clk or negedge rst_n) begin
     if (!rst_n) begin
       a <= '0;
       b <= '0;
       c <= '0;
-      e <= '0;
-      f <= '0;
-      g <= '0;
-    end else if (load_select) begin
+    end else if (load_select[0]) begin
       a <= state[0];
       b <= state[1];
       c <= state[2];
-      e <= state[4];
-      f <= state[5];
-      g <= state[6];
     end else begin
       a <= a_new;
       b <= a;
       c <= b;
+    end
+  end
+
+  always_ff @(posedge working_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e <= '0;
+      f <= '0;
+      g <= '0;
+    end else if (load_select[1]) begin
+      e <= state[4];
+      f <= state[5];
+      g <= state[6];
+    end else begin
       e <= e_new;
       f <= e;
       g <= f;
@@ -376,23 +446,62 @@ module sse_sha384 (
   end
 
   // SCHEDULE REGISTERS
+  // The scrub phase also clears the schedule and the next-round sums, which
+  // hold words of the last message.
   always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hkw           <= '0;
-      dhkw          <= '0;
-      k_word        <= '0;
+      hkw <= '0;
+    end else if (scrub_select[0]) begin
+      hkw <= '0;
+    end else begin
+      hkw <= hkw_next;
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dhkw <= '0;
+    end else if (scrub_select[1]) begin
+      dhkw <= '0;
+    end else begin
+      dhkw <= dhkw_next;
+    end
+  end
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      schedule_next <= '0;
+    end else if (scrub_select[2]) begin
       schedule_next <= '0;
     end else begin
-      hkw           <= hkw_next;
-      dhkw          <= dhkw_next;
-      k_word        <= k_rom;
       schedule_next <= schedule_word;
     end
   end
 
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_word <= '0;
+    end else begin
+      k_word <= k_rom;
+    end
+  end
+
   for (genvar i = 0; i < 15; i++) begin : g_schedule
+    logic clear;  // own copy of the scrub select
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear <= 1'b0;
+      end else begin
+        clear <= scrub_next;
+      end
+    end
+
     always_ff @(posedge schedule_clk or negedge rst_n) begin
       if (!rst_n) begin
+        schedule[i] <= '0;
+      end else if (clear) begin
         schedule[i] <= '0;
       end else if (i == 14) begin
         schedule[i] <= word;
@@ -405,37 +514,28 @@ module sse_sha384 (
   // FEED-FORWARD
   // The words that end in b, c and d (f, g and h) pass through a (e) in the
   // last three rounds, so two adders add them into H one pair per cycle.
-  logic [1:0]  feed_index;
-  logic        feed_active;
+  logic [63:0] feed_a_operand;
+  logic [63:0] feed_e_operand;
   logic [63:0] feed_a_sum;
   logic [63:0] feed_e_sum;
 
-  assign feed_active = (phase == FEED) || ((phase == ROUND) && (round >= 7'd77));
-
   always_comb begin
-    case (round[1:0])
-      2'd1:    feed_index = 2'd3;
-      2'd2:    feed_index = 2'd2;
-      2'd3:    feed_index = 2'd1;
-      default: feed_index = 2'd0;
-    endcase
-    if (phase == FEED) begin
-      feed_index = 2'd0;
+    feed_a_operand = '0;
+    feed_e_operand = '0;
+    for (int i = 0; i < 4; i++) begin
+      feed_a_operand |= {{32{feed_select[1][i]}}, {32{feed_select[0][i]}}} & state[i];
+      feed_e_operand |= {{32{feed_select[3][i]}}, {32{feed_select[2][i]}}} & state[i+4];
     end
   end
 
-  sse_sha_adder #(
-    .BRENT_KUNG (1'b1)
-  ) u_feed_a_adder (
-    .a   (state[{1'b0, feed_index}]),
+  sse_sha_adder u_feed_a_adder (
+    .a   (feed_a_operand),
     .b   (a),
     .sum (feed_a_sum)
   );
 
-  sse_sha_adder #(
-    .BRENT_KUNG (1'b1)
-  ) u_feed_e_adder (
-    .a   (state[{1'b1, feed_index}]),
+  sse_sha_adder u_feed_e_adder (
+    .a   (feed_e_operand),
     .b   (e),
     .sum (feed_e_sum)
   );
@@ -457,7 +557,7 @@ module sse_sha384 (
     logic        state_clk;
     logic [63:0] value;
 
-    assign state_enable = init || (load_valid && (load_index == 3'(i))) || (feed_active && (feed_index == 2'(i % 4)));
+    assign state_enable = init || (load_valid && (load_index == 3'(i))) || feed_select[2 * (i / 4)][i % 4];
 
     sse_clock_gate u_state_gate (
       .clk         (clk),

@@ -266,6 +266,33 @@ module sse_hkdf_tb;
       $display("FAIL command %0d left secrets in registers", number);
       errors++;
     end
+    check_scrubbed(number);
+  endtask
+
+  // SCRUB CHECK
+  // After every command the engine schedule, the next-round sums and the HMAC
+  // scratch words of the context store must read zero.
+  task automatic check_scrubbed(input int number);
+    bit schedule_clear;
+    bit scratch_clear;
+
+    schedule_clear = (dut.u_sha.hkw === '0) && (dut.u_sha.dhkw === '0) && (dut.u_sha.schedule_next === '0);
+    for (int i = 0; i < 15; i++) begin
+      if (dut.u_sha.schedule[i] !== '0) schedule_clear = 1'b0;
+    end
+    if (!schedule_clear) begin
+      $display("FAIL command %0d left message words in the schedule", number);
+      errors++;
+    end
+
+    scratch_clear = 1'b1;
+    for (int i = 8'h98; i < 8'hB0; i++) begin
+      if ((i < 8'h9E || i >= 8'hA0) && cs_mem[i] !== '0) scratch_clear = 1'b0;
+    end
+    if (!scratch_clear) begin
+      $display("FAIL command %0d left HMAC scratch in the context store", number);
+      errors++;
+    end
   endtask
 
   initial begin
