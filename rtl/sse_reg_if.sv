@@ -1,0 +1,174 @@
+// Register port bridge from clk_reg into the core with a four-phase level handshake.
+module sse_reg_if (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_core_raw_n,
+  input  logic        scan_mode,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_irq,
+
+  output logic        core_req,
+  output logic        core_write,
+  output logic [11:0] core_addr,
+  output logic [31:0] core_wdata,
+  input  logic        core_done,
+  input  logic [31:0] core_rdata,
+
+  input  logic        irq_core
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    ACKNOWLEDGE
+  } core_state_t;
+
+  logic        request_level;                // clk_reg
+  logic        hold_write;
+  logic [11:0] hold_addr;
+  logic [31:0] hold_wdata;
+  logic        ack_rst_n;
+  logic        ack_sync;
+  logic        irq_sync;
+
+  logic        request_sync;                 // clk
+  core_state_t core_state;
+  logic        ack_level;
+  logic [31:0] read_hold;
+
+  // REQUEST LEVEL
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      request_level <= 1'b0;
+    end else begin
+      request_level <= reg_req;
+    end
+  end
+
+  // REQUEST FIELDS
+  // Loaded only on the edge that raises the request level. The fields then
+  // stay put after a clk_reg reset cuts the level, while the core may still
+  // copy them for up to three core cycles.
+  always_ff @(posedge clk_reg) begin
+    if (reg_req && !request_level) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  // CORE SIDE HANDSHAKE
+  sse_sync #(.WIDTH(1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_level),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_state <= IDLE;
+      ack_level <= 1'b0;
+      core_req <= 1'b0;
+    end else begin
+      core_req <= 1'b0;
+      case (core_state)
+        IDLE: begin
+          if (request_sync) begin
+            core_req <= 1'b1;
+            core_state <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          if (core_done) begin
+            ack_level <= 1'b1;
+            core_state <= ACKNOWLEDGE;
+          end
+        end
+        ACKNOWLEDGE: begin
+          if (!request_sync) begin
+            ack_level <= 1'b0;
+            core_state <= IDLE;
+          end
+        end
+        default: begin
+          ack_level <= 1'b0;
+          core_state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CORE COPY OF THE REQUEST
+  always_ff @(posedge clk) begin
+    if (core_state == IDLE && request_sync) begin
+      core_write <= hold_write;
+      core_addr <= hold_addr;
+      core_wdata <= hold_wdata;
+    end
+  end
+
+  // CORE READ DATA
+  always_ff @(posedge clk) begin
+    if (core_state == ACCESS && core_done) begin
+      read_hold <= core_rdata;
+    end
+  end
+
+  // ACKNOWLEDGE INTO CLK_REG
+  // The acknowledge synchronizer is also cleared by the core reset pin,
+  // released through a clk_reg reset synchronizer. That keeps reg_ack low
+  // from the moment the core reset is asserted until it has been released.
+  sse_reset_sync u_ack_reset (
+    .clk       (clk_reg),
+    .rst_n_in  (rst_core_raw_n & rst_reg_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (ack_rst_n)
+  );
+
+  sse_sync #(.WIDTH(1)) u_ack_sync (
+    .clk   (clk_reg),
+    .rst_n (ack_rst_n),
+    .d     (ack_level),
+    .q     (ack_sync)
+  );
+
+  always_ff @(posedge clk_reg or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_sync;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (ack_sync && !reg_ack) begin
+      reg_rdata <= read_hold;
+    end
+  end
+
+  // INTERRUPT
+  sse_sync #(.WIDTH(1)) u_irq_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (irq_core),
+    .q     (irq_sync)
+  );
+
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_irq <= 1'b0;
+    end else begin
+      reg_irq <= irq_sync;
+    end
+  end
+
+endmodule
