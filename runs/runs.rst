@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with the functional SDC, 5% derates and 0.25 ns setup
+uncertainty, before the clock tree (ideal clocks). Overflow and DRC counts
+start with global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R01
+     - 52e7bdc
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,630,175
+     - r01_first_synthesis.rst
+   * - R02
+     - after 3cb073b
+     - placement
+     - -11.418
+     - -20,468
+     - -0.427
+     -
+     -
+     - 1,216,163
+     - r02_first_placement.rst
