@@ -86,6 +86,7 @@ module sse_buf_hub (
   logic [1:0]  read_bank [3];
   logic [8:0]  read_addr [3];
   logic [8:0]  read_last_addr [3];
+  logic        read_setup [3];
   logic        read_fetching [3];
   logic        read_gnt [3];
   logic        read_valid [3];
@@ -100,6 +101,13 @@ module sse_buf_hub (
   logic        write_pending [3];
   logic        write_blocked [3];
 
+  logic        window_valid;
+  logic        window_write;
+  logic [1:0]  window_bank;
+  logic [8:0]  window_addr;
+  logic [63:0] window_wdata;
+  logic [7:0]  window_wmask;
+
   logic                source_req [SOURCES];
   logic [1:0]          source_bank [SOURCES];
   logic                source_write [SOURCES];
@@ -107,26 +115,35 @@ module sse_buf_hub (
   logic [63:0]         source_wdata [SOURCES];
   logic [7:0]          source_wmask [SOURCES];
 
+  logic [SOURCES-1:0]  channel_req [2];
+  logic [SOURCES-1:0]  priority_mask [2];
   logic [SOURCES-1:0]  grant [2];
-  logic [2:0]          grant_index [2];
   logic                grant_any [2];
-  logic [2:0]          last_grant [2];
-  logic                channel_space [2];
-  logic                channel_taken [2];
 
   logic        pick_sel [2];
   logic        pick_write [2];
+  logic [2:0]  pick_source [2];
   logic [8:0]  pick_addr [2];
   logic [63:0] pick_wdata [2];
   logic [7:0]  pick_wmask [2];
 
   logic        channel_valid [2];
+  logic        channel_taken [2];
+  logic        channel_free [2];
   logic [2:0]  channel_source [2];
   logic        channel_sel [2];
   logic        channel_write [2];
   logic [8:0]  channel_addr [2];
   logic [63:0] channel_wdata [2];
   logic [7:0]  channel_wmask [2];
+
+  logic        skid_valid [2];
+  logic [2:0]  skid_source [2];
+  logic        skid_sel [2];
+  logic        skid_write [2];
+  logic [8:0]  skid_addr [2];
+  logic [63:0] skid_wdata [2];
+  logic [7:0]  skid_wmask [2];
 
   logic        issued_valid [2];
   logic [2:0]  issued_source [2];
@@ -164,6 +181,7 @@ module sse_buf_hub (
     .word_bank      (read_bank[0]),
     .word_addr      (read_addr[0]),
     .word_last_addr (read_last_addr[0]),
+    .fetch_setup    (read_setup[0]),
     .fetch_active   (read_fetching[0]),
     .word_gnt       (read_gnt[0]),
     .word_valid     (read_valid[0]),
@@ -206,6 +224,7 @@ module sse_buf_hub (
     .word_bank      (read_bank[1]),
     .word_addr      (read_addr[1]),
     .word_last_addr (read_last_addr[1]),
+    .fetch_setup    (read_setup[1]),
     .fetch_active   (read_fetching[1]),
     .word_gnt       (read_gnt[1]),
     .word_valid     (read_valid[1]),
@@ -248,6 +267,7 @@ module sse_buf_hub (
     .word_bank      (read_bank[2]),
     .word_addr      (read_addr[2]),
     .word_last_addr (read_last_addr[2]),
+    .fetch_setup    (read_setup[2]),
     .fetch_active   (read_fetching[2]),
     .word_gnt       (read_gnt[2]),
     .word_valid     (read_valid[2]),
@@ -278,10 +298,46 @@ module sse_buf_hub (
   // to fetch the same word, so that the old contents are read first.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      write_blocked[i] = read_fetching[i]
-                       && read_bank[i] == write_bank[i]
-                       && write_addr[i] >= read_addr[i]
-                       && write_addr[i] <= read_last_addr[i];
+      write_blocked[i] = read_setup[i]
+                       || (read_fetching[i]
+                           && read_bank[i] == write_bank[i]
+                           && write_addr[i] >= read_addr[i]
+                           && write_addr[i] <= read_last_addr[i]);
+    end
+  end
+
+  // WINDOW REQUEST
+  // The request is registered before it competes for a channel. win_gnt
+  // follows the channel grant by one cycle, and in that cycle the register
+  // file still shows the same request, so it is not taken twice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      win_gnt <= 1'b0;
+    end else begin
+      win_gnt <= grant[window_bank[1]][WINDOW];
+      if (window_valid) begin
+        window_valid <= !grant[window_bank[1]][WINDOW];
+      end else begin
+        window_valid <= win_req && !win_gnt;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_bank <= 2'd0;
+    end else if (!window_valid) begin
+      window_bank <= win_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!window_valid) begin
+      window_write <= win_write;
+      window_addr <= win_addr;
+      window_wdata <= win_wdata;
+      window_wmask <= win_wmask;
     end
   end
 
@@ -303,31 +359,43 @@ module sse_buf_hub (
       source_wmask[i+3] = write_mask[i];
     end
 
-    source_req[WINDOW] = win_req;
-    source_bank[WINDOW] = win_bank;
-    source_write[WINDOW] = win_write;
-    source_addr[WINDOW] = win_addr;
-    source_wdata[WINDOW] = win_wdata;
-    source_wmask[WINDOW] = win_wmask;
+    source_req[WINDOW] = window_valid;
+    source_bank[WINDOW] = window_bank;
+    source_write[WINDOW] = window_write;
+    source_addr[WINDOW] = window_addr;
+    source_wdata[WINDOW] = window_wdata;
+    source_wmask[WINDOW] = window_wmask;
   end
 
   // CHANNEL ARBITERS
+  // Round robin by a mask of the sources after the last grant. A channel takes
+  // a new word only while its skid register is empty, which is registered
+  // state, so the message streams do not reach the arbiters.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
+      logic [SOURCES-1:0] masked;
+      for (int k = 0; k < SOURCES; k++) begin
+        channel_req[c][k] = source_req[k] && source_bank[k][1] == 1'(c) && !skid_valid[c];
+      end
+      masked = channel_req[c] & priority_mask[c];
       grant[c] = '0;
-      grant_index[c] = 3'd0;
-      grant_any[c] = 1'b0;
-      for (int step = 1; step <= SOURCES; step++) begin
-        logic [3:0] index;
-        index = {1'b0, last_grant[c]} + 4'(step);
-        if (index >= 4'(SOURCES)) begin
-          index = index - 4'(SOURCES);
-        end
-        if (!grant_any[c] && channel_space[c] && source_req[index[2:0]]
-            && source_bank[index[2:0]][1] == 1'(c)) begin
-          grant[c][index[2:0]] = 1'b1;
-          grant_index[c] = index[2:0];
-          grant_any[c] = 1'b1;
+      if (masked != '0) begin
+        grant[c] = masked & (~masked + 1'b1);
+      end else begin
+        grant[c] = channel_req[c] & (~channel_req[c] + 1'b1);
+      end
+      grant_any[c] = channel_req[c] != '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      priority_mask[0] <= '0;
+      priority_mask[1] <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (grant_any[c]) begin
+          priority_mask[c] <= ~((grant[c] << 1) - 1'b1);
         end
       end
     end
@@ -338,19 +406,44 @@ module sse_buf_hub (
       read_gnt[i] = grant[0][i] || grant[1][i];
       write_gnt[i] = grant[0][i+3] || grant[1][i+3];
       write_pending[i] = (channel_valid[0] && channel_source[0] == 3'(i + 3))
-                      || (channel_valid[1] && channel_source[1] == 3'(i + 3));
+                      || (channel_valid[1] && channel_source[1] == 3'(i + 3))
+                      || (skid_valid[0] && skid_source[0] == 3'(i + 3))
+                      || (skid_valid[1] && skid_source[1] == 3'(i + 3));
     end
   end
 
-  assign win_gnt = grant[win_bank[1]][WINDOW];
+  // Granted word
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pick_sel[c] = 1'b0;
+      pick_write[c] = 1'b0;
+      pick_source[c] = 3'd0;
+      pick_addr[c] = 9'd0;
+      pick_wdata[c] = 64'd0;
+      pick_wmask[c] = 8'd0;
+      for (int k = 0; k < SOURCES; k++) begin
+        pick_sel[c] = pick_sel[c] | (grant[c][k] & source_bank[k][0]);
+        pick_write[c] = pick_write[c] | (grant[c][k] & source_write[k]);
+        pick_source[c] = pick_source[c] | ({3{grant[c][k]}} & 3'(k));
+        pick_addr[c] = pick_addr[c] | ({9{grant[c][k]}} & source_addr[k]);
+        pick_wdata[c] = pick_wdata[c] | ({64{grant[c][k]}} & source_wdata[k]);
+        pick_wmask[c] = pick_wmask[c] | ({8{grant[c][k]}} & source_wmask[k]);
+      end
+    end
+  end
 
   // CHANNEL REGISTERS
+  // The channel register drives the macro. A word that cannot leave because
+  // a message stream holds its macro stays there, and the next granted word
+  // waits in the skid register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         channel_valid[c] <= 1'b0;
         channel_source[c] <= 3'd0;
-        last_grant[c] <= 3'd0;
+        channel_sel[c] <= 1'b0;
+        skid_valid[c] <= 1'b0;
+        skid_source[c] <= 3'd0;
         issued_valid[c] <= 1'b0;
         issued_source[c] <= 3'd0;
         issued_sel[c] <= 1'b0;
@@ -360,12 +453,14 @@ module sse_buf_hub (
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (grant_any[c]) begin
-          channel_valid[c] <= 1'b1;
-          channel_source[c] <= grant_index[c];
-          last_grant[c] <= grant_index[c];
-        end else if (channel_taken[c]) begin
-          channel_valid[c] <= 1'b0;
+        if (channel_free[c]) begin
+          channel_valid[c] <= skid_valid[c] || grant_any[c];
+          channel_source[c] <= skid_valid[c] ? skid_source[c] : pick_source[c];
+          channel_sel[c] <= skid_valid[c] ? skid_sel[c] : pick_sel[c];
+          skid_valid[c] <= 1'b0;
+        end else if (grant_any[c]) begin
+          skid_valid[c] <= 1'b1;
+          skid_source[c] <= pick_source[c];
         end
 
         issued_valid[c] <= channel_taken[c] && !channel_write[c];
@@ -378,32 +473,21 @@ module sse_buf_hub (
     end
   end
 
-  // Granted word
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      pick_sel[c] = 1'b0;
-      pick_write[c] = 1'b0;
-      pick_addr[c] = 9'd0;
-      pick_wdata[c] = 64'd0;
-      pick_wmask[c] = 8'd0;
-      for (int k = 0; k < SOURCES; k++) begin
-        pick_sel[c] = pick_sel[c] | (grant[c][k] & source_bank[k][0]);
-        pick_write[c] = pick_write[c] | (grant[c][k] & source_write[k]);
-        pick_addr[c] = pick_addr[c] | ({9{grant[c][k]}} & source_addr[k]);
-        pick_wdata[c] = pick_wdata[c] | ({64{grant[c][k]}} & source_wdata[k]);
-        pick_wmask[c] = pick_wmask[c] | ({8{grant[c][k]}} & source_wmask[k]);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (grant_any[c]) begin
-        channel_sel[c] <= pick_sel[c];
-        channel_write[c] <= pick_write[c];
-        channel_addr[c] <= pick_addr[c];
-        channel_wdata[c] <= pick_wdata[c];
-        channel_wmask[c] <= pick_wmask[c];
+      if (channel_free[c]) begin
+        channel_write[c] <= skid_valid[c] ? skid_write[c] : pick_write[c];
+        channel_addr[c] <= skid_valid[c] ? skid_addr[c] : pick_addr[c];
+        channel_wdata[c] <= skid_valid[c] ? skid_wdata[c] : pick_wdata[c];
+        channel_wmask[c] <= skid_valid[c] ? skid_wmask[c] : pick_wmask[c];
+      end
+
+      if (!skid_valid[c]) begin
+        skid_sel[c] <= pick_sel[c];
+        skid_write[c] <= pick_write[c];
+        skid_addr[c] <= pick_addr[c];
+        skid_wdata[c] <= pick_wdata[c];
+        skid_wmask[c] <= pick_wmask[c];
       end
     end
   end
@@ -420,7 +504,7 @@ module sse_buf_hub (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       channel_taken[c] = channel_valid[c] && !stream_hit[{1'(c), channel_sel[c]}];
-      channel_space[c] = !channel_valid[c] || channel_taken[c];
+      channel_free[c] = !channel_valid[c] || channel_taken[c];
     end
 
     for (int m = 0; m < 4; m++) begin
@@ -486,21 +570,36 @@ module sse_buf_hub (
   );
 
   // READ RETURN
+  // Returned words are registered once more per destination, so that the
+  // aligners and the window start from flops near them.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       return_data[c] = return_sel[c] ? macro_rdata[2*c+1] : macro_rdata[2*c];
     end
+  end
 
-    for (int i = 0; i < 3; i++) begin
-      read_valid[i] = (return_valid[0] && return_source[0] == 3'(i))
-                   || (return_valid[1] && return_source[1] == 3'(i));
-      read_data[i] = return_data[read_bank[i][1]];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        read_valid[i] <= 1'b0;
+      end
+      win_rvalid <= 1'b0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        read_valid[i] <= (return_valid[0] && return_source[0] == 3'(i))
+                      || (return_valid[1] && return_source[1] == 3'(i));
+      end
+      win_rvalid <= (return_valid[0] && return_source[0] == WINDOW)
+                 || (return_valid[1] && return_source[1] == WINDOW);
     end
   end
 
-  assign win_rvalid = (return_valid[0] && return_source[0] == WINDOW)
-                   || (return_valid[1] && return_source[1] == WINDOW);
-  assign win_rdata = (return_valid[1] && return_source[1] == WINDOW) ? return_data[1] : return_data[0];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      read_data[i] <= return_data[read_bank[i][1]];
+    end
+    win_rdata <= (return_valid[1] && return_source[1] == WINDOW) ? return_data[1] : return_data[0];
+  end
 
   // STREAM READ RETURN
   always_ff @(posedge clk) begin

@@ -40,9 +40,8 @@ module sse_msg_if (
   output logic [1:0]  tx_frame_done
 );
 
-  // Four queue entries and the output register cover the loop from a fetch
-  // to the slot it frees. The loop is five cycles because the fetch limit
-  // uses registered state only and tx_ready stays in the output stage.
+  // Five queue entries cover the loop from a fetch to the entry it frees. The
+  // loop is five cycles because the fetch limit uses registered state only.
   localparam int TX_SLOTS = 5;
 
   // RECEIVE STATE
@@ -55,16 +54,8 @@ module sse_msg_if (
   logic [1:0]  full_next;
   logic        frame_ends_full;
 
-  logic        capture_valid;
-  logic        capture_bank;
-  logic [8:0]  capture_index;
-  logic        capture_overflow;
-  logic [63:0] capture_data;
-  logic [7:0]  capture_keep;
-  logic        capture_last;
-  logic [3:0]  capture_bytes;
-  logic [12:0] capture_length;
-  logic [12:0] length_q [2];
+  logic [3:0]  keep_bytes;
+  logic [12:0] frame_length;
 
   // TRANSMIT STATE
   logic [1:0]  queued;
@@ -88,18 +79,17 @@ module sse_msg_if (
   logic        stage2_last;
   logic [7:0]  stage2_keep;
   logic [63:0] arrive_data;
-  logic [2:0]  in_flight;
   logic [2:0]  occupancy;
 
-  logic [63:0] queue_data [4];
-  logic [7:0]  queue_keep [4];
-  logic        queue_last [4];
-  logic [2:0]  write_ptr;
-  logic [2:0]  read_ptr;
+  logic [63:0] queue_data [TX_SLOTS];
+  logic [7:0]  queue_keep [TX_SLOTS];
+  logic        queue_last [TX_SLOTS];
+  logic [TX_SLOTS-1:0] write_select;   // one-hot pointers
+  logic [TX_SLOTS-1:0] read_select;
   logic [2:0]  queue_count;
-  logic        queue_empty;
-  logic        out_load;
+  logic        beat_taken;
   logic        last_taken;
+  logic        first_next;
 
   // RECEIVE CAPTURE
   // Frame state and rx_ready follow the pins in the same cycle, so that a
@@ -122,19 +112,22 @@ module sse_msg_if (
       frame_bank <= 1'b0;
       beat_index <= 9'd0;
       overflow <= 1'b0;
-      capture_valid <= 1'b0;
-      capture_bank <= 1'b0;
-      capture_index <= 9'd0;
-      capture_overflow <= 1'b0;
+      rxs_en <= 1'b0;
+      rxs_bank <= 1'b0;
+      rxs_addr <= 9'd0;
+      rx_frame_done <= 2'b00;
+      rx_error <= 1'b0;
     end else begin
       rx_full <= full_next;
       rx_ready <= (rx_accept ? !rx_last : frame_active) || !full_next[0] || !full_next[1];
-      capture_valid <= rx_accept;
+      rxs_en <= rx_accept && !overflow;
+      rx_frame_done[0] <= frame_ends_full && !bank_now;
+      rx_frame_done[1] <= frame_ends_full && bank_now;
+      rx_error <= rx_accept && rx_last && overflow;
 
       if (rx_accept) begin
-        capture_bank <= bank_now;
-        capture_index <= beat_index;
-        capture_overflow <= overflow;
+        rxs_bank <= bank_now;
+        rxs_addr <= beat_index;
         if (rx_last) begin
           frame_active <= 1'b0;
           beat_index <= 9'd0;
@@ -152,59 +145,50 @@ module sse_msg_if (
   end
 
   always_ff @(posedge clk) begin
-    capture_data <= rx_data;
-    capture_keep <= rx_keep;
-    capture_last <= rx_last;
+    rxs_wdata <= rx_data;
+    rxs_wmask <= rx_last ? rx_keep : 8'hff;
   end
 
-  // RECEIVE WRITE
-  assign rxs_en = capture_valid && !capture_overflow;
-  assign rxs_bank = capture_bank;
-  assign rxs_addr = capture_index;
-  assign rxs_wdata = capture_data;
-  assign rxs_wmask = capture_last ? capture_keep : 8'hff;
-
-  // FRAME END
+  // FRAME LENGTH
+  // The length is formed from the pins as the last beat arrives, so it is
+  // registered in the same cycle that the bank reads full.
   always_comb begin
-    capture_bytes = 4'd0;
+    keep_bytes = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      capture_bytes = capture_bytes + {3'd0, capture_keep[i]};
+      keep_bytes = keep_bytes + {3'd0, rx_keep[i]};
     end
   end
 
-  assign capture_length = {1'b0, capture_index, 3'b000} + {9'd0, capture_bytes};
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      rx_frame_done[i] = capture_valid && capture_last && !capture_overflow
-                      && capture_bank == 1'(i);
-    end
-  end
-
-  assign rx_error = capture_valid && capture_last && capture_overflow;
+  assign frame_length = {{1'b0, beat_index} + {9'd0, keep_bytes[3]}, keep_bytes[2:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_q[0] <= 13'd0;
-      length_q[1] <= 13'd0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (rx_frame_done[i]) begin
-          length_q[i] <= capture_length;
-        end
+      rx_len0 <= 13'd0;
+      rx_len1 <= 13'd0;
+    end else if (frame_ends_full) begin
+      if (bank_now) begin
+        rx_len1 <= frame_length;
+      end else begin
+        rx_len0 <= frame_length;
       end
     end
   end
-
-  // The length bypasses its register because the bank already reads full in
-  // the cycle that writes its last word.
-  assign rx_len0 = rx_frame_done[0] ? capture_length : length_q[0];
-  assign rx_len1 = rx_frame_done[1] ? capture_length : length_q[1];
 
   // TRANSMIT QUEUE
   // Two banks can never wait for the fetch together, because the fetch takes
   // a queued bank in the next cycle unless it is busy with the other bank.
   assign pick = pending[1];
+
+  always_comb begin
+    first_next = first;
+    if (last_taken) begin
+      first_next = !first;
+    end
+    if (tx_send && !queued[tx_send_bank]
+        && (!queued[!tx_send_bank] || (last_taken && first != tx_send_bank))) begin
+      first_next = tx_send_bank;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,18 +203,15 @@ module sse_msg_if (
       fetch_left <= 10'd0;
       fetch_tail <= 3'd0;
     end else begin
+      first <= first_next;
       if (last_taken) begin
         queued[first] <= 1'b0;
-        first <= !first;
       end
 
       if (tx_send && !queued[tx_send_bank]) begin
         queued[tx_send_bank] <= 1'b1;
         pending[tx_send_bank] <= 1'b1;
         send_length[tx_send_bank] <= tx_send_length;
-        if (!queued[!tx_send_bank] || (last_taken && first != tx_send_bank)) begin
-          first <= tx_send_bank;
-        end
       end
 
       if (!fetch_active && pending != 2'b00) begin
@@ -251,9 +232,17 @@ module sse_msg_if (
   end
 
   // TRANSMIT FETCH
-  assign in_flight = {2'd0, txs_en} + {2'd0, stage1_valid} + {2'd0, stage2_valid};
-  assign occupancy = in_flight + queue_count + {2'd0, tx_valid};
+  // Words in flight and queued are counted in a register of their own, so the
+  // fetch decision starts from one flop.
   assign fetch_issue = fetch_active && occupancy < 3'(TX_SLOTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= 3'd0;
+    end else begin
+      occupancy <= occupancy + {2'd0, fetch_issue} - {2'd0, beat_taken};
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -299,56 +288,61 @@ module sse_msg_if (
   end
 
   // TRANSMIT OUTPUT
-  // An arriving word is always written into the queue, but the write pointer
-  // stays put when the word goes straight to the empty output register.
-  assign queue_count = write_ptr - read_ptr;
-  assign queue_empty = write_ptr == read_ptr;
-  assign out_load = !tx_valid || tx_ready;
+  // The port shows the queue entry at the one-hot read pointer, so tx_ready
+  // moves only the pointer, the count and tx_valid.
+  assign beat_taken = tx_valid && tx_ready;
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      queue_data[write_ptr[1:0]] <= arrive_data;
-      queue_keep[write_ptr[1:0]] <= stage2_keep;
-      queue_last[write_ptr[1:0]] <= stage2_last;
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      if (stage2_valid && write_select[k]) begin
+        queue_data[k] <= arrive_data;
+        queue_keep[k] <= stage2_keep;
+        queue_last[k] <= stage2_last;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= 3'd0;
-      read_ptr <= 3'd0;
+      write_select <= TX_SLOTS'(1);
+      read_select <= TX_SLOTS'(1);
+      queue_count <= 3'd0;
       tx_valid <= 1'b0;
-      tx_data <= 64'd0;
-      tx_keep <= 8'd0;
-      tx_last <= 1'b0;
       last_taken <= 1'b0;
     end else begin
-      last_taken <= tx_valid && tx_ready && tx_last;
-
-      if (stage2_valid && !(out_load && queue_empty)) begin
-        write_ptr <= write_ptr + 3'd1;
+      if (stage2_valid) begin
+        write_select <= {write_select[TX_SLOTS-2:0], write_select[TX_SLOTS-1]};
       end
-
-      if (out_load) begin
-        if (!queue_empty) begin
-          tx_valid <= 1'b1;
-          tx_data <= queue_data[read_ptr[1:0]];
-          tx_keep <= queue_keep[read_ptr[1:0]];
-          tx_last <= queue_last[read_ptr[1:0]];
-          read_ptr <= read_ptr + 3'd1;
-        end else begin
-          tx_valid <= stage2_valid;
-          tx_data <= arrive_data;
-          tx_keep <= stage2_keep;
-          tx_last <= stage2_last;
-        end
+      if (beat_taken) begin
+        read_select <= {read_select[TX_SLOTS-2:0], read_select[TX_SLOTS-1]};
       end
+      queue_count <= queue_count + {2'd0, stage2_valid} - {2'd0, beat_taken};
+      tx_valid <= queue_count + {2'd0, stage2_valid} - {2'd0, beat_taken} != 3'd0;
+      last_taken <= beat_taken && tx_last;
+    end
+  end
+
+  always_comb begin
+    tx_data = '0;
+    tx_keep = '0;
+    tx_last = 1'b0;
+    for (int k = 0; k < TX_SLOTS; k++) begin
+      tx_data = tx_data | ({64{read_select[k]}} & queue_data[k]);
+      tx_keep = tx_keep | ({8{read_select[k]}} & queue_keep[k]);
+      tx_last = tx_last | (read_select[k] & queue_last[k]);
     end
   end
 
   // FRAME DONE
   assign tx_queued = queued;
-  assign tx_frame_done[0] = last_taken && !first;
-  assign tx_frame_done[1] = last_taken && first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_frame_done <= 2'b00;
+    end else begin
+      tx_frame_done[0] <= beat_taken && tx_last && !first_next;
+      tx_frame_done[1] <= beat_taken && tx_last && first_next;
+    end
+  end
 
 endmodule

@@ -121,57 +121,56 @@ module sse_pka_link (
 
   assign key_base = session ? 8'h70 : 8'h00;
 
-  // REQUEST NUMBER
-  // The request number has no reset. After a core reset the next request
-  // carries a new number, and a late response to an abandoned request cannot
-  // match it.
-  always_ff @(posedge clk)
-    if (cmd_start && state == IDLE)
-      request_number <= request_number + 16'd1;
-
-  // REQUEST OUTPUT STAGE
+  // REQUEST QUEUE
+  // Two entries, and the port shows the one at the read pointer, so
+  // pka_req_ready moves only the pointer, the count and pka_req_valid.
   logic        push_valid;
   logic [63:0] push_data;
   logic        push_last;
   logic        push_ready;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_last;
-  logic        out_free;
+  logic        pop;
+  logic [63:0] queue_data [2];
+  logic        queue_last [2];
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic [1:0]  count_next;
 
-  assign push_ready = !skid_valid;
+  assign pop = pka_req_valid && pka_req_ready;
+  assign push_ready = queue_count != 2'd2;
+  assign count_next = queue_count + {1'b0, push_valid} - {1'b0, pop};
 
-  // pka_req_ready only selects the hold path of the port and skid registers,
-  // which keeps it one mux away from its flops.
-  assign out_free = !pka_req_valid || pka_req_ready;
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_data[queue_write] <= push_data;
+      queue_last[queue_write] <= push_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= 2'd0;
       pka_req_valid <= 1'b0;
-      pka_req_data <= '0;
-      pka_req_last <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
-    end else if (out_free) begin
-      if (skid_valid) begin
-        pka_req_valid <= 1'b1;
-        pka_req_data <= skid_data;
-        pka_req_last <= skid_last;
-        skid_valid <= 1'b0;
-      end else begin
-        pka_req_valid <= push_valid;
-        if (push_valid) begin
-          pka_req_data <= push_data;
-          pka_req_last <= push_last;
-        end
-      end
-    end else if (push_valid) begin
-      skid_valid <= 1'b1;
-      skid_data <= push_data;
-      skid_last <= push_last;
+    end else begin
+      if (push_valid) queue_write <= !queue_write;
+      if (pop) queue_read <= !queue_read;
+      queue_count <= count_next;
+      pka_req_valid <= count_next != 2'd0;
     end
   end
+
+  assign pka_req_data = queue_data[queue_read];
+  assign pka_req_last = queue_last[queue_read];
+
+  // REQUEST NUMBER
+  // The request number has no reset. It advances as a header is queued, so it
+  // names the last request sent. After a core reset the next request carries
+  // a new number, and a late response to an abandoned request cannot match it.
+  always_ff @(posedge clk)
+    if (state == HEADER && push_ready)
+      request_number <= request_number + 16'd1;
 
   // REQUEST BEATS
   always_comb begin
@@ -181,7 +180,7 @@ module sse_pka_link (
     case (state)
       HEADER: begin
         push_valid = push_ready;
-        push_data = {32'd0, request_number, 14'd0, op};
+        push_data = {32'd0, request_number + 16'd1, 14'd0, op};
       end
       DIGEST: begin
         push_valid = cs_rvalid;
@@ -189,7 +188,7 @@ module sse_pka_link (
         push_last = op == OP_SIGN && digest_index == 3'd5;
       end
       RX_STREAM: begin
-        push_valid = rd_valid && push_ready;
+        push_valid = rd_valid && rd_ready;
         push_data = rd_data;
         push_last = rd_last;
       end
@@ -197,7 +196,6 @@ module sse_pka_link (
     endcase
   end
 
-  assign rd_ready = state == RX_STREAM && push_ready;
   assign rd_bank = rx_bank;
   assign rd_offset = rx_offset;
   assign rd_length = KEY_BYTES;
@@ -211,16 +209,15 @@ module sse_pka_link (
     if (!rst_n) begin
       pka_rsp_ready <= 1'b0;
       rsp_valid_q <= 1'b0;
-      rsp_data_q <= '0;
-      rsp_last_q <= 1'b0;
     end else begin
       pka_rsp_ready <= 1'b1;
       rsp_valid_q <= pka_rsp_valid && pka_rsp_ready;
-      if (pka_rsp_valid && pka_rsp_ready) begin
-        rsp_data_q <= pka_rsp_data;
-        rsp_last_q <= pka_rsp_last;
-      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data_q <= pka_rsp_data;
+    rsp_last_q <= pka_rsp_last;
   end
 
   // RESPONSE CHECK
@@ -237,6 +234,10 @@ module sse_pka_link (
   logic       stage_ctx;
   logic       stage_key;
   logic       stage_missed;
+  logic       cs_free;
+  logic       ks_free;
+  logic       cs_skid_valid;
+  logic       ks_skid_valid;
 
   always_comb begin
     case (op)
@@ -254,7 +255,7 @@ module sse_pka_link (
   assign beat_wanted = payload_beat && rsp_match && !rsp_long && beat_number <= rsp_expected;
   assign stage_ctx = beat_wanted && op != OP_VERIFY && beat_number <= 5'd12;
   assign stage_key = beat_wanted && op == OP_ECDHE && beat_number > 5'd12;
-  assign stage_missed = (stage_ctx && !cs_gnt) || (stage_key && !ks_gnt);
+  assign stage_missed = (stage_ctx && !cs_free && cs_skid_valid) || (stage_key && !ks_free && ks_skid_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,55 +305,111 @@ module sse_pka_link (
   end
 
   // STORE PORTS
-  // Staging writes only happen while the request is outstanding, when no other
-  // access of this lane is active.
-  always_comb begin
-    cs_req = 1'b0;
-    cs_write = 1'b0;
-    cs_addr = '0;
-    cs_wdata = '0;
-    ks_req = 1'b0;
-    ks_write = 1'b0;
-    ks_addr = '0;
-    ks_wdata = '0;
+  // Each port is a register. Staging writes come one per response beat and
+  // cannot wait, so a second one waits in a skid register, and lock asks the
+  // store to stay with this lane while it is full. Staging writes only happen
+  // while the request is outstanding, when no other access of this lane is
+  // active, and a read of the staged words waits until both registers are empty.
+  logic        cs_issue;
+  logic [7:0]  cs_issue_addr;
+  logic        ks_issue;
+  logic        ks_issue_write;
+  logic [7:0]  ks_issue_addr;
+  logic [7:0]  cs_skid_addr;
+  logic [63:0] cs_skid_data;
+  logic [7:0]  ks_skid_addr;
+  logic [63:0] ks_skid_data;
+  logic [7:0]  ctx_stage_addr;
+  logic [7:0]  key_stage_addr;
 
-    if (stage_ctx) begin
-      cs_req = 1'b1;
-      cs_write = 1'b1;
-      cs_addr = CTX_STAGING + 8'(rsp_count);
-      cs_wdata = rsp_data_q;
-    end else if (state == DIGEST) begin
-      cs_req = !digest_pending && !cs_rvalid && push_ready;
-      cs_addr = CTX_DIGEST + 8'(digest_index);
-    end else if (state == COPY_TX && copy_phase == WORD_READ) begin
-      cs_req = 1'b1;
-      cs_addr = CTX_STAGING + 8'(copy_index);
+  assign cs_free = !cs_req || cs_gnt;
+  assign ks_free = !ks_req || ks_gnt;
+  assign ctx_stage_addr = CTX_STAGING + 8'(rsp_count);
+  assign key_stage_addr = key_base + KEY_STAGING + 8'(rsp_count) - 8'd12;
+
+  always_comb begin
+    cs_issue = 1'b0;
+    cs_issue_addr = CTX_STAGING + 8'(copy_index);
+    if (!cs_req && !cs_skid_valid) begin
+      if (state == DIGEST) begin
+        cs_issue = !digest_pending && queue_count != 2'd2;
+        cs_issue_addr = CTX_DIGEST + 8'(digest_index);
+      end else if (state == COPY_TX && copy_phase == WORD_READ) begin
+        cs_issue = 1'b1;
+      end
     end
 
-    if (stage_key) begin
-      ks_req = 1'b1;
-      ks_write = 1'b1;
-      ks_addr = key_base + KEY_STAGING + 8'(rsp_count) - 8'd12;
-      ks_wdata = rsp_data_q;
-    end else if (state == COPY_KEY && copy_phase == WORD_READ) begin
-      ks_req = 1'b1;
-      ks_addr = key_base + KEY_STAGING + 8'(copy_index);
-    end else if (state == COPY_KEY && copy_phase == WORD_WRITE) begin
-      ks_req = 1'b1;
-      ks_write = 1'b1;
-      ks_addr = key_base + 8'(copy_index);
-      ks_wdata = copy_data;
+    ks_issue = 1'b0;
+    ks_issue_write = 1'b0;
+    ks_issue_addr = key_base + KEY_STAGING + 8'(copy_index);
+    if (!ks_req && !ks_skid_valid && state == COPY_KEY) begin
+      if (copy_phase == WORD_READ) begin
+        ks_issue = 1'b1;
+      end else if (copy_phase == WORD_WRITE) begin
+        ks_issue = 1'b1;
+        ks_issue_write = 1'b1;
+        ks_issue_addr = key_base + 8'(copy_index);
+      end
     end
   end
 
-  assign ks_lock = 1'b0;
-  assign cs_lock = 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cs_req <= 1'b0;
+      cs_write <= 1'b0;
+      cs_addr <= '0;
+      cs_skid_valid <= 1'b0;
+      ks_req <= 1'b0;
+      ks_write <= 1'b0;
+      ks_addr <= '0;
+      ks_skid_valid <= 1'b0;
+    end else begin
+      if (cs_free) begin
+        cs_req <= cs_skid_valid || stage_ctx || cs_issue;
+        cs_write <= cs_skid_valid || stage_ctx;
+        cs_addr <= cs_skid_valid ? cs_skid_addr : stage_ctx ? ctx_stage_addr : cs_issue_addr;
+        cs_skid_valid <= cs_skid_valid && stage_ctx;
+      end else if (stage_ctx) begin
+        cs_skid_valid <= 1'b1;
+      end
+
+      if (ks_free) begin
+        ks_req <= ks_skid_valid || stage_key || ks_issue;
+        ks_write <= ks_skid_valid || stage_key || ks_issue_write;
+        ks_addr <= ks_skid_valid ? ks_skid_addr : stage_key ? key_stage_addr : ks_issue_addr;
+        ks_skid_valid <= ks_skid_valid && stage_key;
+      end else if (stage_key) begin
+        ks_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cs_free) begin
+      cs_wdata <= cs_skid_valid ? cs_skid_data : rsp_data_q;
+    end
+    // The skid takes every staging word, so its enable does not wait for gnt.
+    if (stage_ctx) begin
+      cs_skid_addr <= ctx_stage_addr;
+      cs_skid_data <= rsp_data_q;
+    end
+
+    if (ks_free) begin
+      ks_wdata <= ks_skid_valid ? ks_skid_data : stage_key ? rsp_data_q : copy_data;
+    end
+    if (stage_key) begin
+      ks_skid_addr <= key_stage_addr;
+      ks_skid_data <= rsp_data_q;
+    end
+  end
+
+  assign cs_lock = cs_skid_valid;
+  assign ks_lock = ks_skid_valid;
 
   // TRANSMIT BANK STREAM
   assign wr_bank = tx_bank;
   assign wr_offset = tx_offset;
   assign wr_length = KEY_BYTES;
-  assign wr_valid = state == COPY_TX && copy_phase == WORD_WRITE;
   assign wr_data = copy_data;
 
   // SEQUENCE
@@ -374,6 +431,8 @@ module sse_pka_link (
       outstanding <= 1'b0;
       rd_start <= 1'b0;
       wr_start <= 1'b0;
+      wr_valid <= 1'b0;
+      cmd_busy <= 1'b0;
       cmd_done <= 1'b0;
       cmd_status <= STATUS_OK;
     end else begin
@@ -384,6 +443,7 @@ module sse_pka_link (
       case (state)
         IDLE: begin
           if (cmd_start) begin
+            cmd_busy <= 1'b1;
             session <= cmd_session;
             rx_bank <= cmd_rx_bank;
             rx_offset <= cmd_rx_offset;
@@ -422,9 +482,9 @@ module sse_pka_link (
             state <= DIGEST;
         end
 
-        // digest words one at a time, so each return finds the skid register free
+        // digest words one at a time, so each return finds a free queue entry
         DIGEST: begin
-          if (cs_req && cs_gnt)
+          if (cs_req && cs_gnt && !cs_write)
             digest_pending <= 1'b1;
           if (cs_rvalid) begin
             digest_pending <= 1'b0;
@@ -473,7 +533,7 @@ module sse_pka_link (
         // secret from the staging words into the session ECDHE slot
         COPY_KEY: begin
           case (copy_phase)
-            WORD_READ: if (ks_gnt) copy_phase <= WORD_WAIT;
+            WORD_READ: if (ks_req && ks_gnt && !ks_write) copy_phase <= WORD_WAIT;
             WORD_WAIT: begin
               if (ks_rvalid) begin
                 copy_data <= ks_rdata;
@@ -481,7 +541,7 @@ module sse_pka_link (
               end
             end
             default: begin
-              if (ks_gnt) begin
+              if (ks_req && ks_gnt) begin
                 copy_phase <= WORD_READ;
                 copy_index <= copy_index + 4'd1;
                 if (copy_index == 4'd5) begin
@@ -504,15 +564,17 @@ module sse_pka_link (
         // staged key or signature into the transmit bank
         COPY_TX: begin
           case (copy_phase)
-            WORD_READ: if (cs_gnt) copy_phase <= WORD_WAIT;
+            WORD_READ: if (cs_req && cs_gnt && !cs_write) copy_phase <= WORD_WAIT;
             WORD_WAIT: begin
               if (cs_rvalid) begin
                 copy_data <= cs_rdata;
                 copy_phase <= WORD_WRITE;
+                wr_valid <= 1'b1;
               end
             end
             default: begin
-              if (wr_ready) begin
+              if (wr_valid && wr_ready) begin
+                wr_valid <= 1'b0;
                 copy_phase <= WORD_READ;
                 copy_index <= copy_index + 4'd1;
                 if (copy_index == 4'd11)
@@ -530,6 +592,7 @@ module sse_pka_link (
         end
 
         default: begin
+          cmd_busy <= 1'b0;
           cmd_done <= 1'b1;
           cmd_status <= finish_status;
           state <= IDLE;
@@ -538,6 +601,17 @@ module sse_pka_link (
     end
   end
 
-  assign cmd_busy = state != IDLE;
+  // BANK READ HANDSHAKE
+  // rd_ready is registered, so it rises only when an entry of the request
+  // queue is free in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ready <= 1'b0;
+    end else begin
+      rd_ready <= ((state == RX_START && !rd_busy)
+                   || (state == RX_STREAM && !(rd_valid && rd_ready && rd_last)))
+                  && count_next != 2'd2;
+    end
+  end
 
 endmodule

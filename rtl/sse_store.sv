@@ -70,6 +70,7 @@ module sse_store (
   logic [KEY_AGENTS-1:0][63:0] key_wdata;
   logic [KEY_AGENTS-1:0]       key_lock;
   logic [KEY_AGENTS-1:0]       key_urgent;
+  logic [KEY_AGENTS-1:0]       key_owner;
   logic [KEY_AGENTS-1:0]       key_gnt;
   logic [CTX_AGENTS-1:0]       ctx_req;
   logic [CTX_AGENTS-1:0]       ctx_write;
@@ -77,6 +78,7 @@ module sse_store (
   logic [CTX_AGENTS-1:0][63:0] ctx_wdata;
   logic [CTX_AGENTS-1:0]       ctx_lock;
   logic [CTX_AGENTS-1:0]       ctx_urgent;
+  logic [CTX_AGENTS-1:0]       ctx_owner;
   logic [CTX_AGENTS-1:0]       ctx_gnt;
 
   assign key_req   = {ks3_req, ks2_req, ks1_req, ks0_req};
@@ -128,6 +130,7 @@ module sse_store (
     .req    (key_req),
     .lock   (key_lock),
     .urgent (key_urgent),
+    .owner  (key_owner),
     .gnt    (key_gnt)
   );
 
@@ -138,12 +141,14 @@ module sse_store (
     .req    (ctx_req),
     .lock   (ctx_lock),
     .urgent (ctx_urgent),
+    .owner  (ctx_owner),
     .gnt    (ctx_gnt)
   );
 
   // MACRO PORT SELECT
-  // The granted address goes to the macro without a register, because read
-  // data is due two cycles after the grant. Agents drive req and addr from flops.
+  // The owner is a flop, so the macro inputs are one AND-OR away from the
+  // owner and the agent's own port flops. Only the enable waits for the
+  // request itself.
   logic        key_en;
   logic        key_wr;
   logic [7:0]  key_port_addr;
@@ -154,32 +159,24 @@ module sse_store (
   logic [63:0] ctx_port_wdata;
 
   always_comb begin
-    key_en = sweeping;
-    key_wr = sweeping;
+    key_en = sweeping || key_gnt != '0;
+    key_wr = sweeping || (key_gnt & key_write) != '0;
     key_port_addr = sweeping ? sweep_addr : 8'd0;
     key_port_wdata = '0;
     for (int agent = 0; agent < KEY_AGENTS; agent++) begin
-      if (key_gnt[agent]) begin
-        key_en = 1'b1;
-        key_wr = key_write[agent];
-        key_port_addr = key_addr[agent];
-        key_port_wdata = key_wdata[agent];
-      end
+      key_port_addr = key_port_addr | ({8{key_owner[agent]}} & key_addr[agent]);
+      key_port_wdata = key_port_wdata | ({64{key_owner[agent]}} & key_wdata[agent]);
     end
   end
 
   always_comb begin
-    ctx_en = sweeping;
-    ctx_wr = sweeping;
+    ctx_en = sweeping || ctx_gnt != '0;
+    ctx_wr = sweeping || (ctx_gnt & ctx_write) != '0;
     ctx_port_addr = sweeping ? sweep_addr : 8'd0;
     ctx_port_wdata = '0;
     for (int agent = 0; agent < CTX_AGENTS; agent++) begin
-      if (ctx_gnt[agent]) begin
-        ctx_en = 1'b1;
-        ctx_wr = ctx_write[agent];
-        ctx_port_addr = ctx_addr[agent];
-        ctx_port_wdata = ctx_wdata[agent];
-      end
+      ctx_port_addr = ctx_port_addr | ({8{ctx_owner[agent]}} & ctx_addr[agent]);
+      ctx_port_wdata = ctx_port_wdata | ({64{ctx_owner[agent]}} & ctx_wdata[agent]);
     end
   end
 
@@ -230,6 +227,8 @@ module sse_store (
   end
 
   // Each agent sees read data only in its own return cycle.
+  // gnt is the owner flop and the agent's own request, so it can come back in
+  // the request cycle without any arbitration in the path.
   assign ks0_gnt = key_gnt[0];
   assign ks1_gnt = key_gnt[1];
   assign ks2_gnt = key_gnt[2];

@@ -8,69 +8,75 @@ module sse_store_arbiter #(
   input  logic [AGENTS-1:0] req,
   input  logic [AGENTS-1:0] lock,
   input  logic [AGENTS-1:0] urgent,
+  output logic [AGENTS-1:0] owner,      // one-hot, registered: this agent may use the port
   output logic [AGENTS-1:0] gnt
 );
 
-  localparam int INDEX_WIDTH = (AGENTS > 1) ? $clog2(AGENTS) : 1;
-
-  logic                   held;
-  logic [INDEX_WIDTH-1:0] held_agent;
-  logic [INDEX_WIDTH-1:0] last_agent;
-  logic [INDEX_WIDTH-1:0] next_agent;
-  logic                   next_found;
-  logic                   urgent_win;
-  logic                   held_win;
-
-  // ROUND ROBIN PICK
-  // The nearest requester after the last one wins, so the search runs backwards.
-  always_comb begin
-    next_agent = last_agent;
-    next_found = 1'b0;
-    for (int step = AGENTS; step >= 1; step--) begin
-      if (req[(int'(last_agent) + step) % AGENTS]) begin
-        next_agent = INDEX_WIDTH'((int'(last_agent) + step) % AGENTS);
-        next_found = 1'b1;
-      end
-    end
-  end
+  logic [AGENTS-1:0] group;             // agent whose locked group goes on
+  logic [AGENTS-1:0] group_next;
+  logic [AGENTS-1:0] owner_next;
+  logic [AGENTS-1:0] waiting;
+  logic [AGENTS-1:0] plain_gnt;
+  logic [AGENTS-1:0] masked;
+  logic [AGENTS-1:0] rr_mask;           // agents after the last one served
 
   // GRANT
-  // An urgent request pre-empts a held group for one cycle. Only response
-  // staging writes are urgent, and they touch no word of any group.
+  // The port owner is chosen one cycle ahead from the requests, so the grant
+  // is the owner flop and the agent's own request. The owner stays with the
+  // agent served last while nobody else waits, which keeps its next request
+  // at one per cycle.
+  assign gnt = owner & req;
+  assign waiting = req & ~gnt;
+
+  // GROUP HOLD
+  // A locked staging write continues its own burst and leaves any held group
+  // in place.
+  assign plain_gnt = gnt & ~urgent;
+
   always_comb begin
-    gnt = '0;
-    urgent_win = 1'b0;
-    held_win = 1'b0;
-    if (enable) begin
-      if (|urgent) begin
-        urgent_win = 1'b1;
-        for (int agent = AGENTS - 1; agent >= 0; agent--)
-          if (urgent[agent]) gnt = AGENTS'(1) << agent;
-      end else if (held && req[held_agent]) begin
-        held_win = 1'b1;
-        gnt[held_agent] = 1'b1;
-      end else if (next_found) begin
-        gnt[next_agent] = 1'b1;
-      end
+    group_next = group & req;
+    if ((plain_gnt & lock) != '0) begin
+      group_next = plain_gnt;
+    end else if ((plain_gnt & group) != '0) begin
+      group_next = '0;
     end
   end
 
-  // HOLD STATE
+  // NEXT OWNER
+  // A staging write pre-empts a held group. Only response staging writes are
+  // urgent, and they touch no word of any group.
+  always_comb begin
+    masked = waiting & rr_mask;
+    if (!enable) begin
+      owner_next = '0;
+    end else if ((urgent & waiting) != '0) begin
+      owner_next = urgent & waiting & (~(urgent & waiting) + 1'b1);
+    end else if ((gnt & urgent & lock) != '0) begin
+      owner_next = gnt;
+    end else if (group_next != '0) begin
+      owner_next = group_next;
+    end else if (masked != '0) begin
+      owner_next = masked & (~masked + 1'b1);
+    end else if (waiting != '0) begin
+      owner_next = waiting & (~waiting + 1'b1);
+    end else if (gnt != '0) begin
+      owner_next = gnt;
+    end else begin
+      owner_next = owner;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      held_agent <= '0;
-      last_agent <= '0;
-    end else if (urgent_win) begin
-      if (!req[held_agent]) held <= 1'b0;
-    end else if (held_win) begin
-      held <= lock[held_agent];
-    end else if (enable && next_found) begin
-      held <= lock[next_agent];
-      held_agent <= next_agent;
-      last_agent <= next_agent;
+      owner <= '0;
+      group <= '0;
+      rr_mask <= '0;
     end else begin
-      held <= 1'b0;
+      owner <= owner_next;
+      group <= enable ? group_next : '0;
+      if (gnt != '0) begin
+        rr_mask <= ~((gnt << 1) - 1'b1);
+      end
     end
   end
 

@@ -1,5 +1,7 @@
 // Write stream that spreads byte-range beats over bank words with byte masks.
-module sse_wr_align (
+module sse_wr_align #(
+  parameter int SLOTS = 4                // power of two
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -18,127 +20,187 @@ module sse_wr_align (
   output logic [63:0] word_data,
   output logic [7:0]  word_mask,
   input  logic        word_gnt,
-  input  logic        word_pending      // a granted word still waits in the channel register
+  input  logic        word_pending      // a granted word still waits in the channel
 );
 
-  logic [2:0]  shift;
-  logic [2:0]  end_byte;
-  logic [9:0]  beats_left;
-  logic [9:0]  words_left;
+  localparam int PTR_BITS = $clog2(SLOTS);
+
+  logic        start_pending;
+  logic [1:0]  start_bank;
+  logic [11:0] start_offset;
+  logic [12:0] start_length;
+
+  logic [7:0]  shift_select;            // one-hot byte offset of the range
+  logic [7:0]  first_mask;
+  logic [7:0]  last_mask;
+  logic [9:0]  beats_left;              // beats not yet taken from the agent
+  logic [9:0]  words_left;              // words not yet formed
   logic        first_word;
-  logic [8:0]  next_addr;
+
+  logic        beat_valid;
+  logic [63:0] beat_data;
   logic [63:0] carry;
 
-  logic [63:0] slot_data [2];
-  logic [8:0]  slot_addr [2];
-  logic [7:0]  slot_mask [2];
-  logic [1:0]  slot_filled;
+  logic [63:0] slot_data [SLOTS];
+  logic [7:0]  slot_mask [SLOTS];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS:0]   slot_count;
 
   logic        accept;
   logic        flush;
   logic        push;
-  logic        pop;
-  logic [127:0] beat_pair;
   logic [63:0] push_data;
   logic [7:0]  push_mask;
   logic [11:0] range_end;
+  logic [9:0]  beats_next;
+  logic [PTR_BITS+1:0] slots_claimed;
+
+  // START CAPTURE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      start_bank <= 2'd0;
+      start_offset <= 12'd0;
+      start_length <= 13'd0;
+    end else begin
+      start_pending <= wr_start;
+      if (wr_start) begin
+        start_bank <= wr_bank;
+        start_offset <= wr_offset;
+        start_length <= wr_length;
+      end
+    end
+  end
+
+  // BEAT INPUT
+  // The agent's beat is registered as it arrives, and the word forming works
+  // from that register.
+  assign accept = wr_valid && wr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= wr_data;
+    if (beat_valid) begin
+      carry <= beat_data;
+    end
+  end
 
   // RANGE SETUP
-  assign range_end = wr_offset + wr_length[11:0] - 12'd1;
-
-  assign wr_ready = beats_left != 10'd0 && !slot_filled[1];
-  assign accept = wr_valid && wr_ready;
-  assign flush = beats_left == 10'd0 && words_left != 10'd0 && !slot_filled[1];
-  assign push = accept || flush;
-  assign pop = word_gnt;
+  assign range_end = start_offset + start_length[11:0] - 12'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_bank <= 2'd0;
-      shift <= 3'd0;
-      end_byte <= 3'd0;
+      word_addr <= 9'd0;
+      shift_select <= 8'd1;
+      first_mask <= 8'hff;
+      last_mask <= 8'hff;
       beats_left <= 10'd0;
       words_left <= 10'd0;
       first_word <= 1'b0;
-      next_addr <= 9'd0;
-    end else if (wr_start) begin
-      word_bank <= wr_bank;
-      shift <= wr_offset[2:0];
-      end_byte <= range_end[2:0];
-      beats_left <= wr_length[12:3] + {9'd0, wr_length[2:0] != 3'd0};
-      words_left <= {1'b0, range_end[11:3]} - {1'b0, wr_offset[11:3]} + 10'd1;
-      first_word <= 1'b1;
-      next_addr <= wr_offset[11:3];
-    end else begin
-      if (accept) begin
-        beats_left <= beats_left - 10'd1;
+    end else if (start_pending) begin
+      word_bank <= start_bank;
+      word_addr <= start_offset[11:3];
+      for (int i = 0; i < 8; i++) begin
+        shift_select[i] <= start_offset[2:0] == 3'(i);
+        first_mask[i] <= 3'(i) >= start_offset[2:0];
+        last_mask[i] <= 3'(i) <= range_end[2:0];
       end
+      beats_left <= start_length[12:3] + {9'd0, start_length[2:0] != 3'd0};
+      words_left <= {1'b0, range_end[11:3]} - {1'b0, start_offset[11:3]} + 10'd1;
+      first_word <= 1'b1;
+    end else begin
+      beats_left <= beats_next;
 
       if (push) begin
         words_left <= words_left - 10'd1;
         first_word <= 1'b0;
-        next_addr <= next_addr + 9'd1;
+      end
+
+      if (word_gnt) begin
+        word_addr <= word_addr + 9'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      carry <= wr_data;
-    end
-  end
+  assign beats_next = beats_left - {9'd0, accept};
 
   // WORD FORMING
-  // For a flush the beat input is stale, but the mask then covers only the
-  // bytes taken from the carry.
-  assign beat_pair = {wr_data, carry};
-  assign push_data = (shift == 3'd0) ? wr_data : beat_pair[{1'b0, ~shift + 3'd1, 3'b000} +: 64];
+  // Byte i of a word comes from the new beat for i at or above the offset and
+  // from the carried beat below it. A flush word takes only carried bytes, and
+  // its mask hides the stale beat.
+  always_comb begin
+    push_data = shift_select[0] ? beat_data : 64'd0;
+    for (int s = 1; s < 8; s++) begin
+      push_data = push_data | ({64{shift_select[s]}} & 64'({beat_data, carry} >> (64 - 8 * s)));
+    end
+  end
 
   always_comb begin
     push_mask = 8'hff;
     if (first_word) begin
-      push_mask = push_mask & (8'hff << shift);
+      push_mask = push_mask & first_mask;
     end
     if (words_left == 10'd1) begin
-      push_mask = push_mask & (8'hff >> (3'd7 - end_byte));
+      push_mask = push_mask & last_mask;
     end
   end
+
+  assign flush = beats_left == 10'd0 && !beat_valid && words_left != 10'd0
+               && slot_count != (PTR_BITS+1)'(SLOTS);
+  assign push = beat_valid || flush;
 
   // WORD QUEUE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_data[write_ptr] <= push_data;
+      slot_mask[write_ptr] <= push_mask;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_filled <= 2'b00;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      slot_count <= '0;
     end else begin
-      case ({push, pop})
-        2'b10: slot_filled <= {slot_filled[0], 1'b1};
-        2'b01: slot_filled <= {1'b0, slot_filled[1]};
-        default: slot_filled <= slot_filled;
-      endcase
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (word_gnt) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      slot_count <= slot_count + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(word_gnt);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      slot_data[0] <= slot_filled[1] ? slot_data[1] : push_data;
-      slot_addr[0] <= slot_filled[1] ? slot_addr[1] : next_addr;
-      slot_mask[0] <= slot_filled[1] ? slot_mask[1] : push_mask;
-    end else if (push && !slot_filled[0]) begin
-      slot_data[0] <= push_data;
-      slot_addr[0] <= next_addr;
-      slot_mask[0] <= push_mask;
-    end
+  assign word_req = slot_count != '0;
+  assign word_data = slot_data[read_ptr];
+  assign word_mask = slot_mask[read_ptr];
 
-    if (push && (pop ? slot_filled[1] : slot_filled[0])) begin
-      slot_data[1] <= push_data;
-      slot_addr[1] <= next_addr;
-      slot_mask[1] <= push_mask;
+  // AGENT HANDSHAKE
+  // wr_ready is registered, so a beat taken in the next cycle must find a slot
+  // even if no word leaves meanwhile. The count includes the beat in the input
+  // register and one taken in this cycle.
+  assign slots_claimed = (PTR_BITS+2)'(slot_count) + (PTR_BITS+2)'(beat_valid) + (PTR_BITS+2)'(accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ready <= 1'b0;
+      wr_busy <= 1'b0;
+    end else begin
+      wr_ready <= beats_next != 10'd0 && slots_claimed < (PTR_BITS+2)'(SLOTS);
+      wr_busy <= wr_start || start_pending || words_left != 10'd0 || beat_valid
+              || slot_count != '0 || word_pending;
     end
   end
-
-  assign word_req = slot_filled[0];
-  assign word_addr = slot_addr[0];
-  assign word_data = slot_data[0];
-  assign word_mask = slot_mask[0];
-  assign wr_busy = words_left != 10'd0 || slot_filled[0] || word_pending;
 
 endmodule

@@ -270,41 +270,48 @@ module sse_msg_if_tb;
   endtask
 
   // The check runs at the negedge after the frame-done pulse, when the last
-  // word has reached the macro.
+  // word has reached the macro. It is forked so that a frame ending in the
+  // very next cycle is still seen.
+  task automatic check_frame(logic [1:0] done, logic error, int length);
+    @(negedge clk);
+    if (expected_bank.size() == 0) begin
+      fail("frame end with no frame sent");
+    end else begin
+      automatic int bank = expected_bank.pop_front();
+      automatic logic drop = expected_drop.pop_front();
+      automatic logic [7:0] bytes [$] = expected_bytes.pop_front();
+      if (drop) begin
+        if (!error || done != 2'b00) fail("overlong frame not dropped");
+        frames_dropped++;
+      end else begin
+        if (error || done != 2'(1 << bank)) begin
+          fail($sformatf("frame done %b error %b, expected bank %0d", done, error, bank));
+        end
+        if (length != bytes.size()) begin
+          fail($sformatf("frame length %0d, expected %0d", length, bytes.size()));
+        end
+        if (!rx_full[bank]) fail("bank not full after its frame");
+        for (int i = 0; i < bytes.size(); i++) begin
+          automatic logic [63:0] word = macro_word(bank, i / 8);
+          if (word[8*(i % 8) +: 8] !== bytes[i]) begin
+            fail($sformatf("bank %0d byte %0d is %h, expected %h", bank, i,
+                           word[8*(i % 8) +: 8], bytes[i]));
+            break;
+          end
+        end
+        frames_done++;
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     if (rst_n && (rx_frame_done != 2'b00 || rx_error)) begin
       automatic logic [1:0] done = rx_frame_done;
       automatic logic error = rx_error;
       automatic int length = (rx_frame_done[1] ? rx_len1 : rx_len0);
-      @(negedge clk);
-      if (expected_bank.size() == 0) begin
-        fail("frame end with no frame sent");
-      end else begin
-        automatic int bank = expected_bank.pop_front();
-        automatic logic drop = expected_drop.pop_front();
-        automatic logic [7:0] bytes [$] = expected_bytes.pop_front();
-        if (drop) begin
-          if (!error || done != 2'b00) fail("overlong frame not dropped");
-          frames_dropped++;
-        end else begin
-          if (error || done != 2'(1 << bank)) begin
-            fail($sformatf("frame done %b error %b, expected bank %0d", done, error, bank));
-          end
-          if (length != bytes.size()) begin
-            fail($sformatf("frame length %0d, expected %0d", length, bytes.size()));
-          end
-          if (!rx_full[bank]) fail("bank not full after its frame");
-          for (int i = 0; i < bytes.size(); i++) begin
-            automatic logic [63:0] word = macro_word(bank, i / 8);
-            if (word[8*(i % 8) +: 8] !== bytes[i]) begin
-              fail($sformatf("bank %0d byte %0d is %h, expected %h", bank, i,
-                             word[8*(i % 8) +: 8], bytes[i]));
-              break;
-            end
-          end
-          frames_done++;
-        end
-      end
+      fork
+        check_frame(done, error, length);
+      join_none
     end
   end
 
