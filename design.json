@@ -71,9 +71,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
     "plusargs": [
-      "+test=session"
+      "+test=session",
+      "+test=session +stall=30 +seed=2",
+      "+test=key_update",
+      "+test=key_update +stall=25 +seed=3",
+      "+test=key_prog",
+      "+test=errors",
+      "+test=errors +stall=40 +seed=4",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg +stall=30 +seed=6",
+      "+test=reset_key +stall=30 +seed=7",
+      "+test=reset_all +seed=8 +stall=20"
     ]
   },
   "spec": "doc/plan.rst",
