@@ -157,8 +157,10 @@ for the plan, and each is fixed in the design as built.
        depended on ``scan_mode``, which never changed.
      - Every scan enable and clock-gate test input is driven by ``scan_en AND
        scan_mode``, and ``scan_out`` is held low while ``scan_mode`` is low.
-     - scan shift simulation: with ``scan_mode`` low, ``scan_en`` high and the
-       clocks running, ``scan_out`` stays low and no register changes
+     - bench stalled runs toggle ``scan_en`` at random with ``scan_mode`` low,
+       and check ``scan_out`` low and every result (a copy with ``scan_en``
+       driving the gates alone fails four runs); the scan shift simulation of
+       the chains is not built yet
    * - R13
      - high
      - A KEY_PROG decrypt into a valid slot overwrote it with plaintext before

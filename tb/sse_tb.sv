@@ -252,6 +252,13 @@ module sse_tb;
     if (checks_on && scan_out != 8'h00)
       error($sformatf("scan_out %02x while scan_mode is low", scan_out));
 
+  // SCAN ENABLE ALONE
+  // With scan_mode low, scan_en must open no clock gate and shift nothing, so the stalled
+  // runs toggle it at random all through their traffic.
+  always @(negedge clk_core)
+    if (stall_percent != 0)
+      scan_en <= ($urandom_range(0, 1) == 1);
+
   // SOURCES HOLD THEIR BEATS
   logic        tx_waiting = 1'b0;
   logic [72:0] tx_held = '0;
