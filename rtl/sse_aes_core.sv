@@ -10,6 +10,7 @@ module sse_aes_core #(
     input  logic [255:0] key,
     input  logic         wipe,
     output logic         busy,
+    output logic         finishing,
     output logic         done,
     output logic [127:0] block_out
 );
@@ -105,11 +106,21 @@ module sse_aes_core #(
         return length;
     endfunction
 
-    function automatic logic [MAX_STEPS-1:0] pick_steps(logic [MAX_STEPS*16*5-1:0] sources, int slot,
-                                                       logic [4:0] source);
-        logic [MAX_STEPS-1:0] steps;
-        for (int step = 0; step < MAX_STEPS; step++)
-            steps[step] = (sources[(step*16+slot)*5 +: 5] == source);
+    function automatic bit step_has(logic [MAX_STEPS*16*5-1:0] sources, int step, int first, int last);
+        bit found;
+        found = 0;
+        for (int slot = 0; slot < 16; slot++)
+            found |= (int'(sources[(step*16+slot)*5 +: 5]) >= first && int'(sources[(step*16+slot)*5 +: 5]) <= last);
+        return found;
+    endfunction
+
+    // Steps from the schedule length on stand for the idle core, which looks ahead to step 0.
+    function automatic logic [MAX_STEPS+1:0] pick_steps(logic [MAX_STEPS*16*5-1:0] sources, int length,
+                                                       int slot, logic [4:0] source);
+        logic [MAX_STEPS+1:0] steps;
+        for (int step = 0; step < MAX_STEPS + 2; step++)
+            steps[step] = (step < length) ? (sources[(step*16+slot)*5 +: 5] == source)
+                                          : (sources[slot*5 +: 5] == source);
         return steps;
     endfunction
 
@@ -130,52 +141,95 @@ module sse_aes_core #(
         return split;
     endfunction
 
+    // MixColumns can move to the step after the last lookup of a round when that step has no
+    // data lookups, which holds for four S-boxes.
+    function automatic bit mix_deferred(logic [MAX_STEPS*16*5-1:0] sources, int length);
+        bit deferred;
+        deferred = 1;
+        for (int step = 0; step + 1 < length; step++)
+            if (step_has(sources, step, 15, 15) && step_has(sources, step + 1, 0, 15))
+                deferred = 0;
+        return deferred;
+    endfunction
+
+    // The S-box inputs may take the key word from the round-key registers as they are when no
+    // key lookup directly follows the step that completes a round key.
+    function automatic bit key_settled(logic [MAX_STEPS*16*5-1:0] sources, int length);
+        bit settled;
+        settled = 1;
+        for (int step = 0; step + 1 < length; step++)
+            if (step_has(sources, step, 19, 19) && step_has(sources, step + 1, 16, 19))
+                settled = 0;
+        return settled;
+    endfunction
+
     localparam logic [MAX_STEPS*16*5-1:0] SCHEDULE = build_schedule(NSBOX);
     localparam int STEPS = schedule_length(SCHEDULE);
     localparam bit KEY_SPLIT = key_split(SCHEDULE, NSBOX);
-    localparam int STEP_BITS = $clog2(MAX_STEPS);
+    localparam bit MIX_DEFERRED = mix_deferred(SCHEDULE, STEPS);
+    localparam bit KEY_SETTLED = key_settled(SCHEDULE, STEPS);
+    localparam int STEP_BITS = $clog2(MAX_STEPS + 2);
 
     // CONTROL
+    // The core takes start only while idle, which includes the cycle of done.
     logic                 running;
+    logic                 last_step;
+    logic                 advance;      // a step runs in the next cycle
+    logic                 mix_step;     // MixColumns of the round just substituted
     logic [STEP_BITS-1:0] step;
-    logic [STEP_BITS-1:0] step_next;
+    logic [STEP_BITS-1:0] lookahead;
     logic [3:0]           data_round;
     logic [3:0]           key_round;
-    wire                  pick [NSBOX][20];  // slot i reads source j in this step
+    wire                  pick [NSBOX][20];       // slot i reads source j in this step
+    wire                  pick_next [NSBOX][20];  // the same for the next step
     logic                 data_last;
     logic                 key_last;
     logic                 final_round;
 
-    logic                 load_pick;
-
-    assign step_next = running ? step + 1'b1 : '0;
-    assign load_pick = (start && !running) || (running && step != STEP_BITS'(STEPS - 1));
+    assign advance = start || (running && !last_step);
     assign busy = running;
+    assign finishing = last_step;
     assign final_round = (data_round == 4'd14);
+
+    always_comb begin
+        if (start)
+            lookahead = STEP_BITS'(1);
+        else if (running)
+            lookahead = step + STEP_BITS'(2);
+        else
+            lookahead = '0;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
+            last_step <= 1'b0;
             done <= 1'b0;
+            mix_step <= 1'b0;
             step <= '0;
             data_round <= 4'd1;
             key_round <= 4'd2;
         end else if (wipe) begin
             running <= 1'b0;
+            last_step <= 1'b0;
             done <= 1'b0;
+            mix_step <= 1'b0;
             step <= '0;
             data_round <= 4'd1;
             key_round <= 4'd2;
         end else begin
-            done <= running && (step == STEP_BITS'(STEPS - 1));
-            if (start && !running) begin
+            done <= last_step;
+            mix_step <= MIX_DEFERRED && running && data_last && !last_step;
+            if (start) begin
                 running <= 1'b1;
+                last_step <= (STEPS == 1);
                 step <= '0;
                 data_round <= 4'd1;
                 key_round <= 4'd2;
             end else if (running) begin
                 step <= step + 1'b1;
-                if (step == STEP_BITS'(STEPS - 1))
+                last_step <= (step == STEP_BITS'(STEPS - 2));
+                if (last_step)
                     running <= 1'b0;
                 if (data_last)
                     data_round <= data_round + 1'b1;
@@ -185,24 +239,30 @@ module sse_aes_core #(
         end
     end
 
-    // Each pick flop holds the decoded source of its slot for the current step, so the S-box
-    // inputs see a flop-driven AND-OR rather than the schedule decode.
+    // Two flops per used source: one for the running step, one decoded a step ahead for the
+    // S-box input registers.
     for (genvar i = 0; i < NSBOX; i++) begin : g_pick_slot
         for (genvar j = 0; j < 20; j++) begin : g_pick_source
-            localparam logic [MAX_STEPS-1:0] PICK_STEPS = pick_steps(SCHEDULE, i, 5'(j));
+            localparam logic [MAX_STEPS+1:0] PICK_STEPS = pick_steps(SCHEDULE, STEPS, i, 5'(j));
             if (PICK_STEPS != '0) begin : g_used
                 logic pick_flop;
+                logic ahead_flop;
+
                 always_ff @(posedge clk or negedge rst_n) begin
-                    if (!rst_n)
+                    if (!rst_n) begin
                         pick_flop <= 1'b0;
-                    else if (wipe)
-                        pick_flop <= 1'b0;
-                    else
-                        pick_flop <= load_pick && PICK_STEPS[step_next];
+                        ahead_flop <= 1'b0;
+                    end else begin
+                        pick_flop <= advance && !wipe && ahead_flop;
+                        ahead_flop <= PICK_STEPS[lookahead];
+                    end
                 end
+
                 assign pick[i][j] = pick_flop;
+                assign pick_next[i][j] = ahead_flop;
             end else begin : g_unused
                 assign pick[i][j] = 1'b0;
+                assign pick_next[i][j] = 1'b0;
             end
         end
     end
@@ -218,8 +278,11 @@ module sse_aes_core #(
 
     // REGISTERS
     logic [127:0] state;
-    wire  [127:0] round_key [2];  // even and odd round keys
-    logic [31:0]  key_partial;    // S-box outputs of a key word split over two steps
+    logic [127:0] state_next;
+    logic [127:0] state_following;  // state as the next step reads it
+    wire  [127:0] round_key [2];    // even and odd round keys
+    logic [127:0] round_key_next [2];
+    logic [31:0]  key_partial;      // S-box outputs of a key word split over two steps
     logic         state_clk;
     logic [1:0]   key_clk;
     logic         state_enable;
@@ -246,27 +309,57 @@ module sse_aes_core #(
     end
 
     // S-BOX INPUTS
-    logic [7:0] source_byte [20];
+    // The inputs are registered, with the sources of the next step selected in this one, so
+    // every S-box starts from a flop.
+    logic [7:0]  following_byte [20];
     logic [31:0] key_word;
-    logic [7:0] sbox_in [NSBOX];
-    logic [7:0] sbox_out [NSBOX];
+    logic [31:0] key_word_following;
+    logic [3:0]  key_round_following;
+    logic [7:0]  sbox_in [NSBOX];
+    logic [7:0]  sbox_out [NSBOX];
 
     // Even round keys take RotWord of the last odd word, odd ones the last even word as it is.
     assign key_word = key_round[0] ? round_key[0][127:96]
                                    : {round_key[1][103:96], round_key[1][127:104]};
 
     always_comb begin
-        for (int j = 0; j < 16; j++)
-            source_byte[j] = state[8*j +: 8];
-        for (int m = 0; m < 4; m++)
-            source_byte[16+m] = key_word[8*m +: 8];
+        if (start)
+            key_round_following = 4'd2;
+        else if (key_last)
+            key_round_following = key_round + 1'b1;
+        else
+            key_round_following = key_round;
+    end
+
+    if (KEY_SETTLED) begin : g_key_settled
+        assign key_word_following = key_word;
+    end else begin : g_key_forward
+        assign key_word_following = key_round_following[0] ? round_key_next[0][127:96]
+                                  : {round_key_next[1][103:96], round_key_next[1][127:104]};
     end
 
     always_comb begin
-        for (int i = 0; i < NSBOX; i++) begin
-            sbox_in[i] = 8'h00;
-            for (int j = 0; j < 20; j++)
-                sbox_in[i] |= source_byte[j] & {8{pick[i][j]}};
+        for (int j = 0; j < 16; j++)
+            following_byte[j] = state_following[8*j +: 8];
+        for (int m = 0; m < 4; m++)
+            following_byte[16+m] = key_word_following[8*m +: 8];
+    end
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < NSBOX; i++)
+                sbox_in[i] <= 8'h00;
+        end else if (wipe) begin
+            for (int i = 0; i < NSBOX; i++)
+                sbox_in[i] <= 8'h00;
+        end else begin
+            for (int i = 0; i < NSBOX; i++) begin
+                logic [7:0] value;
+                value = 8'h00;
+                for (int j = 0; j < 20; j++)
+                    value |= following_byte[j] & {8{pick_next[i][j]}};
+                sbox_in[i] <= value;
+            end
         end
     end
 
@@ -311,35 +404,85 @@ module sse_aes_core #(
         return {value[6:0], 1'b0} ^ (value[7] ? 8'h1b : 8'h00);
     endfunction
 
-    logic [127:0] shifted;
-    logic [127:0] mixed;
-    logic [127:0] round_out;
-
-    always_comb begin
+    function automatic logic [127:0] shift_rows(logic [127:0] value);
+        logic [127:0] result;
         for (int column = 0; column < 4; column++)
             for (int row = 0; row < 4; row++)
-                shifted[8*(4*column+row) +: 8] = substituted[8*(4*((column+row)%4)+row) +: 8];
+                result[8*(4*column+row) +: 8] = value[8*(4*((column+row)%4)+row) +: 8];
+        return result;
+    endfunction
+
+    function automatic logic [127:0] mix_columns(logic [127:0] value);
+        logic [127:0] result;
         for (int column = 0; column < 4; column++) begin
             for (int row = 0; row < 4; row++) begin
                 logic [7:0] a0;
                 logic [7:0] a1;
                 logic [7:0] a2;
                 logic [7:0] a3;
-                a0 = shifted[8*(4*column+row) +: 8];
-                a1 = shifted[8*(4*column+(row+1)%4) +: 8];
-                a2 = shifted[8*(4*column+(row+2)%4) +: 8];
-                a3 = shifted[8*(4*column+(row+3)%4) +: 8];
-                mixed[8*(4*column+row) +: 8] = xtime(a0 ^ a1) ^ a1 ^ a2 ^ a3;
+                a0 = value[8*(4*column+row) +: 8];
+                a1 = value[8*(4*column+(row+1)%4) +: 8];
+                a2 = value[8*(4*column+(row+2)%4) +: 8];
+                a3 = value[8*(4*column+(row+3)%4) +: 8];
+                result[8*(4*column+row) +: 8] = xtime(a0 ^ a1) ^ a1 ^ a2 ^ a3;
             end
         end
-        round_out = (final_round ? shifted : mixed) ^ round_key[data_round[0]];
+        return result;
+    endfunction
+
+    logic [127:0] loaded;
+    logic [127:0] round_out;
+    logic [127:0] mixed;
+
+    assign loaded = block_in ^ key[127:0];
+
+    // Deferred, a round ends with SubBytes in its last lookup step, and ShiftRows, MixColumns
+    // and AddRoundKey follow in the next step. Only the final round adds its key directly.
+    if (MIX_DEFERRED) begin : g_mix_deferred
+        assign mixed = mix_columns(shift_rows(state)) ^ round_key[~data_round[0]];
+        assign round_out = shift_rows(substituted) ^ round_key[data_round[0]];
+
+        always_comb begin
+            if (start)
+                state_next = loaded;
+            else if (mix_step)
+                state_next = mixed;
+            else if (last_step)
+                state_next = round_out;
+            else
+                state_next = substituted;
+        end
+
+        // Bytes substituted in a step are never looked up in the next one.
+        assign state_following = start ? loaded : (mix_step ? mixed : state);
+    end else begin : g_mix_direct
+        logic [127:0] shifted;
+
+        assign shifted = shift_rows(substituted);
+        assign mixed = mix_columns(shifted);
+        assign round_out = (final_round ? shifted : mixed) ^ round_key[data_round[0]];
+
+        always_comb begin
+            if (start)
+                state_next = loaded;
+            else if (data_last)
+                state_next = round_out;
+            else
+                state_next = substituted;
+        end
+
+        assign state_following = state_next;
     end
 
     // KEY EXPANSION
+    // Prefix XORs of the replaced round key come from flops, so one XOR follows the S-boxes.
     logic [7:0]   round_constant;
     logic [31:0]  key_function;
-    logic [31:0]  chain;
+    logic [127:0] replaced;
+    logic [127:0] prefix;
     logic [127:0] expanded;
+
+    assign replaced = round_key[key_round[0]];
 
     always_comb begin
         case (key_round[3:1])
@@ -351,12 +494,12 @@ module sse_aes_core #(
             3'd6:    round_constant = 8'h20;
             default: round_constant = 8'h40;
         endcase
-        key_function = key_substituted ^ {24'h0, key_round[0] ? 8'h00 : round_constant};
-        chain = key_function;
-        for (int word = 0; word < 4; word++) begin
-            chain ^= round_key[key_round[0]][32*word +: 32];
-            expanded[32*word +: 32] = chain;
-        end
+        prefix[31:0] = replaced[31:0] ^ {24'h0, key_round[0] ? 8'h00 : round_constant};
+        for (int word = 1; word < 4; word++)
+            prefix[32*word +: 32] = prefix[32*(word-1) +: 32] ^ replaced[32*word +: 32];
+        key_function = key_substituted;
+        for (int word = 0; word < 4; word++)
+            expanded[32*word +: 32] = key_function ^ prefix[32*word +: 32];
     end
 
     // STATE UPDATE
@@ -365,24 +508,22 @@ module sse_aes_core #(
             state <= '0;
         else if (wipe)
             state <= '0;
-        else if (start && !running)
-            state <= block_in ^ key[127:0];
-        else if (data_last)
-            state <= round_out;
         else
-            state <= substituted;
+            state <= state_next;
     end
 
     // Each half has its own gate, so a clocked half is always loaded or expanded.
     for (genvar h = 0; h < 2; h++) begin : g_round_key
         logic [127:0] half;
 
+        assign round_key_next[h] = start ? key[128*h +: 128] : (key_enable[h] ? expanded : half);
+
         always_ff @(posedge key_clk[h] or negedge rst_n) begin
             if (!rst_n)
                 half <= '0;
             else if (wipe)
                 half <= '0;
-            else if (start && !running)
+            else if (start)
                 half <= key[128*h +: 128];
             else
                 half <= expanded;
@@ -395,7 +536,7 @@ module sse_aes_core #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n)
                 key_partial <= '0;
-            else if (wipe || (start && !running) || key_last)
+            else if (wipe || start || key_last)
                 key_partial <= '0;
             else
                 key_partial <= key_substituted;

@@ -61,25 +61,28 @@ module sse_aes_gcm #(
     localparam logic [3:0] STATUS_OK = 4'd0;
     localparam logic [3:0] STATUS_TAG_FAIL = 4'd4;
 
-    typedef enum logic [4:0] {
-        IDLE,
-        KEY_READ,
-        HASH_KEY,
-        MASK,
-        AAD,
-        TEXT,
-        TAG_READ,
-        LENGTH,
-        CHECK,
-        TAG_WRITE,
-        DRAIN,
-        SLOT_READ,
-        SLOT_ZERO,
-        SLOT_DRAIN,
-        SLOT_WRITE,
-        SEQ_WRITE,
-        FINISH
-    } phase_t;
+    // One-hot phase bits, all clear while idle
+    localparam int KEY_READ = 0;
+    localparam int HASH_KEY = 1;
+    localparam int MASK = 2;
+    localparam int AAD = 3;
+    localparam int TEXT = 4;
+    localparam int TAG_READ = 5;
+    localparam int LENGTH = 6;
+    localparam int CHECK = 7;
+    localparam int TAG_WRITE = 8;
+    localparam int DRAIN = 9;
+    localparam int SLOT_READ = 10;
+    localparam int SLOT_ZERO = 11;
+    localparam int SLOT_DRAIN = 12;
+    localparam int SLOT_WRITE = 13;
+    localparam int SEQ_WRITE = 14;
+    localparam int FINISH = 15;
+    localparam int PHASES = 16;
+
+    function automatic logic [PHASES-1:0] only(int index);
+        return PHASES'(1) << index;
+    endfunction
 
     function automatic logic [63:0] big_endian(logic [63:0] value);
         logic [63:0] result;
@@ -95,8 +98,14 @@ module sse_aes_gcm #(
         return mask;
     endfunction
 
+    function automatic logic [7:0] group_address(logic session, logic direction, logic previous);
+        return (session ? 8'h70 : 8'h00) + 8'h48 + {4'h0, direction, 3'h0} + {3'h0, previous, 4'h0};
+    endfunction
+
     // COMMAND REGISTERS
-    phase_t      phase;
+    logic [PHASES-1:0] phase;
+    logic [PHASES-1:0] phase_next;
+    logic        active;
     logic        decrypt;
     logic        session;
     logic        direction;
@@ -109,20 +118,37 @@ module sse_aes_gcm #(
     logic        prev_allowed;
     logic        use_prev;
     logic        second_pass;
-    logic        launched;     // the stream, store access or cipher run of this phase has begun
+    logic        launched;       // the stream, store access or hash run of this phase has begun
     logic [3:0]  status;
     logic [2:0]  request_count;
     logic [2:0]  response_count;
     logic [2:0]  write_count;    // slot beats, slot words or increment steps
     logic        seq_carry;
-
-    logic [7:0]  group_base;
     logic [11:0] tag_offset;
+    logic [12:0] stream_blocks;
     logic        writing_pass;
+    logic        wipe;           // FINISH, with copies for the core and GHASH
+    logic        core_wipe;
+    logic        hash_wipe;
+    logic        hash_clear;     // the cycle after the hash key load
+    logic        block_clear;    // CHECK or FINISH
+    logic        write_clear;    // CHECK, SLOT_READ or FINISH
+    logic        cipher_zero;    // HASH_KEY, for the block of zeros
+    logic        hash_length;    // LENGTH, for the hash input select
+    logic        hash_combined;  // TEXT of an encryption
 
-    assign group_base = (session ? 8'h70 : 8'h00) + 8'h48 + {4'h0, direction, 3'h0} + {3'h0, use_prev, 4'h0};
-    assign tag_offset = aad_length + text_length[11:0];
     assign writing_pass = !decrypt || second_pass;
+
+    // Sums of command fields settle in the first cycles of KEY_READ, long before their use.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_offset <= '0;
+            stream_blocks <= '0;
+        end else begin
+            tag_offset <= aad_length + text_length[11:0];
+            stream_blocks <= (text_length + 13'd15) >> 4;
+        end
+    end
 
     // KEY MATERIAL
     logic [383:0] group_words;  // key group words 0 to 5 as read
@@ -131,31 +157,34 @@ module sse_aes_gcm #(
     logic [63:0]  seq_number;
     logic [127:0] hash_mask;    // E(K, J0)
     logic         key_clk;
-    logic         seq_clk;
     logic         mask_clk;
-    logic         wipe;
 
     logic [95:0]  nonce;
-    logic [31:0]  counter;
+    logic [8:0]   counter;       // at most 2 + 256 for a full bank
     logic [127:0] counter_block;
 
     assign cipher_key = group_words[255:0];
     assign iv = group_words[351:256];
     assign nonce = {iv[95:64], iv[63:0] ^ seq_number};
-    assign counter_block = {counter[7:0], counter[15:8], counter[23:16], counter[31:24], nonce};
+    assign counter_block = {counter[7:0], 7'h0, counter[8], 16'h0, nonce};
 
     // CIPHER AND HASH
     logic         aes_start;
+    logic         aes_start_stream;  // the start is a counter block
     logic [127:0] aes_block;
     logic         aes_busy;
+    logic         aes_finishing;
     logic         aes_done;
     logic [127:0] aes_out;
     logic         ghash_key_load;
-    logic         ghash_clear;
     logic         ghash_start;
     logic [127:0] ghash_block;
     logic         ghash_busy;
+    logic         ghash_ready_next;
     logic [127:0] ghash_digest;
+    logic         ghash_idle;
+
+    assign aes_block = counter_block & {128{!cipher_zero}};
 
     sse_aes_core #(
         .NSBOX (NSBOX)
@@ -166,11 +195,15 @@ module sse_aes_gcm #(
         .start       (aes_start),
         .block_in    (aes_block),
         .key         (cipher_key),
-        .wipe        (wipe),
+        .wipe        (core_wipe),
         .busy        (aes_busy),
+        .finishing   (aes_finishing),
         .done        (aes_done),
         .block_out   (aes_out)
     );
+
+    assign ghash_key_load = phase[HASH_KEY] && aes_done;
+    assign ghash_idle = !ghash_busy && !ghash_start;
 
     sse_ghash u_ghash (
         .clk         (clk),
@@ -178,11 +211,12 @@ module sse_aes_gcm #(
         .scan_enable (scan_enable),
         .key_load    (ghash_key_load),
         .key_in      (aes_out),
-        .clear       (ghash_clear),
+        .clear       (hash_clear),
         .start       (ghash_start),
         .block_in    (ghash_block),
-        .wipe        (wipe),
+        .wipe        (hash_wipe),
         .busy        (ghash_busy),
+        .ready_next  (ghash_ready_next),
         .digest      (ghash_digest)
     );
 
@@ -191,10 +225,49 @@ module sse_aes_gcm #(
     logic        write_second;
     logic        write_need_two;
     logic        wr_fire;
-    logic [63:0] plain_beat;
+    logic        tag_load;
 
-    assign wr_valid = writing || (phase == SLOT_ZERO && launched && write_count != 3'd5);
     assign wr_fire = wr_valid && wr_ready;
+    assign tag_load = phase[TAG_WRITE] && wr_start;
+
+    // READ BEAT BUFFER
+    // rd_ready comes from a flop and is high only while the buffer is empty, so rd_valid just
+    // loads the buffer.
+    logic [63:0] beat;
+    logic        beat_valid;
+    logic        beat_take;
+    logic        beat_clk;
+    logic        rd_fire;
+    logic        read_phase;
+
+    assign rd_fire = rd_valid && rd_ready;
+    assign read_phase = phase[AAD] || phase[TEXT] || phase[TAG_READ] || phase[SLOT_READ];
+
+    sse_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (rd_fire || wipe),
+        .test_enable (scan_enable),
+        .gclk        (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
+        if (!rst_n)
+            beat <= '0;
+        else if (wipe)
+            beat <= '0;
+        else
+            beat <= rd_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            rd_ready <= 1'b0;
+        end else begin
+            beat_valid <= rd_fire || (beat_valid && !beat_take);
+            rd_ready <= read_phase && !rd_fire && !(beat_valid && !beat_take);
+        end
+    end
 
     // BLOCK ASSEMBLY
     logic [127:0] text_block;
@@ -204,16 +277,15 @@ module sse_aes_gcm #(
     logic [4:0]   block_valid;
     logic         block_need_two;
     logic         reading;
-    logic         rd_fire;
-    logic         slot_fire;
+    logic         block_take;
+    logic         slot_take;
     logic         block_clk;
     logic         block_enable;
 
-    assign reading = (phase == AAD || phase == TEXT || phase == TAG_READ) && launched;
-    assign rd_ready = (reading && !block_full && !writing && (region_left != 13'd0))
-                   || (phase == SLOT_READ && launched);
-    assign rd_fire = reading && rd_ready && rd_valid;
-    assign slot_fire = (phase == SLOT_READ) && rd_ready && rd_valid;
+    assign reading = (phase[AAD] || phase[TEXT] || phase[TAG_READ]) && launched;
+    assign block_take = beat_valid && reading && !block_full && !writing && (region_left != 13'd0);
+    assign slot_take = beat_valid && phase[SLOT_READ];
+    assign beat_take = block_take || slot_take;
 
     // A block keeps the size it had when its first beat was taken.
     logic [4:0] next_valid;
@@ -222,45 +294,49 @@ module sse_aes_gcm #(
 
     // KEYSTREAM
     logic [12:0]  stream_left;      // counter blocks still to start
+    logic [12:0]  stream_left_next;
     logic         stream_running;   // the core is on a counter block
-    logic         result_held;      // a finished counter block waits in the core
-    logic         keystream_ready;
+    logic         stream_running_next;
+    logic         stream_reload;
+    logic         stream_start;
+    logic         result_pending;   // a finished counter block waits in the core
+    logic         result_pending_next;
+    logic         result_available;
+    logic         result_available_next;
+    logic         core_free_next;
+    logic         move;
+    logic [127:0] keystream;
+    logic         keystream_full;
+    logic         keystream_clk;
     logic         consume;
+    logic         consume_late;     // the block takes the keystream in this cycle
     logic [127:0] combined;
+    logic         tag_equal;
 
-    assign keystream_ready = (aes_done && stream_running) || result_held;
-    assign consume = (phase == TEXT) && writing_pass && keystream_ready && block_full && !writing
-                  && (second_pass || !ghash_busy);
-    assign combined = text_block ^ (aes_out & byte_mask(block_valid));
-    assign plain_beat = write_second ? text_block[127:64] : text_block[63:0];
+    // The decision and the wide loads are a cycle apart. In between, the block and the
+    // keystream register stay as they are, because writing holds off the next block and a move
+    // lands a cycle later.
+    assign consume = phase[TEXT] && writing_pass && keystream_full && block_full && !writing
+                  && (second_pass || ghash_ready_next);
+    assign combined = text_block ^ (keystream & byte_mask(block_valid));
 
     // SLOT CAPTURE
     // The slot bytes are read back from the bank after the plaintext is written, so the read
     // stream aligns them. The bank is held by the command until it ends.
     logic [319:0] capture;
     logic         capture_clk;
-    logic         capture_enable;
-
-    assign wr_data = (phase == SLOT_ZERO) ? 64'h0 : plain_beat;
 
     // CLOCK GATES
     sse_clock_gate u_key_gate (
         .clk         (clk),
-        .enable      ((phase == KEY_READ && ks_rvalid) || wipe),
+        .enable      ((phase[KEY_READ] && ks_rvalid) || wipe),
         .test_enable (scan_enable),
         .gclk        (key_clk)
     );
 
-    sse_clock_gate u_seq_gate (
-        .clk         (clk),
-        .enable      ((phase == KEY_READ && ks_rvalid) || (phase == SEQ_WRITE && write_count != 3'd2) || wipe),
-        .test_enable (scan_enable),
-        .gclk        (seq_clk)
-    );
-
     sse_clock_gate u_mask_gate (
         .clk         (clk),
-        .enable      ((phase == MASK && aes_done) || wipe),
+        .enable      ((phase[MASK] && aes_done) || wipe),
         .test_enable (scan_enable),
         .gclk        (mask_clk)
     );
@@ -274,144 +350,292 @@ module sse_aes_gcm #(
 
     sse_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (capture_enable),
+        .enable      (slot_take || wipe),
         .test_enable (scan_enable),
         .gclk        (capture_clk)
     );
 
-    // CIPHER STARTS
-    logic stream_start;
+    sse_clock_gate u_keystream_gate (
+        .clk         (clk),
+        .enable      (move || wipe),
+        .test_enable (scan_enable),
+        .gclk        (keystream_clk)
+    );
 
-    assign stream_start = (stream_left != 13'd0) && !aes_busy && (!keystream_ready || consume)
-                       && !(phase == HASH_KEY || phase == MASK);
+    // CIPHER STARTS
+    // Every start is decided a cycle ahead. A counter block may start once the core result
+    // before it moves to the keystream register, which is assumed still full if it is consumed
+    // in the deciding cycle.
+    logic hash_key_start;
+    logic mask_start;
+
+    assign hash_key_start = phase[KEY_READ] && ks_rvalid && (response_count == 3'd6);
+    assign mask_start = phase[HASH_KEY] && aes_done;
+    assign stream_reload = (phase[MASK] && aes_done && !decrypt) || (phase[CHECK] && tag_equal);
+    assign stream_start = aes_start && aes_start_stream;
+
+    assign result_available = (aes_done && stream_running) || result_pending;
+    assign move = result_available && !keystream_full;
 
     always_comb begin
-        aes_start = 1'b0;
-        aes_block = counter_block;
-        if (phase == HASH_KEY && !launched) begin
-            aes_start = 1'b1;
-            aes_block = 128'h0;
-        end else if (phase == MASK && !launched) begin
-            aes_start = 1'b1;
-        end else if (stream_start) begin
-            aes_start = 1'b1;
+        if (stream_reload)
+            stream_left_next = stream_blocks;
+        else if (stream_start)
+            stream_left_next = stream_left - 1'b1;
+        else
+            stream_left_next = stream_left;
+
+        if (stream_start)
+            stream_running_next = 1'b1;
+        else if (aes_done)
+            stream_running_next = 1'b0;
+        else
+            stream_running_next = stream_running;
+
+        result_pending_next = result_available && !move;
+        result_available_next = (aes_finishing && stream_running_next) || result_pending_next;
+        if (result_available_next)
+            core_free_next = !keystream_full && !move;
+        else
+            core_free_next = !aes_start && !(aes_busy && !aes_finishing);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aes_start <= 1'b0;
+            aes_start_stream <= 1'b0;
+            stream_left <= '0;
+            stream_running <= 1'b0;
+            result_pending <= 1'b0;
+            keystream_full <= 1'b0;
+        end else if (wipe) begin
+            aes_start <= 1'b0;
+            aes_start_stream <= 1'b0;
+            stream_left <= '0;
+            stream_running <= 1'b0;
+            result_pending <= 1'b0;
+            keystream_full <= 1'b0;
+        end else begin
+            aes_start <= hash_key_start || mask_start || ((stream_left_next != 13'd0) && core_free_next);
+            aes_start_stream <= !(hash_key_start || mask_start);
+            stream_left <= stream_left_next;
+            stream_running <= stream_running_next;
+            result_pending <= result_pending_next;
+
+            if (move)
+                keystream_full <= 1'b1;
+            else if (consume)
+                keystream_full <= 1'b0;
+
         end
+    end
+
+    // The counter is public, so it is not wiped.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            counter <= '0;
+        else if (stream_reload)
+            counter <= 9'd2;
+        else if (phase[HASH_KEY])
+            counter <= 9'd1;
+        else if (stream_start)
+            counter <= counter + 1'b1;
+    end
+
+    always_ff @(posedge keystream_clk or negedge rst_n) begin
+        if (!rst_n)
+            keystream <= '0;
+        else if (wipe)
+            keystream <= '0;
+        else
+            keystream <= aes_out;
     end
 
     // HASH STARTS
     logic [127:0] length_block;
+    logic         hash_start_next;
+    logic         block_hashed;    // a read block goes to GHASH without the keystream
 
     assign length_block = {big_endian({48'h0, text_length, 3'b000}), big_endian({49'h0, aad_length, 3'b000})};
-    assign ghash_key_load = (phase == HASH_KEY) && aes_done;
-    assign ghash_clear = (phase == HASH_KEY) && aes_done;
-
     always_comb begin
-        ghash_start = 1'b0;
-        ghash_block = text_block;
-        case (phase)
-            AAD: ghash_start = block_full && !ghash_busy;
-            TEXT: begin
-                if (decrypt && !second_pass) begin
-                    ghash_start = block_full && !ghash_busy;
-                end else if (!decrypt) begin
-                    ghash_start = consume;
-                    ghash_block = combined;
-                end
-            end
-            LENGTH: begin
-                ghash_start = !launched && !ghash_busy;
-                ghash_block = length_block;
-            end
-            default: ;
-        endcase
+        if (hash_length)
+            ghash_block = length_block;
+        else if (hash_combined)
+            ghash_block = combined;
+        else
+            ghash_block = text_block;
+    end
+
+    assign block_hashed = (phase[AAD] || (phase[TEXT] && !writing_pass)) && block_full && ghash_ready_next;
+    assign hash_start_next = block_hashed || (consume && !decrypt)
+                          || (phase[LENGTH] && !launched && !ghash_start && ghash_ready_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ghash_start <= 1'b0;
+            consume_late <= 1'b0;
+        end else begin
+            ghash_start <= hash_start_next && !wipe;
+            consume_late <= consume;
+        end
     end
 
     // TAG CHECK
     logic [127:0] expected_tag;
-    logic         tag_match;
 
     assign expected_tag = ghash_digest ^ hash_mask;
-    assign tag_match = ((expected_tag ^ text_block) == 128'h0);
 
-    // STREAM STARTS
-    always_comb begin
-        rd_start = 1'b0;
-        rd_offset = 12'h0;
-        rd_length = {1'b0, aad_length};
-        wr_start = 1'b0;
-        wr_offset = aad_length;
-        wr_length = text_length;
-        case (phase)
-            AAD: rd_start = !launched && !rd_busy;
-            TEXT: begin
-                rd_offset = aad_length;
-                rd_length = text_length;
-                rd_start = !launched && (text_length != 13'd0) && !rd_busy && !(writing_pass && wr_busy);
-                wr_start = rd_start && writing_pass;
-            end
-            TAG_READ: begin
-                rd_offset = tag_offset;
-                rd_length = 13'd16;
-                rd_start = !launched && !rd_busy;
-            end
-            TAG_WRITE: begin
-                wr_offset = tag_offset;
-                wr_length = 13'd16;
-                wr_start = !launched && !wr_busy;
-            end
-            SLOT_READ: begin
-                rd_offset = slot_offset;
-                rd_length = 13'd40;
-                rd_start = !launched && !rd_busy;
-            end
-            SLOT_ZERO: begin
-                wr_offset = slot_offset;
-                wr_length = 13'd40;
-                wr_start = !launched && !wr_busy;
-            end
-            default: ;
-        endcase
-    end
-
-    assign rd_bank = bank;
-    assign wr_bank = bank;
-
-    // STORE ACCESS
-    always_comb begin
-        ks_req = 1'b0;
-        ks_write = 1'b0;
-        ks_lock = 1'b0;
-        ks_addr = group_base + {5'h0, request_count};
-        ks_wdata = seq_number;
-        case (phase)
-            KEY_READ: begin
-                ks_req = (request_count != 3'd7);
-                ks_lock = ks_req;
-            end
-            SLOT_WRITE: begin
-                ks_req = launched && (write_count != 3'd5);
-                ks_write = 1'b1;
-                ks_addr = 8'he0 + {3'h0, slot, 3'h0} + {5'h0, write_count};
-                ks_wdata = capture[63:0];
-            end
-            SEQ_WRITE: begin
-                ks_req = (write_count == 3'd2);
-                ks_write = 1'b1;
-                ks_addr = group_base + 8'd6;
-            end
-            default: ;
-        endcase
+    // The digest is final in the cycle that enters CHECK, so the compare is registered there.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tag_equal <= 1'b0;
+        else
+            tag_equal <= ((expected_tag ^ text_block) == 128'h0);
     end
 
     // PHASE SEQUENCE
     logic text_done;
+    logic retry;
+    logic phase_change;
+    logic store_granted;
+
+    // The grant comes late from the store arbiter, so the phases leave the store writes on its
+    // registered copy.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            store_granted <= 1'b0;
+        else
+            store_granted <= ks_req && ks_gnt;
+    end
 
     assign text_done = launched && (region_left == 13'd0) && !block_full && !writing && !consume;
-    assign wipe = (phase == FINISH);
+    assign retry = prev_allowed && !use_prev;
+
+    // The case items only pick the next phase, and a change is flagged where it is decided.
+    logic [PHASES-1:0] phase_target;
+
+    always_comb begin
+        phase_change = 1'b0;
+        phase_target = '0;
+        if (!active) begin
+            phase_change = cmd_start;
+            phase_target = only(KEY_READ);
+        end else begin
+            case (1'b1)
+                phase[KEY_READ]: begin
+                    phase_change = hash_key_start;
+                    phase_target = only(HASH_KEY);
+                end
+                phase[HASH_KEY]: begin
+                    phase_change = aes_done;
+                    phase_target = only(MASK);
+                end
+                phase[MASK]: begin
+                    phase_change = aes_done;
+                    phase_target = (aad_length != 12'h0) ? only(AAD) : only(TEXT);
+                end
+                phase[AAD]: begin
+                    phase_change = text_done;
+                    phase_target = only(TEXT);
+                end
+                phase[TEXT]: begin
+                    phase_change = text_done;
+                    if (second_pass)
+                        phase_target = only(DRAIN);
+                    else if (decrypt)
+                        phase_target = only(TAG_READ);
+                    else
+                        phase_target = only(LENGTH);
+                end
+                phase[TAG_READ]: begin
+                    phase_change = launched && block_full;
+                    phase_target = only(LENGTH);
+                end
+                phase[LENGTH]: begin
+                    phase_change = launched && ghash_idle;
+                    phase_target = decrypt ? only(CHECK) : only(TAG_WRITE);
+                end
+                phase[CHECK]: begin
+                    phase_change = 1'b1;
+                    if (tag_equal)
+                        phase_target = only(TEXT);
+                    else if (retry)
+                        phase_target = only(KEY_READ);
+                    else
+                        phase_target = only(FINISH);
+                end
+                phase[TAG_WRITE]: begin
+                    phase_change = launched && !writing;
+                    phase_target = only(DRAIN);
+                end
+                phase[DRAIN]: begin
+                    phase_change = !wr_busy;
+                    phase_target = slot_enable ? only(SLOT_READ) : only(SEQ_WRITE);
+                end
+                phase[SLOT_READ]: begin
+                    phase_change = slot_take && write_count == 3'd4;
+                    phase_target = only(SLOT_ZERO);
+                end
+                phase[SLOT_ZERO]: begin
+                    phase_change = launched && write_count == 3'd5;
+                    phase_target = only(SLOT_DRAIN);
+                end
+                phase[SLOT_DRAIN]: begin
+                    phase_change = !wr_busy;
+                    phase_target = only(SLOT_WRITE);
+                end
+                phase[SLOT_WRITE]: begin
+                    phase_change = (write_count == 3'd5);
+                    phase_target = only(SEQ_WRITE);
+                end
+                phase[SEQ_WRITE]: begin
+                    phase_change = store_granted;
+                    phase_target = only(FINISH);
+                end
+                default: begin
+                    phase_change = 1'b1;
+                    phase_target = '0;
+                end
+            endcase
+        end
+        phase_next = phase_change ? phase_target : phase;
+    end
+
+    // WIDE SELECTS
+    // Phase copies for the wide registers and muxes, each a kept flop, so that no single flop
+    // drives all of their loads.
+    logic [8:0] select_next;
+    logic [8:0] selects;
+
+    assign select_next = {phase_next[TEXT] && !decrypt,
+                          phase_next[LENGTH],
+                          phase_next[HASH_KEY],
+                          phase_next[FINISH] || phase_next[CHECK] || phase_next[SLOT_READ],
+                          phase_next[FINISH] || phase_next[CHECK],
+                          ghash_key_load,
+                          {3{phase_next[FINISH]}}};
+
+    for (genvar i = 0; i < 9; i++) begin : g_select
+        logic copy;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n)
+                copy <= 1'b0;
+            else
+                copy <= select_next[i];
+        end
+
+        assign selects[i] = copy;
+    end
+
+    assign {hash_combined, hash_length, cipher_zero, write_clear, block_clear, hash_clear, hash_wipe, core_wipe,
+            wipe} = selects;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= IDLE;
+            phase <= '0;
+            active <= 1'b0;
             decrypt <= 1'b0;
             session <= 1'b0;
             direction <= 1'b0;
@@ -426,240 +650,260 @@ module sse_aes_gcm #(
             second_pass <= 1'b0;
             launched <= 1'b0;
             status <= STATUS_OK;
-            request_count <= '0;
             response_count <= '0;
             write_count <= '0;
             seq_carry <= 1'b0;
         end else begin
-            case (phase)
-                IDLE: begin
-                    if (cmd_start) begin
-                        phase <= KEY_READ;
-                        decrypt <= cmd_decrypt;
-                        session <= cmd_session;
-                        direction <= cmd_direction;
-                        bank <= cmd_bank;
-                        aad_length <= cmd_aad_length;
-                        text_length <= cmd_text_length;
-                        slot_enable <= cmd_slot_enable && cmd_decrypt;
-                        slot_offset <= cmd_slot_offset;
-                        slot <= cmd_slot;
-                        prev_allowed <= prev_valid && cmd_decrypt;
-                        use_prev <= 1'b0;
-                        second_pass <= 1'b0;
-                        launched <= 1'b0;
-                        status <= STATUS_OK;
-                        request_count <= '0;
-                        response_count <= '0;
-                    end
-                end
+            phase <= phase_next;
+            active <= active ? !phase[FINISH] : cmd_start;
 
-                KEY_READ: begin
-                    if (ks_req && ks_gnt)
-                        request_count <= request_count + 1'b1;
-                    if (ks_rvalid)
-                        response_count <= response_count + 1'b1;
-                    if (ks_rvalid && response_count == 3'd6)
-                        phase <= HASH_KEY;
-                end
+            if (phase_change)
+                launched <= 1'b0;
+            else if (rd_start || wr_start || (phase[LENGTH] && ghash_start) || phase[SLOT_WRITE]
+                     || (phase[TEXT] && text_length == 13'd0))
+                launched <= 1'b1;
 
-                HASH_KEY: begin
-                    launched <= 1'b1;
-                    if (aes_done) begin
-                        phase <= MASK;
-                        launched <= 1'b0;
-                    end
-                end
+            if (!active && cmd_start) begin
+                decrypt <= cmd_decrypt;
+                session <= cmd_session;
+                direction <= cmd_direction;
+                bank <= cmd_bank;
+                aad_length <= cmd_aad_length;
+                text_length <= cmd_text_length;
+                slot_enable <= cmd_slot_enable && cmd_decrypt;
+                slot_offset <= cmd_slot_offset;
+                slot <= cmd_slot;
+                prev_allowed <= prev_valid && cmd_decrypt;
+                use_prev <= 1'b0;
+                second_pass <= 1'b0;
+                status <= STATUS_OK;
+                response_count <= '0;
+            end
 
-                MASK: begin
-                    launched <= 1'b1;
-                    if (aes_done) begin
-                        if (aad_length != 12'h0)
-                            phase <= AAD;
-                        else
-                            phase <= TEXT;
-                        launched <= 1'b0;
-                    end
-                end
+            if (phase[KEY_READ] && ks_rvalid)
+                response_count <= response_count + 1'b1;
 
-                AAD: begin
-                    if (rd_start)
-                        launched <= 1'b1;
-                    if (text_done && !ghash_start) begin
-                        phase <= TEXT;
-                        launched <= 1'b0;
-                    end
+            if (phase[CHECK]) begin
+                if (tag_equal) begin
+                    second_pass <= 1'b1;
+                end else if (retry) begin
+                    use_prev <= 1'b1;
+                    response_count <= '0;
+                end else begin
+                    status <= STATUS_TAG_FAIL;
                 end
+            end
 
-                TEXT: begin
-                    if (rd_start || text_length == 13'd0)
-                        launched <= 1'b1;
-                    if (text_done && !ghash_start) begin
-                        launched <= 1'b0;
-                        if (second_pass)
-                            phase <= DRAIN;
-                        else if (decrypt)
-                            phase <= TAG_READ;
-                        else
-                            phase <= LENGTH;
-                    end
-                end
+            // slot beats, zero beats, slot words, then the increment steps
+            if (phase_change)
+                write_count <= '0;
+            else if (slot_take || (phase[SLOT_ZERO] && wr_fire) || (phase[SLOT_WRITE] && ks_req && ks_gnt)
+                     || (phase[SEQ_WRITE] && write_count != 3'd2))
+                write_count <= write_count + 1'b1;
 
-                TAG_READ: begin
-                    if (rd_start)
-                        launched <= 1'b1;
-                    if (launched && block_full) begin
-                        phase <= LENGTH;
-                        launched <= 1'b0;
-                    end
-                end
-
-                LENGTH: begin
-                    if (ghash_start)
-                        launched <= 1'b1;
-                    if (launched && !ghash_busy) begin
-                        if (decrypt)
-                            phase <= CHECK;
-                        else
-                            phase <= TAG_WRITE;
-                        launched <= 1'b0;
-                    end
-                end
-
-                CHECK: begin
-                    if (tag_match) begin
-                        second_pass <= 1'b1;
-                        phase <= TEXT;
-                    end else if (prev_allowed && !use_prev) begin
-                        use_prev <= 1'b1;
-                        request_count <= '0;
-                        response_count <= '0;
-                        phase <= KEY_READ;
-                    end else begin
-                        status <= STATUS_TAG_FAIL;
-                        phase <= FINISH;
-                    end
-                end
-
-                TAG_WRITE: begin
-                    if (wr_start)
-                        launched <= 1'b1;
-                    if (launched && !writing) begin
-                        phase <= DRAIN;
-                        launched <= 1'b0;
-                    end
-                end
-
-                DRAIN: begin
-                    if (!wr_busy) begin
-                        write_count <= '0;
-                        if (slot_enable)
-                            phase <= SLOT_READ;
-                        else
-                            phase <= SEQ_WRITE;
-                    end
-                end
-
-                SLOT_READ: begin
-                    if (rd_start)
-                        launched <= 1'b1;
-                    if (slot_fire)
-                        write_count <= write_count + 1'b1;
-                    if (slot_fire && write_count == 3'd4) begin
-                        write_count <= '0;
-                        launched <= 1'b0;
-                        phase <= SLOT_ZERO;
-                    end
-                end
-
-                SLOT_ZERO: begin
-                    if (wr_start)
-                        launched <= 1'b1;
-                    if (wr_fire)
-                        write_count <= write_count + 1'b1;
-                    if (launched && write_count == 3'd5) begin
-                        write_count <= '0;
-                        launched <= 1'b0;
-                        phase <= SLOT_DRAIN;
-                    end
-                end
-
-                SLOT_DRAIN: begin
-                    if (!wr_busy)
-                        phase <= SLOT_WRITE;
-                end
-
-                SLOT_WRITE: begin
-                    launched <= 1'b1;
-                    if (ks_req && ks_gnt)
-                        write_count <= write_count + 1'b1;
-                    if (ks_req && ks_gnt && write_count == 3'd4) begin
-                        write_count <= '0;
-                        phase <= SEQ_WRITE;
-                        launched <= 1'b0;
-                    end
-                end
-
-                // The increment takes two steps of 32 bits to keep the carry chain short.
-                SEQ_WRITE: begin
-                    launched <= 1'b1;
-                    if (write_count != 3'd2)
-                        write_count <= write_count + 1'b1;
-                    if (write_count == 3'd0)
-                        seq_carry <= &seq_number[31:0];
-                    if (ks_req && ks_gnt)
-                        phase <= FINISH;
-                end
-
-                FINISH: begin
-                    phase <= IDLE;
-                    launched <= 1'b0;
-                end
-
-                default: phase <= IDLE;
-            endcase
+            if (phase[SEQ_WRITE] && write_count == 3'd0)
+                seq_carry <= &seq_number[31:0];
         end
     end
 
     // RESULT
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            cmd_done <= 1'b0;
             used_prev <= 1'b0;
-        else if (phase == IDLE && cmd_start)
-            used_prev <= 1'b0;
-        else if (phase == FINISH)
-            used_prev <= use_prev && (status == STATUS_OK);
+            prev_discard <= 1'b0;
+            slot_clear <= 1'b0;
+            slot_set <= 1'b0;
+        end else begin
+            cmd_done <= phase_next[FINISH];
+            if (!active && cmd_start)
+                used_prev <= 1'b0;
+            else if (phase[FINISH])
+                used_prev <= use_prev && (status == STATUS_OK);
+            prev_discard <= phase[SEQ_WRITE] && store_granted && decrypt && retry;
+            slot_clear <= phase_next[SLOT_WRITE] && !phase[SLOT_WRITE];
+            slot_set <= phase_next[SEQ_WRITE] && !phase[SEQ_WRITE] && slot_enable;
+        end
     end
 
-    assign cmd_busy = (phase != IDLE);
-    assign cmd_done = (phase == FINISH);
+    assign cmd_busy = active;
     assign cmd_status = status;
-    assign prev_discard = (phase == FINISH) && decrypt && (status == STATUS_OK) && prev_allowed && !use_prev;
-    assign slot_clear = (phase == SLOT_WRITE) && !launched;
-    assign slot_set = (phase == SEQ_WRITE) && slot_enable && !launched;
+
+    // STREAM STARTS
+    logic read_start_next;
+    logic write_start_next;
+
+    assign read_start_next = !rd_start && !launched && !rd_busy
+                          && (phase[AAD] || phase[TAG_READ] || phase[SLOT_READ]
+                              || (phase[TEXT] && text_length != 13'd0 && !(writing_pass && wr_busy)));
+    assign write_start_next = (!wr_start && !launched && !wr_busy && (phase[TAG_WRITE] || phase[SLOT_ZERO]))
+                           || (phase[TEXT] && read_start_next && writing_pass);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_start <= 1'b0;
+            rd_offset <= '0;
+            rd_length <= '0;
+            wr_start <= 1'b0;
+            wr_offset <= '0;
+            wr_length <= '0;
+        end else begin
+            rd_start <= read_start_next;
+            wr_start <= write_start_next;
+
+            if (phase[TEXT]) begin
+                rd_offset <= aad_length;
+                rd_length <= text_length;
+            end else if (phase[TAG_READ]) begin
+                rd_offset <= tag_offset;
+                rd_length <= 13'd16;
+            end else if (phase[SLOT_READ]) begin
+                rd_offset <= slot_offset;
+                rd_length <= 13'd40;
+            end else begin
+                rd_offset <= 12'h0;
+                rd_length <= {1'b0, aad_length};
+            end
+
+            if (phase[TAG_WRITE]) begin
+                wr_offset <= tag_offset;
+                wr_length <= 13'd16;
+            end else if (phase[SLOT_ZERO]) begin
+                wr_offset <= slot_offset;
+                wr_length <= 13'd40;
+            end else begin
+                wr_offset <= aad_length;
+                wr_length <= text_length;
+            end
+        end
+    end
+
+    assign rd_bank = bank;
+    assign wr_bank = bank;
+
+    // STORE ACCESS
+    // The grant only advances the request registers, so it meets a mux and no more.
+    logic [63:0] slot_word;
+
+    always_comb begin
+        case (write_count)
+            3'd0:    slot_word = capture[127:64];
+            3'd1:    slot_word = capture[191:128];
+            3'd2:    slot_word = capture[255:192];
+            3'd3:    slot_word = capture[319:256];
+            default: slot_word = 64'h0;
+        endcase
+    end
+
+    logic key_read_start;
+
+    assign key_read_start = (!active && cmd_start) || (phase[CHECK] && !tag_equal && retry);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ks_req <= 1'b0;
+            ks_write <= 1'b0;
+            ks_lock <= 1'b0;
+            request_count <= '0;
+        end else if (wipe) begin
+            ks_req <= 1'b0;
+            ks_write <= 1'b0;
+            ks_lock <= 1'b0;
+            request_count <= '0;
+        end else if (key_read_start) begin
+            ks_req <= 1'b1;
+            ks_write <= 1'b0;
+            ks_lock <= 1'b1;
+            request_count <= '0;
+        end else if (phase[KEY_READ]) begin
+            if (ks_req && ks_gnt) begin
+                request_count <= request_count + 1'b1;
+                if (request_count == 3'd6) begin
+                    ks_req <= 1'b0;
+                    ks_lock <= 1'b0;
+                end
+            end
+        end else if (phase[SLOT_WRITE]) begin
+            if (!launched) begin
+                ks_req <= 1'b1;
+                ks_write <= 1'b1;
+            end else if (ks_req && ks_gnt && write_count == 3'd4) begin
+                ks_req <= 1'b0;
+            end
+        end else if (phase[SEQ_WRITE]) begin
+            if (write_count == 3'd1) begin
+                ks_req <= 1'b1;
+                ks_write <= 1'b1;
+            end else if (ks_req && ks_gnt) begin
+                ks_req <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ks_addr <= '0;
+        else if (!active)
+            ks_addr <= group_address(cmd_session, cmd_direction, 1'b0);
+        else if (phase[CHECK])
+            ks_addr <= group_address(session, direction, 1'b1);
+        else if (phase[SLOT_WRITE] && !launched)
+            ks_addr <= 8'he0 + {3'h0, slot, 3'h0};
+        else if (phase[SEQ_WRITE] && write_count == 3'd1)
+            ks_addr <= group_address(session, direction, use_prev) + 8'd6;
+        else if (ks_req && ks_gnt)
+            ks_addr <= ks_addr + 1'b1;
+    end
+
+    // The grant reaches the write data only through the clock gate enable.
+    logic [63:0] store_word;
+    logic        store_word_load;
+    logic        store_clk;
+
+    always_comb begin
+        if (phase[SEQ_WRITE] && write_count == 3'd0)
+            store_word = {ks_wdata[63:32], seq_number[31:0] + 32'd1};
+        else if (phase[SEQ_WRITE])
+            store_word = {seq_number[63:32] + {31'h0, seq_carry}, ks_wdata[31:0]};
+        else if (!launched)
+            store_word = capture[63:0];
+        else
+            store_word = slot_word;
+    end
+
+    assign store_word_load = wipe || (phase[SLOT_WRITE] && (!launched || (ks_req && ks_gnt)))
+                          || (phase[SEQ_WRITE] && write_count[2:1] == 2'b00);
+
+    sse_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_word_load),
+        .test_enable (scan_enable),
+        .gclk        (store_clk)
+    );
+
+    // The increment takes two steps of 32 bits to keep the carry chain short.
+    always_ff @(posedge store_clk or negedge rst_n) begin
+        if (!rst_n)
+            ks_wdata <= '0;
+        else if (wipe)
+            ks_wdata <= '0;
+        else
+            ks_wdata <= store_word;
+    end
 
     // KEY REGISTERS
     always_ff @(posedge key_clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             group_words <= '0;
-        else if (wipe)
+            seq_number <= '0;
+        end else if (wipe) begin
             group_words <= '0;
-        else
+            seq_number <= '0;
+        end else begin
+            // words pass through the sequence register, so it ends with word 6
             group_words <= {seq_number, group_words[383:64]};
-    end
-
-    // Words pass through the sequence register on their way in, so it ends with word 6.
-    always_ff @(posedge seq_clk or negedge rst_n) begin
-        if (!rst_n)
-            seq_number <= '0;
-        else if (wipe)
-            seq_number <= '0;
-        else if (phase == KEY_READ)
             seq_number <= ks_rdata;
-        else if (write_count == 3'd0)
-            seq_number[31:0] <= seq_number[31:0] + 32'd1;
-        else
-            seq_number[63:32] <= seq_number[63:32] + {31'h0, seq_carry};
+        end
     end
 
     always_ff @(posedge mask_clk or negedge rst_n) begin
@@ -671,60 +915,18 @@ module sse_aes_gcm #(
             hash_mask <= aes_out;
     end
 
-    // KEYSTREAM CONTROL
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stream_left <= '0;
-            stream_running <= 1'b0;
-            result_held <= 1'b0;
-            counter <= '0;
-        end else if (wipe) begin
-            stream_left <= '0;
-            stream_running <= 1'b0;
-            result_held <= 1'b0;
-            counter <= '0;
-        end else begin
-            if ((phase == MASK && aes_done && !decrypt) || (phase == CHECK && tag_match)) begin
-                stream_left <= (text_length + 13'd15) >> 4;
-                counter <= 32'd2;
-            end else if (phase == HASH_KEY && !launched) begin
-                counter <= 32'd1;
-            end else if (stream_start) begin
-                stream_left <= stream_left - 1'b1;
-                counter <= counter + 1'b1;
-            end
-
-            if (stream_start)
-                stream_running <= 1'b1;
-            else if (aes_done)
-                stream_running <= 1'b0;
-
-            if (consume)
-                result_held <= 1'b0;
-            else if (aes_done && stream_running)
-                result_held <= 1'b1;
-        end
-    end
-
     // BLOCK REGISTER
-    logic tag_load;
-
-    assign tag_load = (phase == TAG_WRITE) && wr_start;
-    assign block_enable = rd_fire || consume || tag_load || wipe || (phase == CHECK);
+    assign block_enable = block_take || block_clear;
 
     always_ff @(posedge block_clk or negedge rst_n) begin
         if (!rst_n)
             text_block <= '0;
-        else if (wipe || phase == CHECK)
+        else if (block_clear)
             text_block <= '0;
-        else if (tag_load)
-            text_block <= expected_tag;
-        else if (consume)
-            text_block <= combined;
-        else if (rd_fire && !fill)
-            text_block <= {64'h0, rd_data};
-        else if (rd_fire)
-            text_block[127:64] <= rd_data;
+        else if (!fill)
+            text_block <= {64'h0, beat};
+        else
+            text_block[127:64] <= beat;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -734,24 +936,18 @@ module sse_aes_gcm #(
             region_left <= '0;
             block_valid <= '0;
             block_need_two <= 1'b0;
-            writing <= 1'b0;
-            write_second <= 1'b0;
-            write_need_two <= 1'b0;
-        end else if (wipe || phase == CHECK) begin
+        end else if (block_clear) begin
             block_full <= 1'b0;
             fill <= 1'b0;
             region_left <= '0;
             block_valid <= '0;
             block_need_two <= 1'b0;
-            writing <= 1'b0;
-            write_second <= 1'b0;
-            write_need_two <= 1'b0;
         end else begin
             if (rd_start)
                 region_left <= rd_length;
 
             // assembly
-            if (rd_fire) begin
+            if (block_take) begin
                 if (!fill) begin
                     block_valid <= next_valid;
                     block_need_two <= (next_valid > 5'd8);
@@ -766,43 +962,96 @@ module sse_aes_gcm #(
                     block_full <= 1'b1;
                     region_left <= region_left - {8'h0, block_valid};
                 end
-            end else if (ghash_start && (phase == AAD || (phase == TEXT && !writing_pass))) begin
+            end else if (block_hashed || consume) begin
                 block_full <= 1'b0;
-            end
-
-            // keystream applied, block goes out
-            if (consume) begin
-                block_full <= 1'b0;
-                writing <= 1'b1;
-                write_second <= 1'b0;
-                write_need_two <= block_need_two;
-            end else if (tag_load) begin
-                writing <= 1'b1;
-                write_second <= 1'b0;
-                write_need_two <= 1'b1;
-            end else if (wr_fire) begin
-                if (write_second || !write_need_two)
-                    writing <= 1'b0;
-                write_second <= !write_second;
             end
         end
     end
 
+    // WRITE REGISTERS
+    // wr_ready only moves the second beat down or drops wr_valid. The slot zeroing finds both
+    // beat registers cleared.
+    logic [63:0] write_high;
+    logic        write_low_load;
+    logic        write_low_clk;
+
+    assign write_low_load = write_clear || consume_late || tag_load || wr_fire;
+
+    sse_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_low_load),
+        .test_enable (scan_enable),
+        .gclk        (write_low_clk)
+    );
+
+    always_ff @(posedge write_low_clk or negedge rst_n) begin
+        if (!rst_n)
+            wr_data <= '0;
+        else if (write_clear)
+            wr_data <= '0;
+        else if (consume_late)
+            wr_data <= combined[63:0];
+        else if (tag_load)
+            wr_data <= expected_tag[63:0];
+        else
+            wr_data <= write_high;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_high <= '0;
+        else if (write_clear)
+            write_high <= '0;
+        else if (consume_late)
+            write_high <= combined[127:64];
+        else if (tag_load)
+            write_high <= expected_tag[127:64];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+            writing <= 1'b0;
+            write_second <= 1'b0;
+            write_need_two <= 1'b0;
+        end else if (write_clear) begin
+            wr_valid <= 1'b0;
+            writing <= 1'b0;
+            write_second <= 1'b0;
+            write_need_two <= 1'b0;
+        end else if (consume) begin
+            writing <= 1'b1;
+            write_second <= 1'b0;
+            write_need_two <= block_need_two;
+        end else if (consume_late) begin
+            wr_valid <= 1'b1;
+        end else if (tag_load) begin
+            wr_valid <= 1'b1;
+            writing <= 1'b1;
+            write_second <= 1'b0;
+            write_need_two <= 1'b1;
+        end else if (phase[SLOT_ZERO]) begin
+            if (wr_start)
+                wr_valid <= 1'b1;
+            else if (wr_fire && write_count == 3'd4)
+                wr_valid <= 1'b0;
+        end else if (wr_fire) begin
+            if (write_second || !write_need_two) begin
+                wr_valid <= 1'b0;
+                writing <= 1'b0;
+            end
+            write_second <= !write_second;
+        end
+    end
+
     // SLOT REGISTER
-    logic slot_shift;
-
-    assign slot_shift = (phase == SLOT_WRITE) && ks_req && ks_gnt;
-    assign capture_enable = slot_fire || slot_shift || wipe;
-
     always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n)
             capture <= '0;
         else if (wipe)
             capture <= '0;
-        else if (slot_shift)
-            capture <= {64'h0, capture[319:64]};
         else
-            capture <= {rd_data, capture[319:64]};
+            capture <= {beat, capture[319:64]};
     end
 
 endmodule

@@ -10,6 +10,7 @@ module sse_ghash (
     input  logic [127:0] block_in,
     input  logic         wipe,
     output logic         busy,
+    output logic         ready_next,
     output logic [127:0] digest
 );
 
@@ -41,6 +42,7 @@ module sse_ghash (
     logic [127:0] operand;
     logic [3:0]   count;
     logic         running;
+    logic         running_copy;  // control copy, the datapath one drives 256 selects
     logic         key_clk;
     logic         work_clk;
 
@@ -60,9 +62,7 @@ module sse_ghash (
 
     // DIGIT PRODUCT
     logic [127:0] key_power [8];  // hash key times x^b
-    logic [127:0] first_operand;
-    logic [127:0] multiplier_in;
-    logic [127:0] partial_in;
+    logic [127:0] product;
     logic [7:0]   digit;
     logic [127:0] digit_product;
 
@@ -72,18 +72,18 @@ module sse_ghash (
             key_power[b] = times_x(key_power[b-1]);
     end
 
-    assign first_operand = reflect(block_in) ^ accumulator;
-
-    // The first digit is taken in the start cycle, so a block costs 16 cycles.
-    assign multiplier_in = running ? operand : first_operand;
-    assign partial_in = running ? accumulator : 128'h0;
-    assign digit = multiplier_in[127:120];
+    assign digit = operand[127:120];
 
     always_comb begin
-        digit_product = times_x8(partial_in);
+        digit_product = times_x8(accumulator);
         for (int b = 0; b < 8; b++)
             digit_product ^= key_power[b] & {128{digit[b]}};
     end
+
+    // A block is loaded into the operand in its start cycle and its digits follow, so every digit
+    // comes from a flop. A start in the last digit cycle takes the product as it is formed, and
+    // blocks follow each other every 16 cycles.
+    assign product = running ? digit_product : accumulator;
 
     // UPDATE
     always_ff @(posedge key_clk or negedge rst_n) begin
@@ -95,37 +95,60 @@ module sse_ghash (
             hash_key <= reflect(key_in);
     end
 
+    // The clear and the start each select on their own, rather than through one priority chain.
+    logic zero;
+
+    assign zero = wipe || clear;
+
     always_ff @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
             operand <= '0;
-        end else if (wipe || clear) begin
-            accumulator <= '0;
-            operand <= '0;
-        end else if (start || running) begin
-            accumulator <= digit_product;
-            operand <= {multiplier_in[119:0], 8'h00};
+        end else begin
+            accumulator <= digit_product & {128{!(zero || start)}};
+            operand <= (start ? reflect(block_in) ^ product : {operand[119:0], 8'h00}) & {128{!zero}};
         end
+    end
+
+    logic running_next;
+
+    always_comb begin
+        if (wipe || clear)
+            running_next = 1'b0;
+        else if (start)
+            running_next = 1'b1;
+        else if (count == 4'd15)
+            running_next = 1'b0;
+        else
+            running_next = running;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             running <= 1'b0;
-            count <= '0;
-        end else if (wipe || clear) begin
-            running <= 1'b0;
-            count <= '0;
-        end else if (start && !running) begin
-            running <= 1'b1;
-            count <= 4'd1;
-        end else if (running) begin
-            count <= count + 1'b1;
-            if (count == 4'd15)
-                running <= 1'b0;
-        end
+        else
+            running <= running_next;
     end
 
-    assign busy = running;
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            running_copy <= 1'b0;
+        else
+            running_copy <= running_next;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count <= '0;
+        else if (wipe || clear || start)
+            count <= '0;
+        else if (running_copy)
+            count <= count + 1'b1;
+    end
+
+    assign busy = running_copy;
+    assign ready_next = !start && (!running_copy || count[3:1] == 3'b111);
     assign digest = reflect(accumulator);
 
 endmodule

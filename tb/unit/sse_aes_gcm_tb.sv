@@ -261,10 +261,15 @@ module sse_aes_gcm_tb;
 
     // KEY MATERIAL CHECK
     task automatic check_wiped(string name);
-        if (dut.cipher_key != '0 || dut.iv != '0 || dut.seq_number != '0 || dut.group_words != '0 || dut.hash_mask != '0
-            || dut.text_block != '0 || dut.capture != '0
+        logic left;
+        left = dut.cipher_key != '0 || dut.iv != '0 || dut.seq_number != '0 || dut.group_words != '0
+            || dut.hash_mask != '0 || dut.keystream != '0 || dut.text_block != '0 || dut.beat != '0
+            || dut.capture != '0 || dut.ks_wdata != '0 || dut.wr_data != '0 || dut.write_high != '0
             || dut.u_core.state != '0 || dut.u_core.round_key[0] != '0 || dut.u_core.round_key[1] != '0
-            || dut.u_ghash.hash_key != '0 || dut.u_ghash.accumulator != '0 || dut.u_ghash.operand != '0)
+            || dut.u_ghash.hash_key != '0 || dut.u_ghash.accumulator != '0 || dut.u_ghash.operand != '0;
+        for (int i = 0; i < NSBOX; i++)
+            left |= (dut.u_core.sbox_in[i] != '0);
+        if (left)
             fail({name, ": key material left after the command"});
     endtask
 
