@@ -373,12 +373,8 @@ module sse_hkdf (
   logic        session;
   logic        direction;
   logic [1:0]  context_index;
-  logic [1:0]  bank;
-  logic [11:0] offset;
   logic [12:0] length;
-  logic [11:0] offset2;
   logic        write_digest;  // HASH_FINAL also writes the digest into a bank
-  logic [1:0]  bank2;
   logic [7:0]  version_copy;
 
   phase_t      phase;
@@ -568,6 +564,28 @@ module sse_hkdf (
     endcase
   end
 
+  // RETURNED READ DATA
+  // Store read data is registered on entry, so the lane sees it three cycles
+  // after the grant. The registers read zero when no read returns.
+  logic        ks_return_valid;
+  logic [63:0] ks_return_data;
+  logic        cs_return_valid;
+  logic [63:0] cs_return_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ks_return_valid <= 1'b0;
+      ks_return_data  <= '0;
+      cs_return_valid <= 1'b0;
+      cs_return_data  <= '0;
+    end else begin
+      ks_return_valid <= ks_rvalid;
+      ks_return_data  <= ks_rvalid ? ks_rdata : 64'd0;
+      cs_return_valid <= cs_rvalid;
+      cs_return_data  <= cs_rvalid ? cs_rdata : 64'd0;
+    end
+  end
+
   // SHA ENGINE
   logic        sha_init;
   logic        sha_load_valid;
@@ -591,7 +609,7 @@ module sse_hkdf (
     .init        (sha_init),
     .load_valid  (sha_load_valid),
     .load_index  (sha_load_index),
-    .load_data   (cs_rdata),
+    .load_data   (cs_return_data),
     .start       (sha_start),
     .msg_valid   (sha_msg_valid),
     .msg_data    (sha_msg_data),
@@ -618,13 +636,13 @@ module sse_hkdf (
   logic [2:0]  segment_index;
   logic        segment_active;
   segment_t    segment_type;
-  logic [12:0] segment_remaining;
+  logic [12:0] segment_remaining;  // bytes not yet in the packer
+  logic [12:0] segment_unissued;   // bytes not yet read from a store
   logic [7:0]  segment_address;
   logic [7:0]  segment_value;
   logic [6:0]  segment_position;
   logic        segments_done;
-  logic        read_outstanding;
-  logic [3:0]  read_bytes;
+  logic [1:0]  reads_inflight;
   logic        bank_started;
 
   logic [63:0] pad_total;       // message length for the padding
@@ -773,9 +791,57 @@ module sse_hkdf (
     end
   end
 
+  // BANK READ BUFFER
+  // Two entries keep one beat a cycle behind the registered rd_ready. The
+  // ready flop counts a beat as arriving whenever ready is high, which keeps
+  // room for every beat.
+  logic [63:0] bank_entry [0:1];
+  logic [63:0] bank_head;
+  logic        bank_write_ptr;
+  logic        bank_read_ptr;
+  logic [1:0]  bank_count;
+  logic [1:0]  bank_count_bound;
+  logic        bank_push;
+  logic        bank_pop;
+  logic        bank_stream_on;
+  logic        bank_stream_next;
+  logic        read_start_want;
+
+  assign bank_head        = bank_entry[bank_read_ptr];
+  assign bank_push        = rd_valid && rd_ready;
+  assign bank_stream_next = rd_start || (bank_stream_on && !(bank_push && rd_last));
+  assign bank_count_bound = bank_count - {1'b0, bank_pop} + {1'b0, rd_ready};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write_ptr <= 1'b0;
+      bank_read_ptr  <= 1'b0;
+      bank_count     <= '0;
+      bank_stream_on <= 1'b0;
+      rd_ready       <= 1'b0;
+    end else begin
+      if (bank_push) begin
+        bank_write_ptr <= !bank_write_ptr;
+      end
+      if (bank_pop) begin
+        bank_read_ptr <= !bank_read_ptr;
+      end
+      bank_count     <= bank_count + {1'b0, bank_push} - {1'b0, bank_pop};
+      bank_stream_on <= bank_stream_next;
+      rd_ready       <= bank_stream_next && (bank_count_bound != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_push) begin
+      bank_entry[bank_write_ptr] <= rd_data;
+    end
+  end
+
   // PACKER
-  // Bytes queue in stream order from bit 0. A store read is issued only while
-  // at most 8 bytes are held, so its data always fits when it returns.
+  // Bytes queue in stream order from bit 0. A store read is issued only if
+  // its data fits when it returns, counting eight bytes for each read still
+  // in flight.
   logic [127:0] pack_data;
   logic [4:0]   pack_count;
   logic         pack_out_valid;
@@ -788,13 +854,19 @@ module sse_hkdf (
   logic [63:0]  in_data;
   logic [3:0]   in_bytes;
   logic [3:0]   chunk_bytes;
+  logic [3:0]   issue_bytes;
   logic [63:0]  in_masked;
   logic         to_sha;
+  logic         tail_want;
   logic         tail_pop;
-  logic         read_issue;
-  logic         read_granted;
+  logic         read_segment;
+  logic         read_room;
+  logic         read_want;
+  logic         read_issued;
+  logic         read_returned;
 
   assign chunk_bytes    = (segment_remaining >= 13'd8) ? 4'd8 : segment_remaining[3:0];
+  assign issue_bytes    = (segment_unissued >= 13'd8) ? 4'd8 : segment_unissued[3:0];
   assign to_sha         = (out_word_index < sha_words);
   assign pack_out_valid = in_message[0] && ((pack_count >= 5'd8) || (segments_done && (pack_count != 5'd0)));
   assign pack_pop       = (sha_msg_valid && sha_msg_ready) || tail_pop;
@@ -820,18 +892,16 @@ module sse_hkdf (
           in_bytes = 4'd8;
         end
         S_KS: begin
-          in_valid = read_outstanding && ks_rvalid;
-          in_data  = ks_rdata ^ {8{segment_value}};
-          in_bytes = read_bytes;
+          in_valid = ks_return_valid;
+          in_data  = ks_return_data ^ {8{segment_value}};
         end
         S_CS: begin
-          in_valid = read_outstanding && cs_rvalid;
-          in_data  = cs_rdata;
-          in_bytes = read_bytes;
+          in_valid = cs_return_valid;
+          in_data  = cs_return_data;
         end
         S_BANK: begin
-          in_valid = bank_started && rd_valid;
-          in_data  = rd_data;
+          in_valid = (bank_count != 2'd0);
+          in_data  = bank_head;
         end
         default: ;
       endcase
@@ -849,9 +919,6 @@ module sse_hkdf (
   assign in_ready        = (count_after_pop <= 5'd8);
   assign in_fire         = in_valid && in_ready;
 
-  assign read_issue = in_message[0] && segment_active && ((segment_type == S_KS) || (segment_type == S_CS)) &&
-                      (segment_remaining != 13'd0) && !read_outstanding && (pack_count <= 5'd8);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_data  <= '0;
@@ -865,124 +932,172 @@ module sse_hkdf (
     end
   end
 
+  // STORE READS AND TAIL WRITES
+  // The room test uses the registered count, which only falls until the
+  // data of the reads in flight arrives.
+  assign read_segment  = in_message[0] && segment_active && ((segment_type == S_KS) || (segment_type == S_CS));
+  assign read_room     = ((reads_inflight == 2'd0) && (pack_count <= 5'd8)) || ((reads_inflight == 2'd1) && (pack_count == 5'd0));
+  assign read_want     = read_segment && (segment_unissued != 13'd0) && read_room;
+  assign read_returned = read_segment && in_fire;
+  assign tail_want     = pack_out_valid && !to_sha;
+
   // ENGINE FEED
   assign sha_msg_valid = pack_out_valid && to_sha;
   assign sha_msg_data  = byte_swap(pack_data[63:0]);
   assign sha_start     = in_message[0] && to_sha && !block_open && !sha_busy;
 
-  // STORE PORT REQUESTS
-  // A request is held with the same address and data until it is granted.
-  typedef enum logic [1:0] {
-    CS_NONE,
-    CS_READ,
-    CS_WRITE
-  } cs_request_t;
-
-  cs_request_t cs_held;
-  cs_request_t cs_message_request;
-  logic        ks_read_request;
-
-  always_comb begin
-    cs_message_request = cs_held;
-    if (cs_held == CS_NONE) begin
-      if (read_issue && (segment_type == S_CS)) begin
-        cs_message_request = CS_READ;
-      end else if (pack_out_valid && !to_sha) begin
-        cs_message_request = CS_WRITE;
-      end
-    end
-  end
-
-  assign tail_pop        = (cs_message_request == CS_WRITE) && cs_gnt;
-  assign ks_read_request = read_issue && (segment_type == S_KS);
-  assign read_granted    = ((cs_message_request == CS_READ) && cs_gnt) || (ks_read_request && ks_gnt);
-
-  always_comb begin
-    cs_req   = 1'b0;
-    cs_write = 1'b0;
-    cs_addr  = phase_address + {4'd0, word_count};
-    cs_wdata = '0;
-    cs_lock  = 1'b0;
-    case (phase)
-      P_LOAD_STATE: begin
-        cs_req = (word_count < 4'd8);
-      end
-      P_LOAD_LENGTH: begin
-        cs_req  = (word_count == 4'd0);
-        cs_addr = phase_address;
-      end
-      P_SAVE_STATE: begin
-        cs_req   = (word_count < 4'd8);
-        cs_write = 1'b1;
-        cs_wdata = state_word;
-      end
-      P_SAVE_DIGEST: begin
-        cs_req   = (word_count < 4'd6);
-        cs_write = 1'b1;
-        cs_wdata = digest_word;
-      end
-      P_WRITE_LENGTH: begin
-        cs_req   = (word_count == 4'd0);
-        cs_write = 1'b1;
-        cs_addr  = phase_address;
-        cs_wdata = context_length;
-      end
-      P_WIPE: begin
-        cs_req   = 1'b1;
-        cs_write = 1'b1;
-        cs_addr  = phase_address;
-      end
-      P_MESSAGE: begin
-        cs_req   = (cs_message_request != CS_NONE);
-        cs_write = (cs_message_request == CS_WRITE);
-        cs_addr  = (cs_message_request == CS_WRITE) ? (context_base + 8'h08 + {4'd0, out_word_index[3:0]}) : segment_address;
-        cs_wdata = pack_data[63:0];
-      end
-      default: ;
-    endcase
-  end
-
-  // KEY STORE PORT
+  // STORE REQUESTS
+  // Each port is driven by its own registers. The next request is worked out
+  // from flops and loaded when the port is idle or its request is granted,
+  // and the grant does nothing but enable these loads.
   logic [63:0] key_word [0:3];
   logic [63:0] copy_word;
   logic        copy_pending;      // group copy: word read, write not yet issued
-  logic        copy_waiting;      // group copy: read granted, data not yet back
+  logic        copy_waiting;      // group copy: read issued, data not yet back
+
+  logic        cs_next_valid;
+  logic        cs_next_write;
+  logic [7:0]  cs_next_addr;
+  logic [63:0] cs_next_wdata;
+  logic        cs_load;
+  logic        cs_issue;
+
+  logic        ks_next_valid;
+  logic        ks_next_write;
+  logic [7:0]  ks_next_addr;
+  logic [63:0] ks_next_wdata;
+  logic        ks_next_lock;
+  logic        ks_load;
+  logic        ks_issue;
 
   always_comb begin
-    ks_req   = 1'b0;
-    ks_write = 1'b0;
-    ks_addr  = phase_address + {4'd0, word_count};
-    ks_wdata = '0;
-    ks_lock  = 1'b0;
+    cs_next_valid = 1'b0;
+    cs_next_write = 1'b0;
+    cs_next_addr  = phase_address + {4'd0, word_count};
+    cs_next_wdata = '0;
+    tail_pop      = 1'b0;
     case (phase)
+      P_LOAD_STATE: begin
+        cs_next_valid = (word_count < 4'd8);
+      end
+      P_LOAD_LENGTH: begin
+        cs_next_valid = (word_count == 4'd0);
+      end
+      P_SAVE_STATE: begin
+        cs_next_valid = (word_count < 4'd8);
+        cs_next_write = 1'b1;
+        cs_next_wdata = state_word;
+      end
+      P_SAVE_DIGEST: begin
+        cs_next_valid = (word_count < 4'd6);
+        cs_next_write = 1'b1;
+        cs_next_wdata = digest_word;
+      end
+      P_WRITE_LENGTH: begin
+        cs_next_valid = (word_count == 4'd0);
+        cs_next_write = 1'b1;
+        cs_next_wdata = context_length;
+      end
+      P_WIPE: begin
+        cs_next_valid = (word_count == 4'd0);
+        cs_next_write = 1'b1;
+      end
       P_MESSAGE: begin
-        ks_req  = ks_read_request;
-        ks_addr = segment_address;
-      end
-      P_STORE_SECRET: begin
-        ks_req   = (word_count < 4'd6);
-        ks_write = 1'b1;
-        ks_wdata = digest_word;
-      end
-      P_GROUP_WRITE: begin
-        ks_req   = (word_count < 4'd8);
-        ks_write = 1'b1;
-        ks_lock  = 1'b1;
-        case (word_count)
-          4'd0, 4'd1, 4'd2, 4'd3: ks_wdata = key_word[word_count[1:0]];
-          4'd4:                   ks_wdata = digest_word;
-          4'd5:                   ks_wdata = {32'd0, digest_word[31:0]};
-          default:                ks_wdata = '0;
-        endcase
-      end
-      P_GROUP_COPY: begin
-        ks_req   = (word_count < 4'd8) && !copy_waiting;
-        ks_write = copy_pending;
-        ks_addr  = phase_address + (copy_pending ? {1'b0, KS_PREV_STEP} : 8'd0) + {4'd0, word_count};
-        ks_wdata = copy_word;
+        // A tail word leaves the packer only into an idle port because the
+        // pop must not wait on the grant.
+        if (read_want && (segment_type == S_CS)) begin
+          cs_next_valid = 1'b1;
+          cs_next_addr  = segment_address;
+        end else if (tail_want && !cs_req) begin
+          cs_next_valid = 1'b1;
+          cs_next_write = 1'b1;
+          cs_next_addr  = context_base + 8'h08 + {4'd0, out_word_index[3:0]};
+          cs_next_wdata = pack_data[63:0];
+          tail_pop      = 1'b1;
+        end
       end
       default: ;
     endcase
+  end
+
+  always_comb begin
+    ks_next_valid = 1'b0;
+    ks_next_write = 1'b0;
+    ks_next_addr  = phase_address + {4'd0, word_count};
+    ks_next_wdata = '0;
+    ks_next_lock  = 1'b0;
+    case (phase)
+      P_MESSAGE: begin
+        ks_next_valid = read_want && (segment_type == S_KS);
+        ks_next_addr  = segment_address;
+      end
+      P_STORE_SECRET: begin
+        ks_next_valid = (word_count < 4'd6);
+        ks_next_write = 1'b1;
+        ks_next_wdata = digest_word;
+      end
+      P_GROUP_WRITE: begin
+        ks_next_valid = (word_count < 4'd8);
+        ks_next_write = 1'b1;
+        ks_next_lock  = 1'b1;
+        case (word_count)
+          4'd0, 4'd1, 4'd2, 4'd3: ks_next_wdata = key_word[word_count[1:0]];
+          4'd4:                   ks_next_wdata = digest_word;
+          4'd5:                   ks_next_wdata = {32'd0, digest_word[31:0]};
+          default:                ks_next_wdata = '0;
+        endcase
+      end
+      P_GROUP_COPY: begin
+        if (copy_pending) begin
+          ks_next_valid = 1'b1;
+          ks_next_write = 1'b1;
+          ks_next_addr  = phase_address + {1'b0, KS_PREV_STEP} + {4'd0, word_count};
+          ks_next_wdata = copy_word;
+        end else begin
+          ks_next_valid = (word_count < 4'd8) && !copy_waiting;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  assign cs_load     = !cs_req || cs_gnt;
+  assign cs_issue    = cs_load && cs_next_valid;
+  assign ks_load     = !ks_req || ks_gnt;
+  assign ks_issue    = ks_load && ks_next_valid;
+  assign read_issued = read_want && ((segment_type == S_KS) ? ks_load : cs_load);
+  assign cs_lock     = 1'b0;
+
+  // Write data reads zero whenever no request is held, so no secret stays
+  // on the port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cs_req   <= 1'b0;
+      cs_write <= 1'b0;
+      cs_addr  <= '0;
+      cs_wdata <= '0;
+    end else if (cs_load) begin
+      cs_req   <= cs_next_valid;
+      cs_write <= cs_next_write;
+      cs_addr  <= cs_next_addr;
+      cs_wdata <= cs_next_valid ? cs_next_wdata : 64'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ks_req   <= 1'b0;
+      ks_write <= 1'b0;
+      ks_addr  <= '0;
+      ks_wdata <= '0;
+      ks_lock  <= 1'b0;
+    end else if (ks_load) begin
+      ks_req   <= ks_next_valid;
+      ks_write <= ks_next_write;
+      ks_addr  <= ks_next_addr;
+      ks_wdata <= ks_next_valid ? ks_next_wdata : 64'd0;
+      ks_lock  <= ks_next_valid && ks_next_lock;
+    end
   end
 
   // STATE WORD SELECT
@@ -996,47 +1111,73 @@ module sse_hkdf (
 
   // ENGINE CONTROL
   assign sha_init       = ((phase == P_SHA_INIT) && (word_count == 4'd0)) || (phase == P_FINISH);
-  assign sha_load_valid = (phase == P_LOAD_STATE) && cs_rvalid;
+  assign sha_load_valid = (phase == P_LOAD_STATE) && cs_return_valid;
   assign sha_load_index = return_count[2:0];
 
   // BANK STREAMS
-  assign rd_bank   = bank;
-  assign rd_offset = offset;
-  assign rd_length = (phase == P_BANK_COMPARE) ? 13'd48 : length;
-  assign rd_start  = (in_message[1] && segment_active && (segment_type == S_BANK) && !bank_started && !rd_busy) ||
-                     ((phase == P_BANK_COMPARE) && (word_count == 4'd0) && !bank_started && !rd_busy);
-  assign rd_ready  = (in_message[1] && segment_active && (segment_type == S_BANK) && bank_started && in_ready) ||
-                     ((phase == P_BANK_COMPARE) && bank_started && (word_count < 4'd6));
+  logic write_busy;  // wr_busy a cycle late, for the end of the phase only
+  logic write_next_valid;
+  logic write_load;
+  logic write_issue;
+  logic compare_pop;
 
-  assign wr_bank   = (opcode == OP_HASH_FINAL) ? bank2 : bank;
-  assign wr_offset = (opcode == OP_HASH_FINAL) ? offset2 : offset;
-  assign wr_length = 13'd48;
-  assign wr_start  = (phase == P_BANK_WRITE) && !bank_started && !wr_busy;
-  assign wr_valid  = (phase == P_BANK_WRITE) && bank_started && (word_count < 4'd6);
-  assign wr_data   = digest_word;
+  assign read_start_want  = (in_message[1] && (message == MSG_UPDATE) && (length != 13'd0)) || (phase == P_BANK_COMPARE);
+  assign write_next_valid = (phase == P_BANK_WRITE) && (bank_started || wr_start) && (word_count < 4'd6);
+  assign write_load       = !wr_valid || wr_ready;
+  assign write_issue      = write_load && write_next_valid;
+  assign compare_pop      = (phase == P_BANK_COMPARE) && (bank_count != 2'd0) && (word_count < 4'd6);
+  assign bank_pop         = compare_pop || (in_fire && (segment_type == S_BANK));
+  assign wr_length        = 13'd48;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_start   <= 1'b0;
+      wr_start   <= 1'b0;
+      wr_valid   <= 1'b0;
+      wr_data    <= '0;
+      write_busy <= 1'b0;
+    end else begin
+      rd_start   <= read_start_want && !bank_started && !rd_start && !rd_busy;
+      wr_start   <= (phase == P_BANK_WRITE) && !bank_started && !wr_start && !wr_busy;
+      write_busy <= wr_busy;
+      if (write_load) begin
+        wr_valid <= write_next_valid;
+        wr_data  <= write_next_valid ? digest_word : 64'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_started <= 1'b0;
+    end else if (phase == P_DECODE) begin
+      bank_started <= 1'b0;
+    end else if (rd_start || wr_start) begin
+      bank_started <= 1'b1;
+    end
+  end
 
   // PHASE COMPLETION
   logic phase_complete;
   logic message_complete;
 
-  assign message_complete = segments_done && (pack_count == 5'd0) && !to_sha && !block_open && !sha_busy &&
-                            (cs_held == CS_NONE);
+  assign message_complete = segments_done && (pack_count == 5'd0) && !to_sha && !block_open && !sha_busy && !cs_req;
 
   always_comb begin
     case (phase)
       P_SHA_INIT:     phase_complete = (word_count != 4'd0) && !sha_busy;
-      P_LOAD_LENGTH:  phase_complete = (word_count != 4'd0) && cs_rvalid;
-      P_LOAD_STATE:   phase_complete = (return_count == 4'd7) && cs_rvalid;
+      P_LOAD_LENGTH:  phase_complete = (word_count != 4'd0) && cs_return_valid;
+      P_LOAD_STATE:   phase_complete = (return_count == 4'd7) && cs_return_valid;
       P_MESSAGE:      phase_complete = message_complete;
-      P_SAVE_STATE:   phase_complete = (word_count == 4'd7) && cs_gnt;
-      P_SAVE_DIGEST:  phase_complete = (word_count == 4'd5) && cs_gnt;
-      P_STORE_SECRET: phase_complete = (word_count == 4'd5) && ks_gnt;
+      P_SAVE_STATE:   phase_complete = (word_count == 4'd8) && !cs_req;
+      P_SAVE_DIGEST:  phase_complete = (word_count == 4'd6) && !cs_req;
+      P_STORE_SECRET: phase_complete = (word_count == 4'd6) && !ks_req;
       P_KEY_CAPTURE:  phase_complete = (word_count == 4'd3);
-      P_GROUP_WRITE:  phase_complete = (word_count == 4'd7) && ks_gnt;
-      P_GROUP_COPY:   phase_complete = (word_count == 4'd7) && copy_pending && ks_gnt;
-      P_BANK_WRITE:   phase_complete = (word_count == 4'd6) && !wr_busy;
+      P_GROUP_WRITE:  phase_complete = (word_count == 4'd8) && !ks_req;
+      P_GROUP_COPY:   phase_complete = (word_count == 4'd8) && !ks_req;
+      P_BANK_WRITE:   phase_complete = (word_count == 4'd6) && !wr_valid && !write_busy;
       P_BANK_COMPARE: phase_complete = (word_count == 4'd6);
-      P_WRITE_LENGTH: phase_complete = cs_gnt;
+      P_WRITE_LENGTH: phase_complete = (word_count == 4'd1) && !cs_req;
       default:        phase_complete = 1'b1;
     endcase
   end
@@ -1062,31 +1203,34 @@ module sse_hkdf (
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase         <= P_IDLE;
-      macro_pc      <= '0;
-      step          <= '0;
-      phase_address <= '0;
-      message       <= MSG_IPAD;
-      word_count    <= '0;
-      return_count  <= '0;
-      opcode        <= '0;
-      session       <= 1'b0;
-      direction     <= 1'b0;
-      context_index <= '0;
-      bank          <= '0;
-      offset        <= '0;
-      length        <= '0;
-      offset2       <= '0;
-      write_digest  <= 1'b0;
-      bank2         <= '0;
-      version_copy  <= '0;
-      cmd_busy      <= 1'b0;
-      cmd_done      <= 1'b0;
-      cmd_status    <= STATUS_OK;
-      key_event     <= 1'b0;
-      mismatch      <= 1'b0;
-      scratch_used  <= 1'b0;
-      active_macro  <= '0;
+      phase               <= P_IDLE;
+      macro_pc            <= '0;
+      step                <= '0;
+      phase_address       <= '0;
+      message             <= MSG_IPAD;
+      word_count          <= '0;
+      return_count        <= '0;
+      opcode              <= '0;
+      session             <= 1'b0;
+      direction           <= 1'b0;
+      context_index       <= '0;
+      length              <= '0;
+      write_digest        <= 1'b0;
+      version_copy        <= '0;
+      rd_bank             <= '0;
+      rd_offset           <= '0;
+      rd_length           <= '0;
+      wr_bank             <= '0;
+      wr_offset           <= '0;
+      cmd_busy            <= 1'b0;
+      cmd_done            <= 1'b0;
+      cmd_status          <= STATUS_OK;
+      key_event           <= 1'b0;
+      key_event_both      <= 1'b0;
+      key_event_keep_prev <= 1'b0;
+      mismatch            <= 1'b0;
+      scratch_used        <= 1'b0;
+      active_macro        <= '0;
     end else begin
       cmd_done  <= 1'b0;
       key_event <= 1'b0;
@@ -1094,24 +1238,27 @@ module sse_hkdf (
       case (phase)
         P_IDLE: begin
           if (cmd_start) begin
-            opcode        <= cmd_opcode;
-            session       <= cmd_session;
-            direction     <= cmd_direction;
-            context_index <= cmd_index[1:0];
-            bank          <= cmd_bank;
-            offset        <= cmd_offset;
-            length        <= cmd_length;
-            offset2       <= cmd_offset2;
-            write_digest  <= (cmd_length2 == 13'd48);
-            bank2         <= cmd_bank2;
-            version_copy  <= version;
-            cmd_busy      <= 1'b1;
-            cmd_status    <= STATUS_OK;
-            mismatch      <= 1'b0;
-            scratch_used  <= 1'b0;
-            macro_pc      <= '0;
-            step          <= '0;
-            phase         <= P_DECODE;
+            opcode              <= cmd_opcode;
+            session             <= cmd_session;
+            direction           <= cmd_direction;
+            context_index       <= cmd_index[1:0];
+            length              <= cmd_length;
+            write_digest        <= (cmd_length2 == 13'd48);
+            version_copy        <= version;
+            rd_bank             <= cmd_bank;
+            rd_offset           <= cmd_offset;
+            rd_length           <= (cmd_opcode == OP_VERIFY_CHECK) ? 13'd48 : cmd_length;
+            wr_bank             <= (cmd_opcode == OP_HASH_FINAL) ? cmd_bank2 : cmd_bank;
+            wr_offset           <= (cmd_opcode == OP_HASH_FINAL) ? cmd_offset2 : cmd_offset;
+            key_event_both      <= (cmd_opcode == OP_DERIVE_HS) || (cmd_opcode == OP_DERIVE_DATA);
+            key_event_keep_prev <= (cmd_opcode == OP_KEY_UPDATE);
+            cmd_busy            <= 1'b1;
+            cmd_status          <= STATUS_OK;
+            mismatch            <= 1'b0;
+            scratch_used        <= 1'b0;
+            macro_pc            <= '0;
+            step                <= '0;
+            phase               <= P_DECODE;
           end
         end
 
@@ -1134,12 +1281,15 @@ module sse_hkdf (
         // The inner digest (0x98-0x9D) and the pad states (0xA0-0xAF) are
         // overwritten with zero before the command ends.
         P_WIPE: begin
-          if (cs_gnt) begin
+          if (cs_issue) begin
             phase_address <= (phase_address == CS_INNER + 8'd5) ? CS_IPAD : phase_address + 8'd1;
             if (phase_address == CS_OPAD + 8'd7) begin
-              scratch_used <= 1'b0;
-              phase        <= P_FINISH;
+              word_count <= 4'd1;
             end
+          end
+          if ((word_count != 4'd0) && !cs_req) begin
+            scratch_used <= 1'b0;
+            phase        <= P_FINISH;
           end
         end
 
@@ -1159,28 +1309,28 @@ module sse_hkdf (
           // per-phase counters
           case (phase)
             P_SHA_INIT:     word_count <= 4'd1;
-            P_LOAD_LENGTH:  if (cs_gnt) word_count <= 4'd1;
+            P_LOAD_LENGTH:  if (cs_issue) word_count <= 4'd1;
             P_LOAD_STATE: begin
-              if (cs_req && cs_gnt) word_count <= word_count + 4'd1;
-              if (cs_rvalid) return_count <= return_count + 4'd1;
+              if (cs_issue) word_count <= word_count + 4'd1;
+              if (cs_return_valid) return_count <= return_count + 4'd1;
             end
             P_SAVE_STATE, P_SAVE_DIGEST, P_WRITE_LENGTH: begin
-              if (cs_req && cs_gnt) word_count <= word_count + 4'd1;
+              if (cs_issue) word_count <= word_count + 4'd1;
             end
             P_STORE_SECRET, P_GROUP_WRITE: begin
-              if (ks_req && ks_gnt) word_count <= word_count + 4'd1;
+              if (ks_issue) word_count <= word_count + 4'd1;
             end
             P_GROUP_COPY: begin
-              if (copy_pending && ks_gnt) word_count <= word_count + 4'd1;
+              if (ks_issue && copy_pending) word_count <= word_count + 4'd1;
             end
             P_KEY_CAPTURE: word_count <= word_count + 4'd1;
             P_BANK_WRITE: begin
-              if (wr_valid && wr_ready) word_count <= word_count + 4'd1;
+              if (write_issue) word_count <= word_count + 4'd1;
             end
             P_BANK_COMPARE: begin
-              if (rd_ready && rd_valid) begin
+              if (compare_pop) begin
                 word_count <= word_count + 4'd1;
-                if (rd_data != digest_word) mismatch <= 1'b1;
+                if (bank_head != digest_word) mismatch <= 1'b1;
               end
             end
             P_EVENT: key_event <= 1'b1;
@@ -1203,8 +1353,6 @@ module sse_hkdf (
 
   assign key_event_session   = session;
   assign key_event_direction = direction;
-  assign key_event_both      = (opcode == OP_DERIVE_HS) || (opcode == OP_DERIVE_DATA);
-  assign key_event_keep_prev = (opcode == OP_KEY_UPDATE);
 
   // MESSAGE CONTROL
   logic [12:0] update_total;
@@ -1227,28 +1375,24 @@ module sse_hkdf (
       segment_active    <= 1'b0;
       segment_type      <= S_NONE;
       segment_remaining <= '0;
+      segment_unissued  <= '0;
       segment_address   <= '0;
       segment_value     <= '0;
       segment_position  <= '0;
       segments_done     <= 1'b0;
-      read_outstanding  <= 1'b0;
-      read_bytes        <= '0;
-      bank_started      <= 1'b0;
+      reads_inflight    <= '0;
       pad_total         <= '0;
       sha_words         <= '0;
       out_word_index    <= '0;
       block_open        <= 1'b0;
-      cs_held           <= CS_NONE;
     end else if (phase == P_DECODE) begin
-      segment_index    <= '0;
-      segment_active   <= 1'b0;
-      segments_done    <= 1'b0;
-      read_outstanding <= 1'b0;
-      bank_started     <= 1'b0;
-      out_word_index   <= '0;
-      block_open       <= 1'b0;
-      cs_held          <= CS_NONE;
-      pad_total        <= message_total;
+      segment_index  <= '0;
+      segment_active <= 1'b0;
+      segments_done  <= 1'b0;
+      reads_inflight <= '0;
+      out_word_index <= '0;
+      block_open     <= 1'b0;
+      pad_total      <= message_total;
       case (micro_message)
         MSG_SIGN:   sha_words <= 10'd32;
         MSG_UPDATE: sha_words <= {update_total[12:7], 4'd0};
@@ -1266,6 +1410,7 @@ module sse_hkdf (
             segment_active    <= 1'b1;
             segment_type      <= next_type;
             segment_remaining <= next_count;
+            segment_unissued  <= next_count;
             segment_address   <= next_address;
             segment_value     <= next_value;
             segment_position  <= '0;
@@ -1275,30 +1420,19 @@ module sse_hkdf (
 
       // segment progress
       if (segment_active) begin
-        if ((segment_type == S_KS) || (segment_type == S_CS)) begin
-          if (read_granted) begin
-            read_outstanding  <= 1'b1;
-            read_bytes        <= chunk_bytes;
-            segment_remaining <= segment_remaining - {9'd0, chunk_bytes};
-            segment_address   <= segment_address + 8'd1;
-          end else if (in_fire) begin
-            read_outstanding <= 1'b0;
-            if (segment_remaining == 13'd0) begin
-              segment_active <= 1'b0;
-            end
-          end
-        end else if (in_fire) begin
+        if (read_issued) begin
+          segment_unissued <= segment_unissued - {9'd0, issue_bytes};
+          segment_address  <= segment_address + 8'd1;
+        end
+        if (in_fire) begin
           segment_remaining <= segment_remaining - {9'd0, in_bytes};
           segment_position  <= segment_position + 7'd1;
           if (segment_remaining == {9'd0, in_bytes}) begin
             segment_active <= 1'b0;
-            bank_started   <= 1'b0;
           end
         end
-        if (rd_start) begin
-          bank_started <= 1'b1;
-        end
       end
+      reads_inflight <= reads_inflight + {1'b0, read_issued} - {1'b0, read_returned};
 
       // output words
       if (pack_pop) begin
@@ -1309,16 +1443,6 @@ module sse_hkdf (
       end else if (sha_msg_valid && sha_msg_ready && (out_word_index[3:0] == 4'd15)) begin
         block_open <= 1'b0;
       end
-
-      if (cs_gnt) begin
-        cs_held <= CS_NONE;
-      end else begin
-        cs_held <= cs_message_request;
-      end
-    end else if ((phase == P_BANK_WRITE) && wr_start) begin
-      bank_started <= 1'b1;
-    end else if ((phase == P_BANK_COMPARE) && rd_start) begin
-      bank_started <= 1'b1;
     end
   end
 
@@ -1336,8 +1460,8 @@ module sse_hkdf (
       context_length <= '0;
     end else if ((phase == P_IDLE) && cmd_start) begin
       context_length <= '0;
-    end else if ((phase == P_LOAD_LENGTH) && cs_rvalid) begin
-      context_length <= cs_rdata;
+    end else if ((phase == P_LOAD_LENGTH) && cs_return_valid) begin
+      context_length <= cs_return_data;
     end else if (phase == P_ADD_LENGTH) begin
       context_length <= length_sum;
     end
@@ -1367,15 +1491,15 @@ module sse_hkdf (
       end
 
       if (phase == P_GROUP_COPY) begin
-        if (ks_req && ks_gnt && !copy_pending) begin
+        if (ks_issue && !copy_pending) begin
           copy_waiting <= 1'b1;
         end
-        if (copy_waiting && ks_rvalid) begin
-          copy_word    <= ks_rdata;
+        if (copy_waiting && ks_return_valid) begin
+          copy_word    <= ks_return_data;
           copy_waiting <= 1'b0;
           copy_pending <= 1'b1;
         end
-        if (copy_pending && ks_gnt) begin
+        if (ks_issue && copy_pending) begin
           copy_pending <= 1'b0;
           copy_word    <= '0;
         end

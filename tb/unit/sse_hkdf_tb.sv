@@ -85,6 +85,7 @@ module sse_hkdf_tb;
   logic [1:0]  cs_pipe_valid;
   logic [63:0] cs_pipe_data [0:1];
   logic        ks_in_group;
+  logic [2:0]  group_words;
 
   assign ks_gnt    = ks_req && (ks_allow || ks_in_group);
   assign cs_gnt    = cs_req && cs_allow;
@@ -107,12 +108,12 @@ module sse_hkdf_tb;
     cs_pipe_data[1] <= cs_pipe_data[0];
     if (cs_gnt && cs_write) cs_mem[cs_addr] <= cs_wdata;
 
+    // A key group is eight locked words granted on consecutive cycles.
     ks_in_group <= ks_lock && ks_req && ks_gnt;
-    if (ks_in_group && !(ks_req && ks_lock)) begin
-      if (dut.phase == dut.P_GROUP_WRITE) begin
-        $display("FAIL key group write interrupted");
-        errors++;
-      end
+    if (ks_lock && ks_req && ks_gnt) group_words <= group_words + 3'd1;
+    if (ks_in_group && !(ks_req && ks_lock) && (group_words != 3'd0)) begin
+      $display("FAIL key group write interrupted");
+      errors++;
     end
   end
 
@@ -262,6 +263,7 @@ module sse_hkdf_tb;
       errors++;
     end
     if (dut.pack_data !== '0 || dut.copy_word !== '0 || dut.key_word[0] !== '0 || dut.key_word[3] !== '0 ||
+        ks_wdata !== '0 || cs_wdata !== '0 || dut.ks_return_data !== '0 || dut.cs_return_data !== '0 ||
         dut.u_sha.state[0] !== 64'hcbbb9d5dc1059ed8 || dut.u_sha.a !== 64'hcbbb9d5dc1059ed8) begin
       $display("FAIL command %0d left secrets in registers", number);
       errors++;
@@ -318,6 +320,7 @@ module sse_hkdf_tb;
     end
     ks_pipe_valid = '0;
     cs_pipe_valid = '0;
+    group_words   = '0;
 
     repeat (4) @(posedge clk);
     #1;
