@@ -39,3 +39,13 @@ start with global and detailed routing.
      -
      - 1,216,163
      - r02_first_placement.rst
+   * - R03
+     - 0838687
+     - placement
+     - -6.799
+     - -3,610
+     - -0.430
+     -
+     -
+     - 1,487,402
+     - r03_registered_boundaries.rst
