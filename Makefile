@@ -93,3 +93,22 @@ ci-flow: place
 
 clean:
 	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+
+# MODELS
+# The Murphi models run outside CI, with rumur from the distribution.
+model:
+	model/murphi/run.sh $(BUILD)/model
+
+# CI
+# The README names this target as the test command.
+ci:
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/sse.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) ci-flow
+
+# LAYOUT PICTURE
+picture: $(BUILD)/place/place.odb
+	mkdir -p $(BUILD)/picture
+	TECH_DIR=$(abspath $(TECH)) INPUT_DB=$(abspath $<) OUTPUT_DEF=$(abspath $(BUILD)/picture/place.def) \
+		$(OPENROAD) flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(TECH) $(BUILD)/picture/place.def runs/place.png
