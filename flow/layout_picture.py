@@ -1,9 +1,13 @@
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 tech_dir, def_path, png_path = sys.argv[1:4]
+
+# KLayout reads LEF paths from the DEF's folder, so they are made absolute.
+tech_dir = os.path.abspath(tech_dir)
 
 # LEF VIEWS
 options = db.LoadLayoutOptions()

@@ -9,6 +9,10 @@ Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/place.png)
 
+Placed layout of run R03 (commit 0838687): the receive and transmit banks in
+the west column, the context store on the north edge, the key store in the
+south-east corner, and the empty notch in the north-east.
+
 The design is **not signed off**. It is placed, but neither routed nor timed
 with a clock tree, and placed timing misses the target.
 
