@@ -68,11 +68,15 @@ proc write_stage_report {stage} {
     set l_area [expr {$core_area - $notch_area}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
     set file [open $stage_dir/$stage.rpt w]
     puts $file "stage          $stage"
-    puts $file [format "wns_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-    puts $file [format "tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-    puts $file [format "whs_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $file [format "wns_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
+    puts $file [format "tns_ns         %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+    puts $file "failing_ends   [sta::endpoint_violation_count max]"
+    puts $file [format "whs_ns         %.3f" [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+    puts $file [format "whs_fast_ns    %.3f" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
     puts $file "cells          $cells"
     puts $file [format "cell_area_um2  %.0f" $cell_area]
     puts $file [format "macro_area_um2 %.0f" $macro_area]

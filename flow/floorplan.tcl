@@ -180,6 +180,16 @@ place_at [find_macro $store_master u_ctx] $ctx_x $ctx_y R0
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# A row piece narrower than the gap between two TopMetal1 straps reaches a strap of one net at
+# most, and pdngen cannot repair it once Metal5 crosses it. Such pieces are removed, which takes
+# the 18 um strip between the context store and the notch.
+set strap_gap [expr {round(37.8 * $dbu)}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < $strap_gap} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # PINS
 proc bit_order {a b} {
     regexp {^(.*?)(?:\[(\d+)\])?$} $a -> name_a index_a

@@ -12,14 +12,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails run parallel to Metal5, so they are tied by via stacks straight up to the
-# TopMetal1 straps. Metal5 straps in the core gave pdngen unrepairable channels (PDN-0179) and
-# would add nothing that the rails can reach. The TopMetal1 straps are the block's supply pins,
-# and TopMetal2 stays empty for the chip.
+# pdngen drops a rail's via stack to TopMetal1 wherever a Metal5 strap, with its spacing, covers
+# it, and a rail that loses every stack is an unrepairable channel (PDN-0179). The Metal5 straps
+# are therefore 1.2 um wide and centred between two rails, 1.89 um from each. Both layers run
+# east-west, so a strap meets the rails only through the TopMetal1 straps it crosses.
+# The first pair of TopMetal1 straps lands in the 70 um of rows west of the buffer column, so
+# that both nets reach them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.20 -pitch 75.60 -offset 37.80
+add_pdn_stripe -grid core -layer Metal5 -width 1.20 -spacing 17.70 -pitch 75.60 -offset 16.41
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.20 -pitch 75.60 -offset 15.00
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The macros' supply pins are Metal4 stripes. Metal5 straps every 30 um cross them, and at that
@@ -34,7 +38,9 @@ pdngen
 
 # CHECKS
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {![check_power_grid -net $net]} {
+        error "the $net grid is not connected throughout"
+    }
 }
 set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {

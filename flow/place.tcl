@@ -36,13 +36,21 @@ foreach chain [order_chains [dict get $domains clk_core] 6] {
 stitch_chain [lindex [order_chains [dict get $domains clk_reg] 1] 0] 6 clk_reg
 stitch_chain [lindex [order_chains [dict get $domains clk_key] 1] 0] 7 clk_key
 
-# REPAIR
+# ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# SETUP REPAIR
+# The 0.2 ns margin covers the detours that routing adds to the placement estimate. Six passes
+# an endpoint keep the stage to minutes. What is still failing after them is left for the RTL,
+# and the checkpoint is written all the same.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2 -max_passes 6 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -74,5 +82,5 @@ foreach inst [$block getInsts] {
 write_db $stage_dir/place.odb
 write_verilog $stage_dir/sse_top.v
 write_stage_report place
-report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary > $stage_dir/place_paths.rpt
 report_checks -path_delay max -digits 3 >> $stage_dir/place_paths.rpt
