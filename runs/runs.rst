@@ -49,3 +49,13 @@ start with global and detailed routing.
      -
      - 1,487,402
      - r03_registered_boundaries.rst
+   * - R04
+     - c3fbfbe (RTL of 0838687)
+     - placement
+     - -0.947
+     - -2.858
+     - -0.448
+     -
+     -
+     - 1,492,890
+     - r04_setup_repair.rst
