@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import random
 
@@ -499,6 +500,113 @@ def establish(firmware, session, requester, peer_public, own_public, tx_bank=TX0
     requester.derive_data()
 
 
+# SHA-384 ROUND SUMS
+# The engine adds the new a of every round from two carry-save terms, which
+# hashlib cannot show. The round model gives them, so that message blocks can
+# be picked whose round sums carry through long runs of propagating bits.
+WORD_MASK = (1 << 64) - 1
+
+
+def first_primes(count):
+    primes = []
+    candidate = 2
+    while len(primes) < count:
+        if all(candidate % prime for prime in primes if prime * prime <= candidate):
+            primes.append(candidate)
+        candidate += 1
+    return primes
+
+
+def cube_root(value):
+    root = 1 << ((value.bit_length() + 2) // 3)
+    while True:
+        step = (2 * root + value // (root * root)) // 3
+        if step >= root:
+            break
+        root = step
+    while root ** 3 > value:
+        root -= 1
+    return root
+
+
+ROUND_CONSTANTS = [cube_root(prime << 192) & WORD_MASK for prime in first_primes(80)]
+SHA384_IV = [math.isqrt(prime << 128) & WORD_MASK for prime in first_primes(16)[8:]]
+
+
+def rotate(word, count):
+    return (word >> count | word << (64 - count)) & WORD_MASK
+
+
+def carry_save(x, y, z):
+    return x ^ y ^ z, ((x & y | x & z | y & z) << 1) & WORD_MASK
+
+
+def round_sums(state, block):
+    """Chaining value after one block, and the two terms of the new a in each round."""
+    schedule = [int.from_bytes(block[8 * i:8 * i + 8], "big") for i in range(16)]
+    for t in range(16, 80):
+        low = schedule[t - 15]
+        high = schedule[t - 2]
+        sigma0 = rotate(low, 1) ^ rotate(low, 8) ^ low >> 7
+        sigma1 = rotate(high, 19) ^ rotate(high, 61) ^ high >> 6
+        schedule.append((schedule[t - 16] + sigma0 + schedule[t - 7] + sigma1) & WORD_MASK)
+
+    a, b, c, d, e, f, g, h = state
+    terms = []
+    for t in range(80):
+        hkw = (h + ROUND_CONSTANTS[t] + schedule[t]) & WORD_MASK
+        choose = (e & f) ^ (~e & g & WORD_MASK)
+        majority = (a & b) ^ (a & c) ^ (b & c)
+        big_sigma0 = rotate(a, 28) ^ rotate(a, 34) ^ rotate(a, 39)
+        big_sigma1 = rotate(e, 14) ^ rotate(e, 18) ^ rotate(e, 41)
+        sum1, carry1 = carry_save(hkw, choose, majority)
+        sum2, carry2 = carry_save(big_sigma1, big_sigma0, sum1)
+        sum3, carry3 = carry_save(sum2, carry2, carry1)
+        terms.append((sum3, carry3))
+        e_next = (d + hkw + choose + big_sigma1) & WORD_MASK
+        a, b, c, d, e, f, g, h = (sum3 + carry3) & WORD_MASK, a, b, c, e_next, e, f, g
+    chained = [(x + y) & WORD_MASK for x, y in zip(state, (a, b, c, d, e, f, g, h))]
+    return chained, terms
+
+
+def long_carries(x, y, run=16):
+    """Top bits of the runs of propagating bits in x + y that a carry generated just below crosses."""
+    propagate = x ^ y
+    runs = propagate
+    for shift in (1, 2, 4, 8):
+        runs &= runs >> shift
+    found = set()
+    while runs:
+        low = (runs & -runs).bit_length() - 1
+        runs &= runs - 1
+        top = low + run - 1
+        if low == 0 or top > 62:
+            continue
+        base = max(0, low - run)
+        mask = (1 << (low - base)) - 1
+        if ((x >> base & mask) + (y >> base & mask)) >> (low - base):
+            found.add(top)
+    return found
+
+
+def carry_message(rng, first=18, blocks=32):
+    """Message blocks whose round sums for a carry through 16 bits ending at each position from first to 62."""
+    state = SHA384_IV
+    wanted = set(range(first, 63))
+    message = b""
+    while wanted and len(message) < 128 * blocks:
+        block = rng.randbytes(128)
+        chained, terms = round_sums(state, block)
+        reached = set()
+        for x, y in terms:
+            reached |= long_carries(x, y) & wanted
+        if reached:
+            wanted -= reached
+            message += block
+            state = chained
+    return message
+
+
 # SCENARIOS
 def session_case():
     firmware = Firmware("session", seed=1201)
@@ -816,6 +924,9 @@ def errors_case():
     firmware.issue(VERIFY_WRITE, session=0, direction=RESPONSE, bank=TX0, arg0=span(BANK_BYTES - 47), expect=BAD_ARG)
     firmware.issue(ENCRYPT, session=0, direction=RESPONSE, bank=bank, arg0=span(6, 16), expect=BAD_ARG)
     firmware.issue(PKA_SIGN, arg1=span(4001), arg2=TX0 << 12, expect=BAD_ARG)
+    firmware.issue(PKA_SIGN, arg1=span(BANK_BYTES - 32), arg2=TX0 << 12, expect=BAD_ARG)
+    firmware.run(HASH_FINAL, session=0, index=0, arg1=span(BANK_BYTES - 48, 48), arg2=TX1 << 12)
+    firmware.read_bank(TX1, BANK_BYTES - 48, 48)
     firmware.write_bank(TX1, 0, rng.randbytes(1024))
     firmware.set_args(span(6, 100), 0, 0)
     firmware.send(TX1, 1024, wait=False)
@@ -851,12 +962,16 @@ def errors_case():
     firmware.clear_irq(IRQ_PKA_DISCARD)
     firmware.read_bank(TX0, 200, 120)
 
+    # rx0 holds another frame, so the signature comes from rx1
     firmware.section("SIGNATURE VERIFY")
+    filler = firmware.receive(bytes([SPDM_TYPE, 0x12, 0x7F, 0x00, 0x00]) + rng.randbytes(96))
     frame = bytes([SPDM_TYPE, 0x12, 0x03, 0x00, 0x00]) + rng.randbytes(96)
     bank = firmware.receive(frame)
+    check(bank == RX1, "the signature frame should land in rx1")
     firmware.run(PKA_VERIFY, bank=bank, arg0=span(5), response=[pka_frame(PKA_OP_VERIFY, bytes(8))], expect=SIG_FAIL)
     firmware.run(PKA_VERIFY, bank=bank, arg0=span(5), response=[pka_frame(PKA_OP_VERIFY, bytes([1]) + bytes(7))])
     firmware.release(bank)
+    firmware.release(filler)
 
     firmware.section("CORE RESET WITH AN ECDHE REQUEST OUTSTANDING")
     second = Requester(rng.randbytes(48), 0x0E11, 0x0E12)
@@ -949,6 +1064,41 @@ def workload_case():
         firmware.release(other)
         sending = encrypting
     firmware.send(sending, (2022 if sending == TX1 else long_text + 22))
+
+    # The running length goes to 2^k - 1 and then to 2^k, so the length sum
+    # carries through each bit up to 16, and then takes updates of any size.
+    firmware.section("MESSAGE LENGTH CARRIES")
+    firmware.run(HASH_INIT, index=3)
+    total = 0
+    for k in range(1, 17):
+        for target in ((1 << k) - 1, 1 << k):
+            while total < target:
+                length = min(target - total, BANK_BYTES)
+                firmware.run(HASH_UPDATE, index=3, bank=bank, arg0=span(0, length))
+                total += length
+    for _ in range(12):
+        length = rng.randrange(1, BANK_BYTES + 1)
+        offset = rng.randrange(BANK_BYTES - length + 1)
+        firmware.run(HASH_UPDATE, index=3, bank=bank, arg0=span(offset, length))
+        total += length
+
+    # A final block of padding fits after 111 bytes of a block but not after 112
+    firmware.section("FINAL BLOCK AT THE PADDING LIMIT")
+    for residue in (111, 112):
+        length = (residue - total) % 128 or 128
+        firmware.run(HASH_UPDATE, index=3, bank=bank, arg0=span(BANK_BYTES - length, length))
+        total += length
+        firmware.run(HASH_FINAL, session=1, index=3, arg1=span(BANK_BYTES - 48, 48), arg2=TX0 << 12)
+        firmware.read_bank(TX0, BANK_BYTES - 48, 48)
+
+    firmware.section("ROUND SUM CARRIES")
+    message = carry_message(rng)
+    other = firmware.receive(message)
+    firmware.run(HASH_INIT, index=3)
+    firmware.run(HASH_UPDATE, index=3, bank=other, arg0=span(0, len(message)))
+    firmware.run(HASH_FINAL, session=1, index=3, arg1=span(0, 48), arg2=TX1 << 12)
+    firmware.read_bank(TX1, 0, 48)
+    firmware.release(other)
     firmware.end()
     return firmware
 
