@@ -181,8 +181,9 @@ for the plan, and each is fixed in the design as built.
      - The FIFO storage is cleared while ``scan_mode`` is high and
        ``rst_core_n`` is low. A core reset in functional mode still lets a
        started frame finish.
-     - scan shift simulation: after a key push and the reset sequence of the
-       integration notes, the key-side chain shifts out no key bit
+     - key-port unit bench: after a push, raising ``scan_mode`` with
+       ``rst_core_n`` low clears every storage word; the scan shift simulation
+       of the chains is not built yet
    * - R15
      - high
      - An ECDHE response from before a core reset arrived after the first
