@@ -345,7 +345,31 @@ The core is sized for 52% utilization over the L-shaped area. The first
 estimate was about 6,000 scan flops (0.38 mm2), 25,000 other cells
 (0.28 mm2), 15% for the tree and repair, and 0.79 mm2 of macros, which gives a
 core of about 2.9 mm2 and a bounding box near 2,200 x 1,570 um. The outline is
-set from the first synthesis and locked at RTL freeze.
+set from the synthesis and locked at RTL freeze.
+
+The flow sizes the L from the cell area at the floorplan, with 15% added for
+the tree, repair and scan, plus the macros, at 52%. The design as built holds
+about twice the planned logic, so run R04 derived a larger outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R04
+   * - cell area at the floorplan
+     - 1.413 mm2
+   * - macro area
+     - 0.787 mm2
+   * - L-shaped core
+     - (1.413 x 1.15 + 0.787) / 0.52 = 4.64 mm2
+   * - die (bounding box, 1.4:1)
+     - 2,768.16 x 1,976.94 um
+   * - notch (north-east)
+     - x from 1,845.60 um and y from 1,186.92 um
+   * - utilization after placement
+     - 49.1%
+
+This outline is not frozen yet.
 
 * The four buffer macros form a column along the west side, about 90 um in
   from the edge to leave room for pins and port flops. From the south:
