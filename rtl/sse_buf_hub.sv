@@ -81,8 +81,22 @@ module sse_buf_hub (
 
   localparam int SOURCES = 7;                 // reads 0 to 2, writes 3 to 5, window 6
   localparam logic [2:0] WINDOW = 3'd6;
+  localparam int DATA_BITS = 72;              // write data and mask
+  localparam int DATA_COPIES = 3;
 
-  logic        read_req [3];
+  // Only the SHA lane takes a read beat in every cycle, and six places cover
+  // its fetch loop. The AES lane takes at most one beat in two cycles, and
+  // the accelerator link moves a few words per operation.
+  localparam int READ_DEPTH_SHA = 6;
+  localparam int READ_DEPTH_AES = 3;
+  localparam int READ_DEPTH_PKA = 2;
+  localparam int WRITE_SLOTS_SHA = 4;
+  localparam int WRITE_SLOTS_AES = 2;
+  localparam int WRITE_SLOTS_PKA = 1;
+
+  logic        read_start [3];
+  logic        read_req_next [3];
+  logic [1:0]  read_bank_next [3];
   logic [1:0]  read_bank [3];
   logic [8:0]  read_addr [3];
   logic [8:0]  read_last_addr [3];
@@ -92,14 +106,14 @@ module sse_buf_hub (
   logic        read_valid [3];
   logic [63:0] read_data [3];
 
-  logic        write_req [3];
+  logic        write_req_next [3];
   logic [1:0]  write_bank [3];
   logic [8:0]  write_addr [3];
   logic [63:0] write_data [3];
   logic [7:0]  write_mask [3];
   logic        write_gnt [3];
   logic        write_pending [3];
-  logic        write_blocked [3];
+  logic        write_blocked_next [3];
 
   logic        window_valid;
   logic        window_write;
@@ -108,24 +122,27 @@ module sse_buf_hub (
   logic [63:0] window_wdata;
   logic [7:0]  window_wmask;
 
-  logic                source_req [SOURCES];
-  logic [1:0]          source_bank [SOURCES];
-  logic                source_write [SOURCES];
-  logic [8:0]          source_addr [SOURCES];
-  logic [63:0]         source_wdata [SOURCES];
-  logic [7:0]          source_wmask [SOURCES];
+  logic                 source_next [SOURCES];          // requests in the next cycle
+  logic                 source_channel_next [SOURCES];
+  logic [1:0]           source_bank [SOURCES];
+  logic                 source_write [SOURCES];
+  logic [8:0]           source_addr [SOURCES];
+  logic [DATA_BITS-1:0] source_data [SOURCES];
+  logic [SOURCES-1:0]   source_gnt;
 
-  logic [SOURCES-1:0]  channel_req [2];
-  logic [SOURCES-1:0]  priority_mask [2];
-  logic [SOURCES-1:0]  grant [2];
-  logic                grant_any [2];
+  logic [SOURCES-1:0]   priority_mask [2];
+  logic [SOURCES-1:0]   mask_next [2];
+  logic [SOURCES-1:0]   owner_next [2];
+  logic [SOURCES-1:0]   owner [2];
+  logic                 owner_valid [2];
+  logic [3:0]           data_owner [2][DATA_COPIES];   // write sources and window
+  logic                 take [2];
 
-  logic        pick_sel [2];
-  logic        pick_write [2];
-  logic [2:0]  pick_source [2];
-  logic [8:0]  pick_addr [2];
-  logic [63:0] pick_wdata [2];
-  logic [7:0]  pick_wmask [2];
+  logic                 pick_sel [2];
+  logic                 pick_write [2];
+  logic [2:0]           pick_source [2];
+  logic [8:0]           pick_addr [2];
+  logic [DATA_BITS-1:0] pick_data [2];
 
   logic        channel_valid [2];
   logic        channel_taken [2];
@@ -165,7 +182,9 @@ module sse_buf_hub (
   logic        txs_sel_second;
 
   // AGENT STREAMS
-  sse_rd_align u_read0 (
+  sse_rd_align #(
+    .DEPTH          (READ_DEPTH_SHA)
+  ) u_read0 (
     .clk            (clk),
     .rst_n          (rst_n),
     .rd_start       (a0_rd_start),
@@ -177,7 +196,8 @@ module sse_buf_hub (
     .rd_data        (a0_rd_data),
     .rd_last        (a0_rd_last),
     .rd_busy        (a0_rd_busy),
-    .word_req       (read_req[0]),
+    .word_req_next  (read_req_next[0]),
+    .word_bank_next (read_bank_next[0]),
     .word_bank      (read_bank[0]),
     .word_addr      (read_addr[0]),
     .word_last_addr (read_last_addr[0]),
@@ -188,27 +208,31 @@ module sse_buf_hub (
     .word_data      (read_data[0])
   );
 
-  sse_wr_align u_write0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wr_start     (a0_wr_start),
-    .wr_bank      (a0_wr_bank),
-    .wr_offset    (a0_wr_offset),
-    .wr_length    (a0_wr_length),
-    .wr_valid     (a0_wr_valid),
-    .wr_data      (a0_wr_data),
-    .wr_ready     (a0_wr_ready),
-    .wr_busy      (a0_wr_busy),
-    .word_req     (write_req[0]),
-    .word_bank    (write_bank[0]),
-    .word_addr    (write_addr[0]),
-    .word_data    (write_data[0]),
-    .word_mask    (write_mask[0]),
-    .word_gnt     (write_gnt[0]),
-    .word_pending (write_pending[0])
+  sse_wr_align #(
+    .SLOTS         (WRITE_SLOTS_SHA)
+  ) u_write0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_start      (a0_wr_start),
+    .wr_bank       (a0_wr_bank),
+    .wr_offset     (a0_wr_offset),
+    .wr_length     (a0_wr_length),
+    .wr_valid      (a0_wr_valid),
+    .wr_data       (a0_wr_data),
+    .wr_ready      (a0_wr_ready),
+    .wr_busy       (a0_wr_busy),
+    .word_req_next (write_req_next[0]),
+    .word_bank     (write_bank[0]),
+    .word_addr     (write_addr[0]),
+    .word_data     (write_data[0]),
+    .word_mask     (write_mask[0]),
+    .word_gnt      (write_gnt[0]),
+    .word_pending  (write_pending[0])
   );
 
-  sse_rd_align u_read1 (
+  sse_rd_align #(
+    .DEPTH          (READ_DEPTH_AES)
+  ) u_read1 (
     .clk            (clk),
     .rst_n          (rst_n),
     .rd_start       (a1_rd_start),
@@ -220,7 +244,8 @@ module sse_buf_hub (
     .rd_data        (a1_rd_data),
     .rd_last        (a1_rd_last),
     .rd_busy        (a1_rd_busy),
-    .word_req       (read_req[1]),
+    .word_req_next  (read_req_next[1]),
+    .word_bank_next (read_bank_next[1]),
     .word_bank      (read_bank[1]),
     .word_addr      (read_addr[1]),
     .word_last_addr (read_last_addr[1]),
@@ -231,27 +256,31 @@ module sse_buf_hub (
     .word_data      (read_data[1])
   );
 
-  sse_wr_align u_write1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wr_start     (a1_wr_start),
-    .wr_bank      (a1_wr_bank),
-    .wr_offset    (a1_wr_offset),
-    .wr_length    (a1_wr_length),
-    .wr_valid     (a1_wr_valid),
-    .wr_data      (a1_wr_data),
-    .wr_ready     (a1_wr_ready),
-    .wr_busy      (a1_wr_busy),
-    .word_req     (write_req[1]),
-    .word_bank    (write_bank[1]),
-    .word_addr    (write_addr[1]),
-    .word_data    (write_data[1]),
-    .word_mask    (write_mask[1]),
-    .word_gnt     (write_gnt[1]),
-    .word_pending (write_pending[1])
+  sse_wr_align #(
+    .SLOTS         (WRITE_SLOTS_AES)
+  ) u_write1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_start      (a1_wr_start),
+    .wr_bank       (a1_wr_bank),
+    .wr_offset     (a1_wr_offset),
+    .wr_length     (a1_wr_length),
+    .wr_valid      (a1_wr_valid),
+    .wr_data       (a1_wr_data),
+    .wr_ready      (a1_wr_ready),
+    .wr_busy       (a1_wr_busy),
+    .word_req_next (write_req_next[1]),
+    .word_bank     (write_bank[1]),
+    .word_addr     (write_addr[1]),
+    .word_data     (write_data[1]),
+    .word_mask     (write_mask[1]),
+    .word_gnt      (write_gnt[1]),
+    .word_pending  (write_pending[1])
   );
 
-  sse_rd_align u_read2 (
+  sse_rd_align #(
+    .DEPTH          (READ_DEPTH_PKA)
+  ) u_read2 (
     .clk            (clk),
     .rst_n          (rst_n),
     .rd_start       (a2_rd_start),
@@ -263,7 +292,8 @@ module sse_buf_hub (
     .rd_data        (a2_rd_data),
     .rd_last        (a2_rd_last),
     .rd_busy        (a2_rd_busy),
-    .word_req       (read_req[2]),
+    .word_req_next  (read_req_next[2]),
+    .word_bank_next (read_bank_next[2]),
     .word_bank      (read_bank[2]),
     .word_addr      (read_addr[2]),
     .word_last_addr (read_last_addr[2]),
@@ -274,35 +304,58 @@ module sse_buf_hub (
     .word_data      (read_data[2])
   );
 
-  sse_wr_align u_write2 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wr_start     (a2_wr_start),
-    .wr_bank      (a2_wr_bank),
-    .wr_offset    (a2_wr_offset),
-    .wr_length    (a2_wr_length),
-    .wr_valid     (a2_wr_valid),
-    .wr_data      (a2_wr_data),
-    .wr_ready     (a2_wr_ready),
-    .wr_busy      (a2_wr_busy),
-    .word_req     (write_req[2]),
-    .word_bank    (write_bank[2]),
-    .word_addr    (write_addr[2]),
-    .word_data    (write_data[2]),
-    .word_mask    (write_mask[2]),
-    .word_gnt     (write_gnt[2]),
-    .word_pending (write_pending[2])
+  sse_wr_align #(
+    .SLOTS         (WRITE_SLOTS_PKA)
+  ) u_write2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_start      (a2_wr_start),
+    .wr_bank       (a2_wr_bank),
+    .wr_offset     (a2_wr_offset),
+    .wr_length     (a2_wr_length),
+    .wr_valid      (a2_wr_valid),
+    .wr_data       (a2_wr_data),
+    .wr_ready      (a2_wr_ready),
+    .wr_busy       (a2_wr_busy),
+    .word_req_next (write_req_next[2]),
+    .word_bank     (write_bank[2]),
+    .word_addr     (write_addr[2]),
+    .word_data     (write_data[2]),
+    .word_mask     (write_mask[2]),
+    .word_gnt      (write_gnt[2]),
+    .word_pending  (write_pending[2])
   );
 
+  assign read_start[0] = a0_rd_start;
+  assign read_start[1] = a1_rd_start;
+  assign read_start[2] = a2_rd_start;
+
   // In-place rule: a write waits while the read stream of its agent still has
-  // to fetch the same word, so that the old contents are read first.
+  // to fetch the same word, so that the old contents are read first. The test
+  // is made for the next cycle from the present addresses and this cycle's
+  // grants. A read start or setup blocks outright, one cycle longer than the
+  // range needs.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      write_blocked[i] = read_setup[i]
-                       || (read_fetching[i]
-                           && read_bank[i] == write_bank[i]
-                           && write_addr[i] >= read_addr[i]
-                           && write_addr[i] <= read_last_addr[i]);
+      logic [9:0] ahead;
+      logic [9:0] remaining;
+      logic       reached;
+      logic       before_end;
+
+      ahead = {1'b0, write_addr[i]} - {1'b0, read_addr[i]};
+      remaining = {1'b0, read_last_addr[i]} - {1'b0, write_addr[i]};
+
+      case ({source_gnt[i+3], source_gnt[i]})
+        2'b01:   reached = !ahead[9] && ahead != 10'd0;
+        2'b10:   reached = !ahead[9] || ahead == 10'h3ff;
+        default: reached = !ahead[9];
+      endcase
+      before_end = source_gnt[i+3] ? !remaining[9] && remaining != 10'd0 : !remaining[9];
+
+      write_blocked_next[i] = read_start[i] || read_setup[i]
+                           || (read_fetching[i]
+                               && read_bank[i] == write_bank[i]
+                               && reached && before_end);
     end
   end
 
@@ -315,9 +368,9 @@ module sse_buf_hub (
       window_valid <= 1'b0;
       win_gnt <= 1'b0;
     end else begin
-      win_gnt <= grant[window_bank[1]][WINDOW];
+      win_gnt <= source_gnt[WINDOW];
       if (window_valid) begin
-        window_valid <= !grant[window_bank[1]][WINDOW];
+        window_valid <= !source_gnt[WINDOW];
       end else begin
         window_valid <= win_req && !win_gnt;
       end
@@ -342,69 +395,104 @@ module sse_buf_hub (
   end
 
   // REQUESTERS
+  // Requests are for the next cycle. The window competes only from the cycle
+  // after its register is loaded.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      source_req[i] = read_req[i];
+      source_next[i] = read_req_next[i];
+      source_channel_next[i] = read_bank_next[i][1];
       source_bank[i] = read_bank[i];
       source_write[i] = 1'b0;
       source_addr[i] = read_addr[i];
-      source_wdata[i] = 64'd0;
-      source_wmask[i] = 8'd0;
+      source_data[i] = '0;
 
-      source_req[i+3] = write_req[i] && !write_blocked[i];
+      source_next[i+3] = write_req_next[i] && !write_blocked_next[i];
+      source_channel_next[i+3] = write_bank[i][1];
       source_bank[i+3] = write_bank[i];
       source_write[i+3] = 1'b1;
       source_addr[i+3] = write_addr[i];
-      source_wdata[i+3] = write_data[i];
-      source_wmask[i+3] = write_mask[i];
+      source_data[i+3] = {write_mask[i], write_data[i]};
     end
 
-    source_req[WINDOW] = window_valid;
+    source_next[WINDOW] = window_valid && !source_gnt[WINDOW];
+    source_channel_next[WINDOW] = window_bank[1];
     source_bank[WINDOW] = window_bank;
     source_write[WINDOW] = window_write;
     source_addr[WINDOW] = window_addr;
-    source_wdata[WINDOW] = window_wdata;
-    source_wmask[WINDOW] = window_wmask;
+    source_data[WINDOW] = {window_wmask, window_wdata};
   end
 
   // CHANNEL ARBITERS
-  // Round robin by a mask of the sources after the last grant. A channel takes
-  // a new word only while its skid register is empty, which is registered
-  // state, so the message streams do not reach the arbiters.
+  // Round robin by a mask of the sources after the last grant. The owner of
+  // each channel is picked a cycle ahead from the requests for that cycle, so
+  // grants and the word select come from flops. The owner is taken only
+  // while the skid register is empty, which is registered state, so the
+  // message streams do not reach the arbiters.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
+      logic [SOURCES-1:0] requests;
       logic [SOURCES-1:0] masked;
+
       for (int k = 0; k < SOURCES; k++) begin
-        channel_req[c][k] = source_req[k] && source_bank[k][1] == 1'(c) && !skid_valid[c];
+        requests[k] = source_next[k] && source_channel_next[k] == 1'(c);
       end
-      masked = channel_req[c] & priority_mask[c];
-      grant[c] = '0;
+
+      mask_next[c] = priority_mask[c];
+      if (take[c]) begin
+        mask_next[c] = ~((owner[c] << 1) - 1'b1);
+      end
+
+      masked = requests & mask_next[c];
       if (masked != '0) begin
-        grant[c] = masked & (~masked + 1'b1);
+        owner_next[c] = masked & (~masked + 1'b1);
       end else begin
-        grant[c] = channel_req[c] & (~channel_req[c] + 1'b1);
+        owner_next[c] = requests & (~requests + 1'b1);
       end
-      grant_any[c] = channel_req[c] != '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      priority_mask[0] <= '0;
-      priority_mask[1] <= '0;
+      for (int c = 0; c < 2; c++) begin
+        priority_mask[c] <= '0;
+        owner[c] <= '0;
+        owner_valid[c] <= 1'b0;
+      end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (grant_any[c]) begin
-          priority_mask[c] <= ~((grant[c] << 1) - 1'b1);
-        end
+        priority_mask[c] <= mask_next[c];
+        owner[c] <= owner_next[c];
+        owner_valid[c] <= owner_next[c] != '0;
+      end
+    end
+  end
+
+  // Owner copies for the wide data select, 24 bits each
+  for (genvar copy = 0; copy < DATA_COPIES; copy++) begin : g_data_owner
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_owner[0][copy] <= '0;
+        data_owner[1][copy] <= '0;
+      end else begin
+        data_owner[0][copy] <= owner_next[0][SOURCES-1:3];
+        data_owner[1][copy] <= owner_next[1][SOURCES-1:3];
       end
     end
   end
 
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      take[c] = owner_valid[c] && !skid_valid[c];
+    end
+
+    for (int k = 0; k < SOURCES; k++) begin
+      source_gnt[k] = (owner[0][k] && take[0]) || (owner[1][k] && take[1]);
+    end
+
     for (int i = 0; i < 3; i++) begin
-      read_gnt[i] = grant[0][i] || grant[1][i];
-      write_gnt[i] = grant[0][i+3] || grant[1][i+3];
+      read_gnt[i] = source_gnt[i];
+      write_gnt[i] = source_gnt[i+3];
       write_pending[i] = (channel_valid[0] && channel_source[0] == 3'(i + 3))
                       || (channel_valid[1] && channel_source[1] == 3'(i + 3))
                       || (skid_valid[0] && skid_source[0] == 3'(i + 3))
@@ -412,29 +500,31 @@ module sse_buf_hub (
     end
   end
 
-  // Granted word
+  // Owned word
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       pick_sel[c] = 1'b0;
       pick_write[c] = 1'b0;
       pick_source[c] = 3'd0;
       pick_addr[c] = 9'd0;
-      pick_wdata[c] = 64'd0;
-      pick_wmask[c] = 8'd0;
+      pick_data[c] = '0;
       for (int k = 0; k < SOURCES; k++) begin
-        pick_sel[c] = pick_sel[c] | (grant[c][k] & source_bank[k][0]);
-        pick_write[c] = pick_write[c] | (grant[c][k] & source_write[k]);
-        pick_source[c] = pick_source[c] | ({3{grant[c][k]}} & 3'(k));
-        pick_addr[c] = pick_addr[c] | ({9{grant[c][k]}} & source_addr[k]);
-        pick_wdata[c] = pick_wdata[c] | ({64{grant[c][k]}} & source_wdata[k]);
-        pick_wmask[c] = pick_wmask[c] | ({8{grant[c][k]}} & source_wmask[k]);
+        pick_sel[c] = pick_sel[c] | (owner[c][k] & source_bank[k][0]);
+        pick_write[c] = pick_write[c] | (owner[c][k] & source_write[k]);
+        pick_source[c] = pick_source[c] | ({3{owner[c][k]}} & 3'(k));
+        pick_addr[c] = pick_addr[c] | ({9{owner[c][k]}} & source_addr[k]);
+      end
+      for (int k = 3; k < SOURCES; k++) begin
+        for (int b = 0; b < DATA_BITS; b++) begin
+          pick_data[c][b] = pick_data[c][b] | (data_owner[c][b / 24][k - 3] & source_data[k][b]);
+        end
       end
     end
   end
 
   // CHANNEL REGISTERS
   // The channel register drives the macro. A word that cannot leave because
-  // a message stream holds its macro stays there, and the next granted word
+  // a message stream holds its macro stays there, and the next owned word
   // waits in the skid register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -454,11 +544,11 @@ module sse_buf_hub (
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (channel_free[c]) begin
-          channel_valid[c] <= skid_valid[c] || grant_any[c];
+          channel_valid[c] <= skid_valid[c] || take[c];
           channel_source[c] <= skid_valid[c] ? skid_source[c] : pick_source[c];
           channel_sel[c] <= skid_valid[c] ? skid_sel[c] : pick_sel[c];
           skid_valid[c] <= 1'b0;
-        end else if (grant_any[c]) begin
+        end else if (take[c]) begin
           skid_valid[c] <= 1'b1;
           skid_source[c] <= pick_source[c];
         end
@@ -478,16 +568,16 @@ module sse_buf_hub (
       if (channel_free[c]) begin
         channel_write[c] <= skid_valid[c] ? skid_write[c] : pick_write[c];
         channel_addr[c] <= skid_valid[c] ? skid_addr[c] : pick_addr[c];
-        channel_wdata[c] <= skid_valid[c] ? skid_wdata[c] : pick_wdata[c];
-        channel_wmask[c] <= skid_valid[c] ? skid_wmask[c] : pick_wmask[c];
+        channel_wdata[c] <= skid_valid[c] ? skid_wdata[c] : pick_data[c][63:0];
+        channel_wmask[c] <= skid_valid[c] ? skid_wmask[c] : pick_data[c][71:64];
       end
 
       if (!skid_valid[c]) begin
         skid_sel[c] <= pick_sel[c];
         skid_write[c] <= pick_write[c];
         skid_addr[c] <= pick_addr[c];
-        skid_wdata[c] <= pick_wdata[c];
-        skid_wmask[c] <= pick_wmask[c];
+        skid_wdata[c] <= pick_data[c][63:0];
+        skid_wmask[c] <= pick_data[c][71:64];
       end
     end
   end

@@ -67,9 +67,11 @@ module sse_msg_if (
   logic        fetch_bank;
   logic [8:0]  fetch_addr;
   logic [9:0]  fetch_left;
-  logic [2:0]  fetch_tail;
-  logic [7:0]  tail_keep;
+  logic [9:0]  fetch_count;
+  logic        fetch_final;             // one word left
+  logic [7:0]  final_keep;
   logic        fetch_issue;
+  logic        fetch_room;
   logic        request_last;
   logic [7:0]  request_keep;
   logic        stage1_valid;
@@ -80,6 +82,7 @@ module sse_msg_if (
   logic [7:0]  stage2_keep;
   logic [63:0] arrive_data;
   logic [2:0]  occupancy;
+  logic [2:0]  occupancy_next;
 
   logic [63:0] queue_data [TX_SLOTS];
   logic [7:0]  queue_keep [TX_SLOTS];
@@ -201,7 +204,8 @@ module sse_msg_if (
       fetch_bank <= 1'b0;
       fetch_addr <= 9'd0;
       fetch_left <= 10'd0;
-      fetch_tail <= 3'd0;
+      fetch_final <= 1'b0;
+      final_keep <= 8'hff;
     end else begin
       first <= first_next;
       if (last_taken) begin
@@ -218,35 +222,39 @@ module sse_msg_if (
         fetch_active <= 1'b1;
         fetch_bank <= pick;
         fetch_addr <= 9'd0;
-        fetch_left <= send_length[pick][12:3] + {9'd0, send_length[pick][2:0] != 3'd0};
-        fetch_tail <= send_length[pick][2:0];
+        fetch_left <= fetch_count;
+        fetch_final <= fetch_count == 10'd1;
+        for (int i = 0; i < 8; i++) begin
+          final_keep[i] <= send_length[pick][2:0] == 3'd0 || 3'(i) < send_length[pick][2:0];
+        end
         pending[pick] <= 1'b0;
       end else if (fetch_issue) begin
         fetch_addr <= fetch_addr + 9'd1;
         fetch_left <= fetch_left - 10'd1;
-        if (fetch_left == 10'd1) begin
+        fetch_final <= fetch_left == 10'd2;
+        if (fetch_final) begin
           fetch_active <= 1'b0;
         end
       end
     end
   end
 
+  assign fetch_count = send_length[pick][12:3] + {9'd0, send_length[pick][2:0] != 3'd0};
+
   // TRANSMIT FETCH
-  // Words in flight and queued are counted in a register of their own, so the
-  // fetch decision starts from one flop.
-  assign fetch_issue = fetch_active && occupancy < 3'(TX_SLOTS);
+  // Words in flight and queued are counted in a register of their own, and
+  // the room left is decided a cycle early, so the fetch decision starts
+  // from two flops.
+  assign fetch_issue = fetch_active && fetch_room;
+  assign occupancy_next = occupancy + {2'd0, fetch_issue} - {2'd0, beat_taken};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupancy <= 3'd0;
+      fetch_room <= 1'b1;
     end else begin
-      occupancy <= occupancy + {2'd0, fetch_issue} - {2'd0, beat_taken};
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      tail_keep[i] = fetch_tail == 3'd0 || 3'(i) < fetch_tail;
+      occupancy <= occupancy_next;
+      fetch_room <= occupancy_next < 3'(TX_SLOTS);
     end
   end
 
@@ -268,8 +276,8 @@ module sse_msg_if (
       if (fetch_issue) begin
         txs_bank <= fetch_bank;
         txs_addr <= fetch_addr;
-        request_last <= fetch_left == 10'd1;
-        request_keep <= (fetch_left == 10'd1) ? tail_keep : 8'hff;
+        request_last <= fetch_final;
+        request_keep <= fetch_final ? final_keep : 8'hff;
       end
 
       stage1_valid <= txs_en;

@@ -124,6 +124,8 @@ module sse_pka_link (
   // REQUEST QUEUE
   // Two entries, and the port shows the one at the read pointer, so
   // pka_req_ready moves only the pointer, the count and pka_req_valid.
+  // The entry at the write pointer loads whenever it is free, and push_valid
+  // moves only the pointer and the count, so the wide enables come from flops.
   logic        push_valid;
   logic [63:0] push_data;
   logic        push_last;
@@ -141,7 +143,7 @@ module sse_pka_link (
   assign count_next = queue_count + {1'b0, push_valid} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (queue_count != 2'd2) begin
       queue_data[queue_write] <= push_data;
       queue_last[queue_write] <= push_last;
     end
@@ -173,27 +175,59 @@ module sse_pka_link (
       request_number <= request_number + 16'd1;
 
   // REQUEST BEATS
+  // The beat source is held in flops of its own, set as the pushing states
+  // are entered, with a copy for each half of the word.
+  logic [1:0]  push_header;
+  logic [1:0]  push_stream;
+  logic        header_next;
+  logic        stream_next;
+  logic [63:0] header_word;
+
   always_comb begin
     push_valid = 1'b0;
-    push_data = '0;
-    push_last = 1'b0;
     case (state)
-      HEADER: begin
-        push_valid = push_ready;
-        push_data = {32'd0, request_number + 16'd1, 14'd0, op};
-      end
-      DIGEST: begin
-        push_valid = cs_rvalid;
-        push_data = cs_rdata;
-        push_last = op == OP_SIGN && digest_index == 3'd5;
-      end
-      RX_STREAM: begin
-        push_valid = rd_valid && rd_ready;
-        push_data = rd_data;
-        push_last = rd_last;
-      end
+      HEADER:    push_valid = push_ready;
+      DIGEST:    push_valid = cs_rvalid;
+      RX_STREAM: push_valid = rd_valid && rd_ready;
       default: ;
     endcase
+  end
+
+  always_comb begin
+    header_next = push_header[0];
+    stream_next = push_stream[0];
+    if (state == IDLE && cmd_start) begin
+      header_next = 1'b1;
+      stream_next = 1'b0;
+    end else if (state == HEADER && push_ready) begin
+      header_next = 1'b0;
+    end else if (state == RX_START) begin
+      stream_next = 1'b1;
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_push_source
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        push_header[copy] <= 1'b0;
+        push_stream[copy] <= 1'b0;
+      end else begin
+        push_header[copy] <= header_next;
+        push_stream[copy] <= stream_next;
+      end
+    end
+  end
+
+  assign header_word = {32'd0, request_number + 16'd1, 14'd0, op};
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      push_data[i] = push_header[i / 32] ? header_word[i]
+                   : push_stream[i / 32] ? rd_data[i] : cs_rdata[i];
+    end
+    push_last = push_header[0] ? 1'b0
+              : push_stream[0] ? rd_last : op == OP_SIGN && digest_index == 3'd5;
   end
 
   assign rd_bank = rx_bank;
@@ -321,6 +355,7 @@ module sse_pka_link (
   logic [63:0] ks_skid_data;
   logic [7:0]  ctx_stage_addr;
   logic [7:0]  key_stage_addr;
+  logic        key_copy;                // secret copy runs, the staging is over
 
   assign cs_free = !cs_req || cs_gnt;
   assign ks_free = !ks_req || ks_gnt;
@@ -395,11 +430,23 @@ module sse_pka_link (
     end
 
     if (ks_free) begin
-      ks_wdata <= ks_skid_valid ? ks_skid_data : stage_key ? rsp_data_q : copy_data;
+      ks_wdata <= ks_skid_valid ? ks_skid_data : key_copy ? copy_data : rsp_data_q;
     end
     if (stage_key) begin
       ks_skid_addr <= key_stage_addr;
       ks_skid_data <= rsp_data_q;
+    end
+  end
+
+  // Staging writes happen only before the response is accepted and copy
+  // writes only after it, so a flop picks the key store data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_copy <= 1'b0;
+    end else if (state == WAIT_RSP && response_accept && op == OP_ECDHE) begin
+      key_copy <= 1'b1;
+    end else if (state != COPY_KEY) begin
+      key_copy <= 1'b0;
     end
   end
 

@@ -1,6 +1,6 @@
 // Read stream that fetches bank words and packs a byte range into beats.
 module sse_rd_align #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 6               // words in flight and beats held, at least 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +15,8 @@ module sse_rd_align #(
   output logic        rd_last,
   output logic        rd_busy,
 
-  output logic        word_req,
+  output logic        word_req_next,    // request in the next cycle
+  output logic [1:0]  word_bank_next,
   output logic [1:0]  word_bank,
   output logic [8:0]  word_addr,        // next word to fetch
   output logic [8:0]  word_last_addr,
@@ -27,7 +28,8 @@ module sse_rd_align #(
 );
 
   localparam int ENTRIES = DEPTH - 1;   // queue behind the output register
-  localparam int PTR_BITS = $clog2(ENTRIES);
+  localparam int PTR_BITS = (ENTRIES > 1) ? $clog2(ENTRIES) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1) + 1;
 
   logic [11:0] start_offset;
   logic [12:0] start_length;
@@ -38,7 +40,8 @@ module sse_rd_align #(
   logic [9:0]  fetch_left;
   logic [9:0]  receive_left;
   logic [9:0]  beats_left;
-  logic [2:0]  in_flight;
+  logic [COUNT_BITS-1:0] occupancy;    // words in flight and beats held
+  logic [COUNT_BITS-1:0] occupancy_next;
   logic        previous_valid;
   logic [63:0] previous_word;
 
@@ -54,6 +57,8 @@ module sse_rd_align #(
   logic        push;
   logic        flush;
   logic        push_last;
+  logic        consumed;
+  logic        fetch_more;
   logic [63:0] push_data;
   logic [63:0] aligned;
   logic [8:0]  end_word;
@@ -91,7 +96,7 @@ module sse_rd_align #(
       fetch_left <= 10'd0;
       receive_left <= 10'd0;
       beats_left <= 10'd0;
-      in_flight <= 3'd0;
+      occupancy <= '0;
       previous_valid <= 1'b0;
     end else begin
       if (rd_start) begin
@@ -133,7 +138,7 @@ module sse_rd_align #(
         end
       end
 
-      in_flight <= in_flight + {2'd0, word_gnt} - {2'd0, word_valid};
+      occupancy <= occupancy_next;
     end
   end
 
@@ -145,11 +150,18 @@ module sse_rd_align #(
 
   // FETCH REQUEST
   // Words in flight and beats held must fit the queue and the output
-  // register. Only registered state is counted, so a beat taken by the agent
-  // in this cycle frees its place one cycle later, and DEPTH covers that.
+  // register. The hub arbitrates a cycle ahead, so the request is given for
+  // the next cycle. It is the request that registered state alone gives in
+  // that cycle, so a beat taken now frees its place one cycle later, and
+  // DEPTH covers that.
   assign stored = 4'(entry_count) + 4'(rd_valid);
   assign fetch_active = fetch_left != 10'd0;
-  assign word_req = fetch_active && {1'b0, in_flight} + stored < 4'(DEPTH);
+  assign consumed = rd_valid && rd_ready;
+  assign occupancy_next = occupancy + COUNT_BITS'(word_gnt) + COUNT_BITS'(push)
+                        - COUNT_BITS'(word_valid) - COUNT_BITS'(consumed);
+  assign fetch_more = fetch_setup || (fetch_active && !(word_gnt && fetch_left == 10'd1));
+  assign word_req_next = fetch_more && occupancy_next < COUNT_BITS'(DEPTH);
+  assign word_bank_next = fetch_setup ? start_bank : word_bank;
 
   // ALIGNMENT
   always_comb begin

@@ -1,6 +1,6 @@
 // Write stream that spreads byte-range beats over bank words with byte masks.
 module sse_wr_align #(
-  parameter int SLOTS = 4                // power of two
+  parameter int SLOTS = 4                // words formed and not yet granted, at least 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +14,7 @@ module sse_wr_align #(
   output logic        wr_ready,
   output logic        wr_busy,
 
-  output logic        word_req,
+  output logic        word_req_next,    // request in the next cycle
   output logic [1:0]  word_bank,
   output logic [8:0]  word_addr,
   output logic [63:0] word_data,
@@ -23,7 +23,7 @@ module sse_wr_align #(
   input  logic        word_pending      // a granted word still waits in the channel
 );
 
-  localparam int PTR_BITS = $clog2(SLOTS);
+  localparam int PTR_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
 
   logic        start_pending;
   logic [1:0]  start_bank;
@@ -46,6 +46,7 @@ module sse_wr_align #(
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   slot_count;
+  logic [PTR_BITS:0]   count_next;
 
   logic        accept;
   logic        flush;
@@ -173,16 +174,19 @@ module sse_wr_align #(
       slot_count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR_BITS'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (word_gnt) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR_BITS'(SLOTS - 1)) ? '0 : read_ptr + 1'b1;
       end
-      slot_count <= slot_count + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(word_gnt);
+      slot_count <= count_next;
     end
   end
 
-  assign word_req = slot_count != '0;
+  // The hub arbitrates a cycle ahead. A new range has no words yet, so the
+  // start cycle never asks.
+  assign count_next = slot_count + (PTR_BITS+1)'(push) - (PTR_BITS+1)'(word_gnt);
+  assign word_req_next = count_next != '0 && !start_pending;
   assign word_data = slot_data[read_ptr];
   assign word_mask = slot_mask[read_ptr];
 

@@ -204,7 +204,8 @@ module sse_buf_hub_tb;
   endtask
 
   // READ STREAM DRIVER
-  // ready_mode 0 holds rd_ready high, 1 drops it at random, 2 is a slow reader.
+  // ready_mode 0 holds rd_ready high, 1 drops it at random, 2 is a slow reader,
+  // 3 drops it for one cycle after each beat as the AES lane does.
   int read_first_cycle [3];
   int read_last_cycle [3];
   int read_beats [3];
@@ -214,6 +215,7 @@ module sse_buf_hub_tb;
                             logic check = 1'b1);
     int beats = (length + 7) / 8;
     int received = 0;
+    logic took = 1'b0;
     read_bytes[agent].delete();
     @(negedge clk);
     while (rd_busy[agent]) @(negedge clk);
@@ -229,8 +231,10 @@ module sse_buf_hub_tb;
       case (ready_mode)
         0: rd_ready[agent] = 1'b1;
         1: rd_ready[agent] = $urandom % 3 != 0;
-        default: rd_ready[agent] = $urandom % 5 == 0;
+        2: rd_ready[agent] = $urandom % 5 == 0;
+        default: rd_ready[agent] = !took;
       endcase
+      took = rd_valid[agent] && rd_ready[agent];
       if (rd_valid[agent] && rd_ready[agent]) begin
         if (received == 0) read_first_cycle[agent] = cycle;
         read_last_cycle[agent] = cycle;
@@ -391,35 +395,40 @@ module sse_buf_hub_tb;
     end
   endtask
 
+  // The SHA lane gets a beat in every cycle. The AES lane gets one in two
+  // cycles, and the accelerator link one in three reading and four writing.
+  int read_cycles_per_beat [3] = '{1, 2, 3};
+  int write_cycles_per_beat [3] = '{1, 2, 4};
+
+  task automatic check_read_rate(int agent, int beats, string name);
+    int cycles = read_last_cycle[agent] - read_first_cycle[agent] + 1;
+    if (agent == 0 ? cycles != beats : cycles > read_cycles_per_beat[agent] * beats) begin
+      fail($sformatf("agent %0d %s: %0d beats took %0d cycles", agent, name, beats, cycles));
+    end
+  endtask
+
   task automatic test_rate();
     int offsets [4] = '{0, 3, 5, 4088};
     for (int agent = 0; agent < 3; agent++) begin
       for (int k = 0; k < 3; k++) begin
         read_range(agent, (agent + k) % 4, 64*k + offsets[k], 128, 0);
-        if (read_last_cycle[agent] - read_first_cycle[agent] != 15) begin
-          fail($sformatf("agent %0d offset %0d: 16 beats took %0d cycles", agent, offsets[k],
-                         read_last_cycle[agent] - read_first_cycle[agent] + 1));
-        end
+        check_read_rate(agent, 16, $sformatf("offset %0d", offsets[k]));
       end
       read_range(agent, 3, 4000, 96, 0);
-      if (read_last_cycle[agent] - read_first_cycle[agent] != 11) begin
-        fail($sformatf("agent %0d near bank end: 12 beats took %0d cycles", agent,
-                       read_last_cycle[agent] - read_first_cycle[agent] + 1));
-      end
+      check_read_rate(agent, 12, "near bank end");
     end
+    read_range(1, 0, 11, 256, 3);
+    check_read_rate(1, 32, "lane pattern");
     read_range(0, 1, 0, 4096, 0);
-    if (read_last_cycle[0] - read_first_cycle[0] != 511) begin
-      fail($sformatf("whole bank: 512 beats took %0d cycles", read_last_cycle[0] - read_first_cycle[0] + 1));
-    end
+    check_read_rate(0, 512, "whole bank");
     read_range(0, 2, 1, 4095, 0);
-    if (read_last_cycle[0] - read_first_cycle[0] != 511) begin
-      fail($sformatf("unaligned bank: 512 beats took %0d cycles", read_last_cycle[0] - read_first_cycle[0] + 1));
-    end
+    check_read_rate(0, 512, "unaligned bank");
     for (int agent = 0; agent < 3; agent++) begin
+      int cycles;
       random_write(agent, agent, 8*agent + 5, 1024, 0);
-      if (write_last_cycle[agent] - write_first_cycle[agent] != 127) begin
-        fail($sformatf("agent %0d: 128 write beats took %0d cycles", agent,
-                       write_last_cycle[agent] - write_first_cycle[agent] + 1));
+      cycles = write_last_cycle[agent] - write_first_cycle[agent] + 1;
+      if (agent == 0 ? cycles != 128 : cycles > write_cycles_per_beat[agent] * 128) begin
+        fail($sformatf("agent %0d: 128 write beats took %0d cycles", agent, cycles));
       end
     end
   endtask
