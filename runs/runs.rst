@@ -59,3 +59,13 @@ start with global and detailed routing.
      -
      - 1,492,890
      - r04_setup_repair.rst
+   * - R05
+     - b57a55b
+     - placement
+     - -1.135
+     - -3.031
+     - -0.492
+     -
+     -
+     - 1,403,547
+     - r05_hub_owner_ahead.rst
