@@ -378,6 +378,8 @@ module sse_hkdf (
   logic [7:0]  version_copy;
 
   phase_t      phase;
+  phase_t      phase_next;
+  logic        finish_next;
   logic [3:0]  macro_pc;
   logic [2:0]  step;
   macro_t      macro;
@@ -385,6 +387,7 @@ module sse_hkdf (
   logic [7:0]  phase_address;
   message_t    message;
   logic [3:0]  word_count;
+  logic [3:0]  word_count_next;
   logic [3:0]  return_count;
   logic        mismatch;
   logic        scratch_used;  // HMAC scratch in the context store holds key material
@@ -760,6 +763,46 @@ module sse_hkdf (
     endcase
   end
 
+  // INPUT DATA SELECTS
+  // The segment type again, one-hot with a copy per half of the input word.
+  localparam int SOURCE_FILL   = 0;
+  localparam int SOURCE_CONST  = 1;
+  localparam int SOURCE_LENGTH = 2;
+  localparam int SOURCE_KS     = 3;
+  localparam int SOURCE_CS     = 4;
+  localparam int SOURCE_BANK   = 5;
+
+  logic            segment_load;
+  logic [5:0]      source_next;
+  logic [1:0][5:0] source_select;
+
+  assign segment_load = (phase != P_DECODE) && in_message[1] && !segment_active && !segments_done
+                     && (segment_index != 3'd6) && (next_count != 13'd0);
+
+  always_comb begin
+    source_next = '0;
+    case (next_type)
+      S_FILL:   source_next[SOURCE_FILL]   = 1'b1;
+      S_CONST:  source_next[SOURCE_CONST]  = 1'b1;
+      S_LENGTH: source_next[SOURCE_LENGTH] = 1'b1;
+      S_KS:     source_next[SOURCE_KS]     = 1'b1;
+      S_CS:     source_next[SOURCE_CS]     = 1'b1;
+      S_BANK:   source_next[SOURCE_BANK]   = 1'b1;
+      default: ;
+    endcase
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_source_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_select[half] <= '0;
+      end else if (segment_load) begin
+        source_select[half] <= source_next;
+      end
+    end
+  end
+
   // CONSTANT BYTES
   logic [7:0] const_byte;
   logic [6:0] sign_context_start;
@@ -792,62 +835,83 @@ module sse_hkdf (
   end
 
   // BANK READ BUFFER
-  // Two entries keep one beat a cycle behind the registered rd_ready. The
-  // ready flop counts a beat as arriving whenever ready is high, which keeps
-  // room for every beat.
-  logic [63:0] bank_entry [0:1];
-  logic [63:0] bank_head;
-  logic        bank_write_ptr;
-  logic        bank_read_ptr;
-  logic [1:0]  bank_count;
-  logic [1:0]  bank_count_bound;
-  logic        bank_push;
-  logic        bank_pop;
-  logic        bank_stream_on;
-  logic        bank_stream_next;
-  logic        read_start_want;
+  // Three entries let rd_ready come from flops alone. A beat can arrive in
+  // every cycle that ready is high, and ready is raised only while the count
+  // plus the beat that may still arrive leaves an entry free.
+  logic [63:0]     bank_entry [0:2];
+  logic [63:0]     bank_head;
+  logic [2:0]      bank_write_ptr;  // one-hot
+  logic [3:0][2:0] bank_read_ptr;   // one-hot, a copy per quarter of the head word
+  logic [1:0]      bank_count;
+  logic            bank_push;
+  logic            bank_pop;
+  logic            bank_stream_on;
+  logic            bank_stream_next;
+  logic            read_start_want;
 
-  assign bank_head        = bank_entry[bank_read_ptr];
   assign bank_push        = rd_valid && rd_ready;
   assign bank_stream_next = rd_start || (bank_stream_on && !(bank_push && rd_last));
-  assign bank_count_bound = bank_count - {1'b0, bank_pop} + {1'b0, rd_ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write_ptr <= 1'b0;
-      bank_read_ptr  <= 1'b0;
+      bank_write_ptr <= 3'b001;
       bank_count     <= '0;
       bank_stream_on <= 1'b0;
       rd_ready       <= 1'b0;
     end else begin
       if (bank_push) begin
-        bank_write_ptr <= !bank_write_ptr;
-      end
-      if (bank_pop) begin
-        bank_read_ptr <= !bank_read_ptr;
+        bank_write_ptr <= {bank_write_ptr[1:0], bank_write_ptr[2]};
       end
       bank_count     <= bank_count + {1'b0, bank_push} - {1'b0, bank_pop};
       bank_stream_on <= bank_stream_next;
-      rd_ready       <= bank_stream_next && (bank_count_bound != 2'd2);
+      rd_ready       <= bank_stream_next && (({1'b0, bank_count} + {2'b0, rd_ready}) <= 3'd2);
     end
   end
 
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bank_head
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_read_ptr[quarter] <= 3'b001;
+      end else if (bank_pop) begin
+        bank_read_ptr[quarter] <= {bank_read_ptr[quarter][1:0], bank_read_ptr[quarter][2]};
+      end
+    end
+
+    assign bank_head[16*quarter +: 16] = ({16{bank_read_ptr[quarter][0]}} & bank_entry[0][16*quarter +: 16])
+                                       | ({16{bank_read_ptr[quarter][1]}} & bank_entry[1][16*quarter +: 16])
+                                       | ({16{bank_read_ptr[quarter][2]}} & bank_entry[2][16*quarter +: 16]);
+  end
+
   always_ff @(posedge clk) begin
-    if (bank_push) begin
-      bank_entry[bank_write_ptr] <= rd_data;
+    for (int i = 0; i < 3; i++) begin
+      if (bank_push && bank_write_ptr[i]) begin
+        bank_entry[i] <= rd_data;
+      end
     end
   end
 
   // PACKER
   // Bytes queue in stream order from bit 0. A store read is issued only if
   // its data fits when it returns, counting eight bytes for each read still
-  // in flight.
+  // in flight. The next contents are built both with and without a pop from
+  // flops only, and the pop picks one of them at the end.
   logic [127:0] pack_data;
   logic [4:0]   pack_count;
   logic         pack_out_valid;
   logic         pack_pop;
   logic [4:0]   count_after_pop;
-  logic [127:0] data_after_pop;
+  logic [4:0]   count_popped;
+  logic [4:0]   pack_count_next;
+  logic [1:0][3:0] shift_kept;    // pack count, a copy per half of the packer
+  logic [1:0][3:0] shift_popped;  // pack count less eight, floored at zero
+  logic [1:0]   room_kept;        // pack count at most eight
+  logic         pack_full;        // pack count at least eight
+  logic         pack_empty;
+  logic [127:0] shifted_kept;
+  logic [127:0] shifted_popped;
+  logic [127:0] data_kept;
+  logic [127:0] data_popped;
   logic         in_valid;
   logic         in_ready;
   logic         in_fire;
@@ -868,56 +932,83 @@ module sse_hkdf (
   assign chunk_bytes    = (segment_remaining >= 13'd8) ? 4'd8 : segment_remaining[3:0];
   assign issue_bytes    = (segment_unissued >= 13'd8) ? 4'd8 : segment_unissued[3:0];
   assign to_sha         = (out_word_index < sha_words);
-  assign pack_out_valid = in_message[0] && ((pack_count >= 5'd8) || (segments_done && (pack_count != 5'd0)));
+  assign pack_out_valid = in_message[0] && (pack_full || (segments_done && !pack_empty));
   assign pack_pop       = (sha_msg_valid && sha_msg_ready) || tail_pop;
 
   always_comb begin
     in_valid = 1'b0;
-    in_data  = '0;
     in_bytes = chunk_bytes;
     if (in_message[0] && segment_active) begin
       case (segment_type)
-        S_FILL: begin
-          in_valid = 1'b1;
-          in_data  = {8{segment_value}};
-        end
+        S_FILL:   in_valid = 1'b1;
         S_CONST: begin
           in_valid = 1'b1;
-          in_data  = {56'd0, const_byte};
           in_bytes = 4'd1;
         end
         S_LENGTH: begin
           in_valid = 1'b1;
-          in_data  = byte_swap({pad_total[60:0], 3'd0});
           in_bytes = 4'd8;
         end
-        S_KS: begin
-          in_valid = ks_return_valid;
-          in_data  = ks_return_data ^ {8{segment_value}};
-        end
-        S_CS: begin
-          in_valid = cs_return_valid;
-          in_data  = cs_return_data;
-        end
-        S_BANK: begin
-          in_valid = (bank_count != 2'd0);
-          in_data  = bank_head;
-        end
+        S_KS:     in_valid = ks_return_valid;
+        S_CS:     in_valid = cs_return_valid;
+        S_BANK:   in_valid = (bank_count != 2'd0);
         default: ;
       endcase
     end
   end
 
+  logic [63:0] length_bytes;
+
+  assign length_bytes = byte_swap({pad_total[60:0], 3'd0});
+
+  for (genvar half = 0; half < 2; half++) begin : g_in_data
+    assign in_data[32*half +: 32] = ({32{source_select[half][SOURCE_FILL]}} & {4{segment_value}})
+                                  | ({32{source_select[half][SOURCE_CONST]}} & ((half == 0) ? {24'd0, const_byte} : 32'd0))
+                                  | ({32{source_select[half][SOURCE_LENGTH]}} & length_bytes[32*half +: 32])
+                                  | ({32{source_select[half][SOURCE_KS]}} & (ks_return_data[32*half +: 32] ^ {4{segment_value}}))
+                                  | ({32{source_select[half][SOURCE_CS]}} & cs_return_data[32*half +: 32])
+                                  | ({32{source_select[half][SOURCE_BANK]}} & bank_head[32*half +: 32]);
+  end
+
+  // A byte beyond the chunk, or of an input that is not valid, enters as zero.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      in_masked[8*i +: 8] = (4'(i) < in_bytes) ? in_data[8*i +: 8] : 8'h00;
+      in_masked[8*i +: 8] = (in_valid && (4'(i) < in_bytes)) ? in_data[8*i +: 8] : 8'h00;
     end
   end
 
-  assign count_after_pop = !pack_pop ? pack_count : ((pack_count >= 5'd8) ? pack_count - 5'd8 : 5'd0);
-  assign data_after_pop  = pack_pop ? {64'd0, pack_data[127:64]} : pack_data;
-  assign in_ready        = (count_after_pop <= 5'd8);
+  assign count_popped    = (pack_count >= 5'd8) ? pack_count - 5'd8 : 5'd0;
+  assign count_after_pop = pack_pop ? count_popped : pack_count;
+  assign in_ready        = pack_pop || room_kept[0];
   assign in_fire         = in_valid && in_ready;
+  assign pack_count_next = (phase == P_FINISH) ? 5'd0 : count_after_pop + (in_fire ? {1'b0, in_bytes} : 5'd0);
+
+  for (genvar half = 0; half < 2; half++) begin : g_pack
+    logic [127:0] kept_full;
+    logic [127:0] popped_full;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_kept[half]   <= '0;
+        shift_popped[half] <= '0;
+        room_kept[half]    <= 1'b1;
+      end else begin
+        shift_kept[half]   <= pack_count_next[3:0];
+        shift_popped[half] <= (pack_count_next >= 5'd8) ? 4'(pack_count_next - 5'd8) : 4'd0;
+        room_kept[half]    <= (pack_count_next <= 5'd8);
+      end
+    end
+
+    assign kept_full   = {64'd0, in_masked} << {shift_kept[half], 3'd0};
+    assign popped_full = {64'd0, in_masked} << {shift_popped[half], 3'd0};
+
+    assign shifted_kept[64*half +: 64]   = room_kept[half] ? kept_full[64*half +: 64] : 64'd0;
+    assign shifted_popped[64*half +: 64] = popped_full[64*half +: 64];
+  end
+
+  assign data_kept   = pack_data | shifted_kept;
+  assign data_popped = {64'd0, pack_data[127:64]} | shifted_popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -927,8 +1018,18 @@ module sse_hkdf (
       pack_data  <= '0;
       pack_count <= '0;
     end else begin
-      pack_data  <= data_after_pop | (in_fire ? ({64'd0, in_masked} << {count_after_pop, 3'd0}) : 128'd0);
-      pack_count <= count_after_pop + (in_fire ? {1'b0, in_bytes} : 5'd0);
+      pack_data  <= pack_pop ? data_popped : data_kept;
+      pack_count <= pack_count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_full  <= 1'b0;
+      pack_empty <= 1'b1;
+    end else begin
+      pack_full  <= (pack_count_next >= 5'd8);
+      pack_empty <= (pack_count_next == 5'd0);
     end
   end
 
@@ -936,7 +1037,7 @@ module sse_hkdf (
   // The room test uses the registered count, which only falls until the
   // data of the reads in flight arrives.
   assign read_segment  = in_message[0] && segment_active && ((segment_type == S_KS) || (segment_type == S_CS));
-  assign read_room     = ((reads_inflight == 2'd0) && (pack_count <= 5'd8)) || ((reads_inflight == 2'd1) && (pack_count == 5'd0));
+  assign read_room     = ((reads_inflight == 2'd0) && room_kept[1]) || ((reads_inflight == 2'd1) && pack_empty);
   assign read_want     = read_segment && (segment_unissued != 13'd0) && read_room;
   assign read_returned = read_segment && in_fire;
   assign tail_want     = pack_out_valid && !to_sha;
@@ -974,7 +1075,6 @@ module sse_hkdf (
     cs_next_valid = 1'b0;
     cs_next_write = 1'b0;
     cs_next_addr  = phase_address + {4'd0, word_count};
-    cs_next_wdata = '0;
     tail_pop      = 1'b0;
     case (phase)
       P_LOAD_STATE: begin
@@ -986,17 +1086,14 @@ module sse_hkdf (
       P_SAVE_STATE: begin
         cs_next_valid = (word_count < 4'd8);
         cs_next_write = 1'b1;
-        cs_next_wdata = state_word;
       end
       P_SAVE_DIGEST: begin
         cs_next_valid = (word_count < 4'd6);
         cs_next_write = 1'b1;
-        cs_next_wdata = digest_word;
       end
       P_WRITE_LENGTH: begin
         cs_next_valid = (word_count == 4'd0);
         cs_next_write = 1'b1;
-        cs_next_wdata = context_length;
       end
       P_WIPE: begin
         cs_next_valid = (word_count == 4'd0);
@@ -1004,16 +1101,16 @@ module sse_hkdf (
       end
       P_MESSAGE: begin
         // A tail word leaves the packer only into an idle port because the
-        // pop must not wait on the grant.
-        if (read_want && (segment_type == S_CS)) begin
-          cs_next_valid = 1'b1;
-          cs_next_addr  = segment_address;
-        end else if (tail_want && !cs_req) begin
+        // pop must not wait on the grant. It goes ahead of a store read, so
+        // the pop does not wait on the read room either.
+        if (tail_want && !cs_req) begin
           cs_next_valid = 1'b1;
           cs_next_write = 1'b1;
           cs_next_addr  = context_base + 8'h08 + {4'd0, out_word_index[3:0]};
-          cs_next_wdata = pack_data[63:0];
           tail_pop      = 1'b1;
+        end else if (read_want && (segment_type == S_CS)) begin
+          cs_next_valid = 1'b1;
+          cs_next_addr  = segment_address;
         end
       end
       default: ;
@@ -1024,7 +1121,6 @@ module sse_hkdf (
     ks_next_valid = 1'b0;
     ks_next_write = 1'b0;
     ks_next_addr  = phase_address + {4'd0, word_count};
-    ks_next_wdata = '0;
     ks_next_lock  = 1'b0;
     case (phase)
       P_MESSAGE: begin
@@ -1034,25 +1130,17 @@ module sse_hkdf (
       P_STORE_SECRET: begin
         ks_next_valid = (word_count < 4'd6);
         ks_next_write = 1'b1;
-        ks_next_wdata = digest_word;
       end
       P_GROUP_WRITE: begin
         ks_next_valid = (word_count < 4'd8);
         ks_next_write = 1'b1;
         ks_next_lock  = 1'b1;
-        case (word_count)
-          4'd0, 4'd1, 4'd2, 4'd3: ks_next_wdata = key_word[word_count[1:0]];
-          4'd4:                   ks_next_wdata = digest_word;
-          4'd5:                   ks_next_wdata = {32'd0, digest_word[31:0]};
-          default:                ks_next_wdata = '0;
-        endcase
       end
       P_GROUP_COPY: begin
         if (copy_pending) begin
           ks_next_valid = 1'b1;
           ks_next_write = 1'b1;
           ks_next_addr  = phase_address + {1'b0, KS_PREV_STEP} + {4'd0, word_count};
-          ks_next_wdata = copy_word;
         end else begin
           ks_next_valid = (word_count < 4'd8) && !copy_waiting;
         end
@@ -1065,11 +1153,11 @@ module sse_hkdf (
   assign cs_issue    = cs_load && cs_next_valid;
   assign ks_load     = !ks_req || ks_gnt;
   assign ks_issue    = ks_load && ks_next_valid;
-  assign read_issued = read_want && ((segment_type == S_KS) ? ks_load : cs_load);
+  assign read_issued = read_want && ((segment_type == S_KS) ? ks_load : (cs_load && !tail_pop));
   assign cs_lock     = 1'b0;
 
-  // Write data reads zero whenever no request is held, so no secret stays
-  // on the port.
+  // Write data reads zero whenever no write is held, so no secret stays on
+  // the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cs_req   <= 1'b0;
@@ -1080,7 +1168,7 @@ module sse_hkdf (
       cs_req   <= cs_next_valid;
       cs_write <= cs_next_write;
       cs_addr  <= cs_next_addr;
-      cs_wdata <= cs_next_valid ? cs_next_wdata : 64'd0;
+      cs_wdata <= cs_next_wdata;
     end
   end
 
@@ -1095,22 +1183,98 @@ module sse_hkdf (
       ks_req   <= ks_next_valid;
       ks_write <= ks_next_write;
       ks_addr  <= ks_next_addr;
-      ks_wdata <= ks_next_valid ? ks_next_wdata : 64'd0;
+      ks_wdata <= ks_next_wdata;
       ks_lock  <= ks_next_valid && ks_next_lock;
     end
   end
 
   // STATE WORD SELECT
-  always_comb begin
-    if (phase == P_GROUP_WRITE) begin
-      state_index = (word_count == 4'd5) ? 3'd1 : 3'd0;
+  // The index is a flop loaded from the next phase and word count, because it
+  // selects among all 512 state bits behind every store and bank write.
+  logic [2:0] state_index_next;
+
+  assign state_index_next = (phase_next == P_GROUP_WRITE) ? ((word_count_next == 4'd5) ? 3'd1 : 3'd0) : word_count_next[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_index <= '0;
     end else begin
-      state_index = word_count[2:0];
+      state_index <= state_index_next;
     end
   end
 
+  // WRITE DATA SELECTS
+  // Each source of write data has a select flop per half word, loaded from
+  // the next phase and word count. A select is high only while its port
+  // issues a write of that source, so the data needs no zeroing after it.
+  localparam int CS_SELECT_STATE  = 0;
+  localparam int CS_SELECT_DIGEST = 1;
+  localparam int CS_SELECT_LENGTH = 2;
+  localparam int KS_SELECT_DIGEST = 0;
+  localparam int KS_SELECT_KEY    = 1;  // four selects, one per key word
+  localparam int KS_SELECT_COPY   = 5;
+
+  logic [2:0]      cs_select_next;
+  logic [1:0][5:0] ks_select_next;
+  logic            write_select_next;
+  logic            wr_start_next;
+  logic            bank_started_next;
+  logic [1:0][2:0] cs_select;
+  logic [1:0][5:0] ks_select;
+  logic [1:0]      write_select;
+  logic [63:0]     write_data_next;
+
+  assign cs_select_next[CS_SELECT_STATE]  = (phase_next == P_SAVE_STATE) && (word_count_next < 4'd8);
+  assign cs_select_next[CS_SELECT_DIGEST] = (phase_next == P_SAVE_DIGEST) && (word_count_next < 4'd6);
+  assign cs_select_next[CS_SELECT_LENGTH] = (phase_next == P_WRITE_LENGTH) && (word_count_next == 4'd0);
+
+  // Group word 5 takes only the low half of the digest word.
+  for (genvar half = 0; half < 2; half++) begin : g_ks_select
+    assign ks_select_next[half][KS_SELECT_DIGEST] = ((phase_next == P_STORE_SECRET) && (word_count_next < 4'd6))
+                                                 || ((phase_next == P_GROUP_WRITE) && (word_count_next == 4'd4))
+                                                 || ((phase_next == P_GROUP_WRITE) && (word_count_next == 4'd5) && (half == 0));
+    for (genvar k = 0; k < 4; k++) begin : g_key
+      assign ks_select_next[half][KS_SELECT_KEY + k] = (phase_next == P_GROUP_WRITE) && (word_count_next == 4'(k));
+    end
+    assign ks_select_next[half][KS_SELECT_COPY] = (phase_next == P_GROUP_COPY);
+  end
+
+  assign wr_start_next     = (phase == P_BANK_WRITE) && !bank_started && !wr_start && !wr_busy;
+  assign bank_started_next = (phase != P_DECODE) && (bank_started || rd_start || wr_start);
+  assign write_select_next = (phase_next == P_BANK_WRITE) && (word_count_next < 4'd6) && (bank_started_next || wr_start_next);
+
+  for (genvar half = 0; half < 2; half++) begin : g_write_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cs_select[half]    <= '0;
+        ks_select[half]    <= '0;
+        write_select[half] <= 1'b0;
+      end else begin
+        cs_select[half]    <= cs_select_next;
+        ks_select[half]    <= ks_select_next[half];
+        write_select[half] <= write_select_next;
+      end
+    end
+
+    // The copy word is zero except while a copy write is pending.
+    assign cs_next_wdata[32*half +: 32] = ({32{cs_select[half][CS_SELECT_STATE]}} & state_word[32*half +: 32])
+                                        | ({32{cs_select[half][CS_SELECT_DIGEST]}} & digest_word[32*half +: 32])
+                                        | ({32{cs_select[half][CS_SELECT_LENGTH]}} & context_length[32*half +: 32])
+                                        | ({32{tail_pop}} & pack_data[32*half +: 32]);
+    assign ks_next_wdata[32*half +: 32] = ({32{ks_select[half][KS_SELECT_DIGEST]}} & digest_word[32*half +: 32])
+                                        | ({32{ks_select[half][KS_SELECT_KEY + 0]}} & key_word[0][32*half +: 32])
+                                        | ({32{ks_select[half][KS_SELECT_KEY + 1]}} & key_word[1][32*half +: 32])
+                                        | ({32{ks_select[half][KS_SELECT_KEY + 2]}} & key_word[2][32*half +: 32])
+                                        | ({32{ks_select[half][KS_SELECT_KEY + 3]}} & key_word[3][32*half +: 32])
+                                        | ({32{ks_select[half][KS_SELECT_COPY]}} & copy_word[32*half +: 32]);
+    assign write_data_next[32*half +: 32] = {32{write_select[half]}} & digest_word[32*half +: 32];
+  end
+
   // ENGINE CONTROL
-  assign sha_init       = ((phase == P_SHA_INIT) && (word_count == 4'd0)) || (phase == P_FINISH);
+  // The engine writes the IV in its scrub cycle, so the init that ends a
+  // command is given a cycle before the finish.
+  assign sha_init       = ((phase == P_SHA_INIT) && (word_count == 4'd0)) || finish_next;
   assign sha_load_valid = (phase == P_LOAD_STATE) && cs_return_valid;
   assign sha_load_index = return_count[2:0];
 
@@ -1138,11 +1302,11 @@ module sse_hkdf (
       write_busy <= 1'b0;
     end else begin
       rd_start   <= read_start_want && !bank_started && !rd_start && !rd_busy;
-      wr_start   <= (phase == P_BANK_WRITE) && !bank_started && !wr_start && !wr_busy;
+      wr_start   <= wr_start_next;
       write_busy <= wr_busy;
       if (write_load) begin
         wr_valid <= write_next_valid;
-        wr_data  <= write_next_valid ? digest_word : 64'd0;
+        wr_data  <= write_data_next;
       end
     end
   end
@@ -1150,10 +1314,8 @@ module sse_hkdf (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_started <= 1'b0;
-    end else if (phase == P_DECODE) begin
-      bank_started <= 1'b0;
-    end else if (rd_start || wr_start) begin
-      bank_started <= 1'b1;
+    end else begin
+      bank_started <= bank_started_next;
     end
   end
 
@@ -1161,7 +1323,7 @@ module sse_hkdf (
   logic phase_complete;
   logic message_complete;
 
-  assign message_complete = segments_done && (pack_count == 5'd0) && !to_sha && !block_open && !sha_busy && !cs_req;
+  assign message_complete = segments_done && pack_empty && !to_sha && !block_open && !sha_busy && !cs_req;
 
   always_comb begin
     case (phase)
@@ -1200,6 +1362,61 @@ module sse_hkdf (
     end
   end
 
+  // NEXT PHASE AND WORD COUNT
+  // Both are worked out here so that the selects below can be loaded a cycle
+  // ahead from the same values.
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      P_IDLE: begin
+        if (cmd_start) phase_next = P_DECODE;
+      end
+      P_DECODE: begin
+        phase_next = ((micro_phase == P_FINISH) && scratch_used) ? P_WIPE : micro_phase;
+      end
+      P_WIPE: begin
+        if ((word_count != 4'd0) && !cs_req) phase_next = P_FINISH;
+      end
+      P_FINISH: begin
+        phase_next = P_IDLE;
+      end
+      default: begin
+        if (phase_complete) phase_next = P_DECODE;
+      end
+    endcase
+  end
+
+  always_comb begin
+    word_count_next = word_count;
+    case (phase)
+      P_DECODE: word_count_next = '0;
+      P_WIPE: begin
+        if (cs_issue && (phase_address == CS_OPAD + 8'd7)) word_count_next = 4'd1;
+      end
+      P_SHA_INIT: word_count_next = 4'd1;
+      P_LOAD_LENGTH: begin
+        if (cs_issue) word_count_next = 4'd1;
+      end
+      P_LOAD_STATE, P_SAVE_STATE, P_SAVE_DIGEST, P_WRITE_LENGTH: begin
+        if (cs_issue) word_count_next = word_count + 4'd1;
+      end
+      P_STORE_SECRET, P_GROUP_WRITE: begin
+        if (ks_issue) word_count_next = word_count + 4'd1;
+      end
+      P_GROUP_COPY: begin
+        if (ks_issue && copy_pending) word_count_next = word_count + 4'd1;
+      end
+      P_KEY_CAPTURE: word_count_next = word_count + 4'd1;
+      P_BANK_WRITE: begin
+        if (write_issue) word_count_next = word_count + 4'd1;
+      end
+      P_BANK_COMPARE: begin
+        if (compare_pop) word_count_next = word_count + 4'd1;
+      end
+      default: ;
+    endcase
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1228,12 +1445,13 @@ module sse_hkdf (
       key_event           <= 1'b0;
       key_event_both      <= 1'b0;
       key_event_keep_prev <= 1'b0;
-      mismatch            <= 1'b0;
       scratch_used        <= 1'b0;
       active_macro        <= '0;
     end else begin
-      cmd_done  <= 1'b0;
-      key_event <= 1'b0;
+      phase      <= phase_next;
+      word_count <= word_count_next;
+      cmd_done   <= 1'b0;
+      key_event  <= 1'b0;
 
       case (phase)
         P_IDLE: begin
@@ -1254,26 +1472,21 @@ module sse_hkdf (
             key_event_keep_prev <= (cmd_opcode == OP_KEY_UPDATE);
             cmd_busy            <= 1'b1;
             cmd_status          <= STATUS_OK;
-            mismatch            <= 1'b0;
             scratch_used        <= 1'b0;
             macro_pc            <= '0;
             step                <= '0;
-            phase               <= P_DECODE;
           end
         end
 
         P_DECODE: begin
-          phase         <= micro_phase;
           phase_address <= micro_address;
           message       <= micro_message;
-          word_count    <= '0;
           return_count  <= '0;
           active_macro  <= macro;
           if ((macro.kind == M_KEYSET) || (macro.kind == M_HMAC)) begin
             scratch_used <= 1'b1;
           end
           if ((micro_phase == P_FINISH) && scratch_used) begin
-            phase         <= P_WIPE;
             phase_address <= CS_INNER;
           end
         end
@@ -1283,13 +1496,9 @@ module sse_hkdf (
         P_WIPE: begin
           if (cs_issue) begin
             phase_address <= (phase_address == CS_INNER + 8'd5) ? CS_IPAD : phase_address + 8'd1;
-            if (phase_address == CS_OPAD + 8'd7) begin
-              word_count <= 4'd1;
-            end
           end
           if ((word_count != 4'd0) && !cs_req) begin
             scratch_used <= 1'b0;
-            phase        <= P_FINISH;
           end
         end
 
@@ -1301,44 +1510,17 @@ module sse_hkdf (
           end else if (mismatch) begin
             cmd_status <= STATUS_MISMATCH;
           end
-          mismatch <= 1'b0;
-          phase    <= P_IDLE;
         end
 
         default: begin
-          // per-phase counters
-          case (phase)
-            P_SHA_INIT:     word_count <= 4'd1;
-            P_LOAD_LENGTH:  if (cs_issue) word_count <= 4'd1;
-            P_LOAD_STATE: begin
-              if (cs_issue) word_count <= word_count + 4'd1;
-              if (cs_return_valid) return_count <= return_count + 4'd1;
-            end
-            P_SAVE_STATE, P_SAVE_DIGEST, P_WRITE_LENGTH: begin
-              if (cs_issue) word_count <= word_count + 4'd1;
-            end
-            P_STORE_SECRET, P_GROUP_WRITE: begin
-              if (ks_issue) word_count <= word_count + 4'd1;
-            end
-            P_GROUP_COPY: begin
-              if (ks_issue && copy_pending) word_count <= word_count + 4'd1;
-            end
-            P_KEY_CAPTURE: word_count <= word_count + 4'd1;
-            P_BANK_WRITE: begin
-              if (write_issue) word_count <= word_count + 4'd1;
-            end
-            P_BANK_COMPARE: begin
-              if (compare_pop) begin
-                word_count <= word_count + 4'd1;
-                if (bank_head != digest_word) mismatch <= 1'b1;
-              end
-            end
-            P_EVENT: key_event <= 1'b1;
-            default: ;
-          endcase
+          if ((phase == P_LOAD_STATE) && cs_return_valid) begin
+            return_count <= return_count + 4'd1;
+          end
+          if (phase == P_EVENT) begin
+            key_event <= 1'b1;
+          end
 
           if (phase_complete) begin
-            phase <= P_DECODE;
             if (micro_last) begin
               macro_pc <= macro_pc + 4'd1;
               step     <= '0;
@@ -1348,6 +1530,35 @@ module sse_hkdf (
           end
         end
       endcase
+    end
+  end
+
+  // The finish follows a program end without scratch or the end of the wipe.
+  assign finish_next = ((phase == P_DECODE) && (macro.kind == M_END) && !scratch_used)
+                    || ((phase == P_WIPE) && (word_count != 4'd0) && !cs_req);
+
+  // COMPARE
+  // Each byte of a compared word is checked into a flop, and the next cycle
+  // folds the bytes into the result, which the finish reads much later.
+  logic [7:0] compare_differs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_differs <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        compare_differs[i] <= compare_pop && (bank_head[8*i +: 8] != digest_word[8*i +: 8]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= 1'b0;
+    end else if (((phase == P_IDLE) && cmd_start) || (phase == P_FINISH)) begin
+      mismatch <= 1'b0;
+    end else if (compare_differs != 8'd0) begin
+      mismatch <= 1'b1;
     end
   end
 
@@ -1486,8 +1697,12 @@ module sse_hkdf (
         key_word[i] <= '0;
       end
     end else begin
+      // The four key words shift in, so the digest word loads one register.
       if (phase == P_KEY_CAPTURE) begin
-        key_word[word_count[1:0]] <= digest_word;
+        for (int i = 0; i < 3; i++) begin
+          key_word[i] <= key_word[i+1];
+        end
+        key_word[3] <= digest_word;
       end
 
       if (phase == P_GROUP_COPY) begin

@@ -39,17 +39,17 @@ module sse_sha384 (
   logic [63:0] schedule_next;
 
   // CONTROL
-  // msg_ready is a flop. A second copy drives the word select, which loads 65
-  // registers and sits at the head of the next-round sums.
+  // msg_ready is a flop. Four more copies drive the word select, which sits
+  // at the head of the next-round sums, a quarter word each.
   logic       ready_next;
-  logic [1:0] ready;
-  logic       word_select;
+  logic [4:0] ready;
+  logic [3:0] word_select;
 
   assign advance    = (phase == LOAD) || (msg_ready ? msg_valid : (phase == ROUND));
   assign busy       = (phase != IDLE);
   assign ready_next = (phase == LOAD) || (msg_ready && !((phase == ROUND) && advance && (round == 7'd14)));
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_ready
+  for (genvar copy = 0; copy < 5; copy++) begin : g_ready
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -61,7 +61,7 @@ module sse_sha384 (
   end
 
   assign msg_ready   = ready[0];
-  assign word_select = ready[1];
+  assign word_select = ready[4:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,18 +111,18 @@ module sse_sha384 (
 
   // DECODED SELECTS
   // Every select that fans out over a register group is a flop loaded a cycle
-  // ahead, with a copy for each group of about 64 loads. The copies carry
+  // ahead, with a copy for each group of 16 to 64 loads. The copies carry
   // keep so that synthesis does not merge them back into one.
   logic            load_next;
   logic            scrub_next;
   logic            prime_next;
   logic [3:0]      feed_next;
-  logic [1:0]      load_select;   // SCRUB or LOAD, a side and e side
-  logic [1:0]      prime_select;  // PRIME, h term and d term
+  logic [1:0]      load_select;   // LOAD or the cycle after SCRUB, a side and e side
+  logic [7:0]      prime_select;  // PRIME, four slices of the h term, then of the d term
   logic [3:0][3:0] feed_select;   // one-hot chaining word being fed, per half of each feed adder
   logic [2:0]      scrub_select;  // SCRUB, hkw, dhkw and schedule_next
 
-  assign load_next  = (phase == IDLE) && (init || start);
+  assign load_next  = ((phase == IDLE) && !init && start) || (phase == SCRUB);
   assign scrub_next = (phase == IDLE) && init;
   assign prime_next = (phase == LOAD) || ((phase == PRIME) && !msg_valid);
 
@@ -134,10 +134,19 @@ module sse_sha384 (
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        load_select[copy]  <= 1'b0;
+        load_select[copy] <= 1'b0;
+      end else begin
+        load_select[copy] <= load_next;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_prime
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         prime_select[copy] <= 1'b0;
       end else begin
-        load_select[copy]  <= load_next;
         prime_select[copy] <= prime_next;
       end
     end
@@ -333,7 +342,9 @@ module sse_sha384 (
   logic [63:0] schedule_carry2;
   logic [63:0] schedule_word;
 
-  assign word = word_select ? msg_data : schedule_next;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_word
+    assign word[16*slice +: 16] = word_select[slice] ? msg_data[16*slice +: 16] : schedule_next[16*slice +: 16];
+  end
 
   assign small_sigma0 = {schedule[1][0], schedule[1][63:1]} ^ {schedule[1][7:0], schedule[1][63:8]} ^ (schedule[1] >> 7);
   assign small_sigma1 = {schedule[14][18:0], schedule[14][63:19]} ^ {schedule[14][60:0], schedule[14][63:61]} ^ (schedule[14] >> 6);
@@ -364,8 +375,10 @@ module sse_sha384 (
   logic [63:0] hkw_next;
   logic [63:0] dhkw_next;
 
-  assign h_term = prime_select[0] ? state[7] : g;
-  assign d_term = prime_select[1] ? state[3] : c;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_prime_term
+    assign h_term[16*slice +: 16] = prime_select[slice] ? state[7][16*slice +: 16] : g[16*slice +: 16];
+    assign d_term[16*slice +: 16] = prime_select[4 + slice] ? state[3][16*slice +: 16] : c[16*slice +: 16];
+  end
 
   assign kw_sum   = csa_sum(h_term, k_word, word);
   assign kw_carry = csa_carry(h_term, k_word, word);
@@ -411,8 +424,8 @@ module sse_sha384 (
   );
 
   // WORKING REGISTERS
-  // After init the scrub phase loads the IV, so no trace of a keyed hash
-  // stays in the working registers.
+  // The cycle after the scrub phase loads the IV, so no trace of a keyed
+  // hash stays in the working registers.
   always_ff @(posedge working_clk or negedge rst_n) begin
     if (!rst_n) begin
       a <= '0;
@@ -552,12 +565,31 @@ module sse_sha384 (
     64'h47b5481dbefa4fa4
   };
 
+  // The IV is written in the scrub cycle from a select of its own, so that
+  // init, load_valid and the feed selects reach only the clock gates and the
+  // word of each feed adder half.
   for (genvar i = 0; i < 8; i++) begin : g_state
     logic        state_enable;
     logic        state_clk;
+    logic        scrub;  // own copy of the scrub select
+    logic        feed_low;
+    logic        feed_high;
+    logic [63:0] feed_sum;
     logic [63:0] value;
 
-    assign state_enable = init || (load_valid && (load_index == 3'(i))) || feed_select[2 * (i / 4)][i % 4];
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scrub <= 1'b0;
+      end else begin
+        scrub <= scrub_next;
+      end
+    end
+
+    assign feed_low     = feed_select[2 * (i / 4)][i % 4];
+    assign feed_high    = feed_select[2 * (i / 4) + 1][i % 4];
+    assign feed_sum     = (i < 4) ? feed_a_sum : feed_e_sum;
+    assign state_enable = scrub || (load_valid && (load_index == 3'(i))) || feed_low;
 
     sse_clock_gate u_state_gate (
       .clk         (clk),
@@ -569,18 +601,27 @@ module sse_sha384 (
     always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (init) begin
+      end else if (scrub) begin
         value <= IV[64*(7-i) +: 64];
-      end else if (load_valid) begin
-        value <= load_data;
       end else begin
-        value <= (i < 4) ? feed_a_sum : feed_e_sum;
+        value[31:0]  <= feed_low ? feed_sum[31:0] : load_data[31:0];
+        value[63:32] <= feed_high ? feed_sum[63:32] : load_data[63:32];
       end
     end
 
     assign state[i] = value;
   end
 
-  assign state_word = state[state_index];
+  // STATE READ
+  logic [7:0] read_select;
+
+  assign read_select = 8'd1 << state_index;
+
+  always_comb begin
+    state_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      state_word |= {64{read_select[i]}} & state[i];
+    end
+  end
 
 endmodule
