@@ -37,8 +37,11 @@ stitch_chain [lindex [order_chains [dict get $domains clk_reg] 1] 0] 6 clk_reg
 stitch_chain [lindex [order_chains [dict get $domains clk_key] 1] 0] 7 clk_key
 
 # ELECTRICAL REPAIR
+# Long nets are buffered every 400 um. In R06 the last failing path crossed the die on three
+# weak gates, each driving 0.10 to 0.15 pF at a slew of 1.4 to 2 ns, which setup repair
+# did not break up.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 400 -slew_margin 20
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
