@@ -69,3 +69,13 @@ start with global and detailed routing.
      -
      - 1,403,547
      - r05_hub_owner_ahead.rst
+   * - R06
+     - eb5d784
+     - placement
+     - -1.404
+     - -1.404
+     - -0.458
+     -
+     -
+     - 1,419,579
+     - r06_sha_lane_selects.rst
