@@ -79,3 +79,13 @@ start with global and detailed routing.
      -
      - 1,419,579
      - r06_sha_lane_selects.rst
+   * - R07
+     - 526e2e0
+     - placement
+     - +0.041
+     - 0
+     - -0.459
+     -
+     -
+     - 1,472,536
+     - r07_long_nets.rst
