@@ -9,24 +9,31 @@ Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/place.png)
 
-Placed layout of run R03 (commit 0838687): the receive and transmit banks in
+Placed layout of run R07 (commit 526e2e0): the receive and transmit banks in
 the west column, the context store on the north edge, the key store in the
 south-east corner, and the empty notch in the north-east.
 
-The design is **not signed off**. It is placed, but neither routed nor timed
-with a clock tree, and placed timing misses the target.
+The design is **not signed off**. It is placed with its scan chains and meets
+the 8.5 ns period at the slow corner with ideal clocks, but it has no clock
+tree, routing or GDS yet, and no whole sign-off run has been made. Figures
+below come from the runs named in the last column (records in runs/), on the
+commits given there.
 
 ## Targets and results
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| SHA-384 block on an idle engine | 84 cycles | 84 cycles | bench workload on bfb3c06 |
-| GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | bench workload on bfb3c06, R01 |
-| placed cells | about 31,000 | 80,438 (NSBOX 8, before timing work) | R02 |
-| cells in synthesis, buffers and ties aside | 93,000 (1.5 x the locked 62,000) | 66,513 | R01 on 52e7bdc |
-| placed WNS at 8.5 ns, slow corner | no worse than -0.43 ns | -11.42 ns | R02 |
-| utilization over the L-shaped core | 52% | 49.2% | R02 |
-| bench runs | all pass | 12 of 12 | signoff bench on bfb3c06 |
+| SHA-384 block on an idle engine | 84 cycles | 84 cycles | bench workload on eb5d784 |
+| GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | bench workload on eb5d784, R01 |
+| bench runs | all pass | 12 of 12 | signoff bench on eb5d784 |
+| mutants over all modules | 26 of 30 | 24 of 30 (open) | signoff mutants on eb5d784 |
+| mutants in control logic | 14 of 20 | passed | signoff mutants on eb5d784 |
+| placed WNS at 8.5 ns, slow corner, ideal clocks | no worse than -0.43 ns | +0.041 ns, no failing endpoint | R07 on 526e2e0 |
+| placed cells | about 31,000 | 89,703 (open) | R07 |
+| cells in synthesis, buffers and ties aside | at most 93,000 (1.5 x the locked 62,000) | 66,513 at NSBOX 4 | R01 on 52e7bdc |
+| utilization over the L-shaped core | 52% | 50.2% after placement | R07 |
+| die (bounding box 1.4:1, north-east notch) | sized for 52% | 2,768 x 1,977 um | R04 |
+| setup, hold, slew and every other sign-off check | SIGNOFF PASS | not run (open) | |
 
 ## What is closed and what is open
 
@@ -36,21 +43,28 @@ Closed:
   doc/.
 * Reference model with its tests, and the generated cases in tests/cases.
 * Murphi models of the secured-message protocol and the command pipeline
-  (`make model`, outside CI).
+  (`make model`, outside CI), each also run with its fix taken out to show the
+  counterexample.
 * Full RTL of every unit, with unit benches in tb/unit.
 * Top-level testbench: twelve runs pass under `signoff run --only bench`.
 * Technology set-up, constraints of both modes, and the flow through
-  placement with scan chains.
+  placement with scan chains, setup repair and the floorplan check.
+* Placed timing at the slow corner (R07).
 
 Open:
 
-* Placed timing: the RTL is being pipelined at the unit boundaries (R02).
-* Cell count: about twice the planned 31,000 (R01).
-* Clock trees, routing, GDS, the whole sign-off run, layer-RC correlation and
-  stage margins.
-* Scan shift simulation through every chain, and the four-state simulation.
+* Cell count: the design as built is about three times the planned 31,000
+  placed cells, even at the smallest S-box count (R01, R07). The locked
+  planned size of 62,000 is itself twice the requirement's figure.
+* Mutants: 24 of 30 over all modules, against 26. The six survivors are
+  listed with their reasons in signoff/pending.
+* Clock trees, routing, GDS, the whole sign-off run in both modes, the
+  layer-RC correlation and the stage margins.
+* Scan shift simulation through every chain, the four-state simulation, and
+  the TopMetal2 and clock-slew scripts.
+* Coverage in CI, which starts at RTL freeze. RTL freeze is not declared.
 
-The open items with figures are listed in signoff/pending.
+The open items with their figures are listed in signoff/pending.
 
 ## Layout of the repository
 
