@@ -78,6 +78,38 @@ $(BUILD)/place/inputs.sha256: flow/place.tcl flow/scan_chains.tcl $(COMMON) $(BU
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha256
 	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/pdn/pdn.odb) $(OPENROAD) -log $(@D)/place.log flow/place.tcl
 
+# CLOCK TREE
+.PHONY: cts global_route route
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/place/place.odb FORCE
+	$(call stamp)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/place/place.odb) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+
+# ROUTING
+# The detailed router's result depends on its thread count, so the count is fixed here.
+ROUTE_THREADS := 8
+
+global_route: $(BUILD)/global_route/global_route.odb
+
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/global_route/inputs.sha256: flow/route.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/cts/cts.odb FORCE
+	$(call stamp)
+
+$(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/inputs.sha256
+	$(STAGE_ENV) ROUTE_STEP=global INPUT_DB=$(abspath $(BUILD)/cts/cts.odb) $(OPENROAD) -log $(@D)/global_route.log flow/route.tcl
+
+$(BUILD)/route/inputs.sha256: flow/route.tcl $(COMMON) $(BUILD)/global_route/global_route.odb FORCE
+	$(call stamp)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
+	$(STAGE_ENV) ROUTE_STEP=detailed INPUT_DB=$(abspath $(BUILD)/global_route/global_route.odb) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/route.log flow/route.tcl
+
 # CI
 # OpenSTA only warns about a constraint that matches nothing, so the logs are searched for it.
 check-floorplan: $(BUILD)/place/place.odb
@@ -92,7 +124,7 @@ ci-flow: place
 	$(MAKE) check-floorplan early
 
 clean:
-	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route
 
 # MODELS
 # The Murphi models run outside CI, with rumur from the distribution.

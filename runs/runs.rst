@@ -89,3 +89,13 @@ start with global and detailed routing.
      -
      - 1,472,536
      - r07_long_nets.rst
+   * - R08
+     - placement of R04
+     - global route (failed)
+     - -4.147
+     - -262.7
+     - -0.764
+     - 871
+     -
+     -
+     - r08_first_clock_tree.rst

@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_report.tcl
+
+open_checkpoint $::env(INPUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAMS OFF THE TREE
+# The tree builder would give the macros a short tree of their own, balanced against nothing.
+# Their clock pins come off clk_core here and are tapped from the register tree below.
+set sram_terms [sram_clock_pins]
+foreach term $sram_terms {
+    if {[[$term getNet] getName] ne "clk_core"} {
+        error "[[$term getInst] getName]/A_CLK is not on clk_core"
+    }
+    $term disconnect
+}
+
+# CLOCK TREES
+# Liberty's fanout limit of 8 holds on clock nets too, so no cluster is larger. Trunks are
+# buffered every 100 um, because at 200 um the root of clk_reg drove more than 8 loads.
+# The tree gets no non-default rule, because the global router spends its congestion
+# iterations on each such net before it drops the rule.
+repair_clock_inverters
+set tree_buffers [lsearch -all -inline $clock_cells sg13g2_buf_*]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM TAPS
+# Each macro is clocked through a buffer at its pin, fed from the ungated tree buffer that lands
+# it nearest 0.35 ns ahead of the registers' mean at the slow corner. Up to 0.5 ns ahead gives
+# the read path time and eases the macros' 1.05 ns hold on data and mask.
+proc ungated {inst} {
+    global tree_buffers
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {[$net getName] eq "clk_core"} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $tree_buffers} {
+            return 0
+        }
+    }
+    return 0
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_buffers || ![ungated $inst]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 8} continue
+    if {[catch {pin_clock_arrival [$inst getName]/X clk_core slow} arrival]} continue
+    lassign [$output getAvgXY] found x y
+    lappend taps [list [$output getNet] $arrival $x $y]
+}
+if {![llength $taps]} {
+    error "no ungated clk_core tree buffer has a free load for the SRAMs"
+}
+puts "SRAM taps: [llength $taps] ungated tree buffers with a free load"
+
+# A tap more than 0.1 ns off the target is taken only when no other is left, so that distance
+# never trades the lead out of its window.
+proc choose_tap {x y target} {
+    global taps dbu
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        if {[llength [$net getITerms]] > 8} continue
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set miss [expr {abs($arrival - $target)}]
+        set cost [expr {$miss + 0.0005 * $distance + ($miss > 0.1 ? 10.0 : 0.0)}]
+        if {$cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set sram_lead 0.35
+set register_mean [mean_clock_arrival clk_core slow]
+set links {}
+foreach term $sram_terms {
+    set macro [$term getInst]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+        set buffer_y [expr {[$box yMax] + 12 * $dbu}]
+    } else {
+        set buffer_y [expr {[$box yMin] - 16 * $dbu}]
+    }
+    set suffix [string map {. _ / _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_sram_$suffix]
+    $buffer setLocation [expr {round($pin_x)}] $buffer_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $term connect $net
+    set tap [choose_tap $pin_x $buffer_y [expr {$register_mean - $sram_lead - 0.2}]]
+    [$buffer findITerm A] connect [lindex $tap 0]
+    lappend links [list $buffer $macro $tap]
+}
+global_connect
+
+# The first tap assumes 0.2 ns through the link. Two more rounds choose again with the link's
+# measured delay.
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk_core slow]
+    set next {}
+    foreach link $links {
+        lassign $link buffer macro tap
+        set link_delay [expr {[pin_clock_arrival [$macro getName]/A_CLK clk_core slow] - [lindex $tap 1]}]
+        [$buffer findITerm A] disconnect
+        lassign [[$buffer findITerm X] getAvgXY] found x y
+        set tap [choose_tap $x $y [expr {$register_mean - $sram_lead - $link_delay}]]
+        [$buffer findITerm A] connect [lindex $tap 0]
+        lappend next [list $buffer $macro $tap]
+        puts [format "SRAM tap %s: %s, link %.3f ns" [$macro getName] [[lindex $tap 0] getName] $link_delay]
+    }
+    set links $next
+}
+
+# LEGALIZATION
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean arrival only once the tree exists, so the SDC is
+# read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set file [open $stage_dir/clocks_before_repair.rpt w]
+report_clock_arrivals $file
+close $file
+puts [exec cat $stage_dir/clocks_before_repair.rpt]
+report_wns
+report_tns
+
+# TIMING REPAIR
+# Hold is repaired at both corners with 0.05 ns kept over the SDC's own uncertainty, for the
+# wires that routing adds.
+repair_timing -setup -setup_margin 0.2 -max_passes 6 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+foreach term $sram_terms {
+    foreach corner {slow fast} {
+        set lead [expr {[mean_clock_arrival clk_core $corner] - [pin_clock_arrival [[$term getInst] getName]/A_CLK clk_core $corner]}]
+        if {$lead < 0.0 || $lead > 0.5} {
+            error [format "SRAM %s is clocked %.3f ns ahead at the %s corner, outside 0 to 0.5 ns" [[$term getInst] getName] $lead $corner]
+        }
+    }
+}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr clock_nets
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 9} {
+        error "clock net [$net getName] drives more than 8 loads"
+    }
+}
+if {!$clock_nets} {
+    error "no net is marked as a clock net"
+}
+
+# CHECKPOINT
+write_db $stage_dir/cts.odb
+write_stage_report cts
+set file [open $stage_dir/clocks.rpt w]
+report_clock_arrivals $file
+close $file
+puts [exec cat $stage_dir/clocks.rpt]
+report_clock_skew -setup -digits 3 > $stage_dir/clock_skew.rpt
+report_clock_skew -hold -digits 3 >> $stage_dir/clock_skew.rpt
+report_clock_latency -digits 3 >> $stage_dir/clock_skew.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary > $stage_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary >> $stage_dir/cts_paths.rpt

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_report.tcl
+
+# DESIGN
+# Each port budget takes its reference register from the clock arrivals at the time the SDC is
+# read, so the SDC follows the placement parasitics here.
+read_libraries
+read_db $::env(INPUT_DB)
+source $flow_dir/layer_rc.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# No signal goes above Metal5: TopMetal1 carries the block's supply pins and TopMetal2 is the
+# chip's. Metal2 and Metal3 are derated most, since pin access and the macro buses crowd them.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+    # MACRO ANTENNA DIODES
+    # The SRAM abstracts carry no antenna areas, so the checker misses a long wire into or out of
+    # a macro. A diode goes beside every macro input and beside every gate that a macro drives.
+    # Nets from tie cells are left out, since repair placed their cells beside the pins.
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    proc add_diode {net x y} {
+        global block diode_master diodes
+        set diode [odb::dbInst_create $block $diode_master antenna_macro_$diodes]
+        $diode setLocation [expr {round($x)}] [expr {round($y)}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+
+    proc tie_driven {net} {
+        set driver [$net getFirstOutput]
+        return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    }
+
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tie_driven $net]} continue
+            if {[$term isInputSignal]} {
+                lassign [$term getAvgXY] found x y
+                if {$y > ([$box yMin] + [$box yMax]) / 2} {
+                    set y [expr {[$box yMax] + 12 * $dbu}]
+                } else {
+                    set y [expr {[$box yMin] - 16 * $dbu}]
+                }
+                add_diode $net $x $y
+            } elseif {[$term isOutputSignal]} {
+                foreach sink [$net getITerms] {
+                    if {[$sink isInputSignal]} {
+                        lassign [[$sink getInst] getLocation] x y
+                        add_diode $net $x $y
+                    }
+                }
+            }
+        }
+    }
+    puts "macro antenna diodes: $diodes"
+    global_connect
+    detailed_placement
+    check_placement -verbose
+
+    # GLOBAL ROUTE
+    # Congestion is allowed so that the stage always writes its report. The detailed step refuses
+    # a database whose global route overflowed.
+    global_route -congestion_iterations 30 -allow_congestion -verbose \
+        -congestion_report_file $stage_dir/congestion.rpt
+
+    # ANTENNAS
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+
+    # CHECKPOINT
+    estimate_parasitics -global_routing
+    write_db $stage_dir/global_route.odb
+    write_stage_report global_route
+    set file [open $stage_dir/clocks.rpt w]
+    report_clock_arrivals $file
+    close $file
+    puts [exec cat $stage_dir/clocks.rpt]
+    report_clock_skew -setup -digits 3 > $stage_dir/clock_skew.rpt
+    report_clock_skew -hold -digits 3 >> $stage_dir/clock_skew.rpt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary > $stage_dir/global_route_paths.rpt
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary >> $stage_dir/global_route_paths.rpt
+    report_checks -path_delay max -digits 3 >> $stage_dir/global_route_paths.rpt
+    exit
+}
+
+# OVERFLOW
+# Detailed routing of an overflowed global route runs for hours without converging.
+set congestion [file join [file dirname $::env(INPUT_DB)] congestion.rpt]
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "global route overflowed, see $congestion"
+}
+
+# FILL
+# Decap cells are left out of the fill. Placed before detailed routing, the fillers route clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $stage_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# CHECKPOINT
+# Timing of the routed database is judged after extraction, at the finish stage.
+write_db $stage_dir/route.odb
