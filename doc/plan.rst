@@ -322,8 +322,10 @@ Full scan uses eight chains, each inside one clock domain: six in
 ``clk_core``, one in ``clk_reg`` with its pins on the west edge by the register
 port, and one in ``clk_key``. Scan flops are inserted and stitched by
 location after global placement, and no chain ends on a synchronizer's first
-stage. At about 6,000 core flops a chain holds about 1,000 flops, which is
-40 us a load at 25 MHz.
+stage. The plan's 6,000 core flops would have given chains of about 1,000
+flops. The design as built has 11,832 core flops, so run R07 stitched six
+core chains of 1,972 flops, 79 us a load at 25 MHz, with 88 flops in the
+``clk_reg`` chain and 63 in the ``clk_key`` chain.
 
 Scan is gated by ``scan_mode``. The scan enable of every flop and the test
 input of every clock gate are driven by ``scan_en AND scan_mode``, and each
