@@ -89,8 +89,9 @@ First review
        registers load zero. The stores are swept after every core reset. The
        integration notes require resets around every change of
        ``scan_mode``.
-     - scan shift simulation; bench ``test=reset_core``: commands refused with
-       ``NOT_READY`` until the sweep ends
+     - bench ``test=errors``: commands after a core reset are refused with
+       ``NOT_READY`` until the sweep ends; the scan shift simulation that reads
+       the stores in ``scan_mode`` is not built yet
    * - R8
      - medium
      - ``rst_reg_n`` alone after the core had sampled ``reg_req``: the cleared
@@ -127,7 +128,8 @@ First review
        from every ``clk_reg`` flop.
      - That chain's ``scan_in`` and ``scan_out`` are on the west edge by the
        register port.
-     - floorplan check (pin sides); scan shift simulation of every chain
+     - floorplan check (pin sides and chain clocks); the scan shift simulation
+       of every chain is not built yet
 
 The budget part of the review recomputed the round loop at about 6.8 ns of
 8.5 at the slow corner, the farthest message word at about 6.6 ns, the 512x64
