@@ -144,3 +144,9 @@ picture: $(BUILD)/place/place.odb
 	TECH_DIR=$(abspath $(TECH)) INPUT_DB=$(abspath $<) OUTPUT_DEF=$(abspath $(BUILD)/picture/place.def) \
 		$(OPENROAD) flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(TECH) $(BUILD)/picture/place.def runs/place.png
+
+# FOUR-STATE CHECK
+.PHONY: four-state
+
+four-state:
+	checks/four_state.sh $(BUILD)/four_state

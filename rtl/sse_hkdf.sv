@@ -1372,7 +1372,7 @@ module sse_hkdf (
         if (cmd_start) phase_next = P_DECODE;
       end
       P_DECODE: begin
-        phase_next = ((micro_phase == P_FINISH) && scratch_used) ? P_WIPE : micro_phase;
+        phase_next = phase_t'(((micro_phase == P_FINISH) && scratch_used) ? P_WIPE : micro_phase);
       end
       P_WIPE: begin
         if ((word_count != 4'd0) && !cs_req) phase_next = P_FINISH;

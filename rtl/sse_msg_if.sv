@@ -304,8 +304,24 @@ module sse_msg_if (
     for (int k = 0; k < TX_SLOTS; k++) begin
       if (stage2_valid && write_select[k]) begin
         queue_data[k] <= arrive_data;
-        queue_keep[k] <= stage2_keep;
-        queue_last[k] <= stage2_last;
+      end
+    end
+  end
+
+  // tx_keep and tx_last show an entry even while tx_valid is low, so their
+  // entries take the reset to keep the port known.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < TX_SLOTS; k++) begin
+        queue_keep[k] <= 8'd0;
+        queue_last[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < TX_SLOTS; k++) begin
+        if (stage2_valid && write_select[k]) begin
+          queue_keep[k] <= stage2_keep;
+          queue_last[k] <= stage2_last;
+        end
       end
     end
   end
