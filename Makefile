@@ -136,6 +136,7 @@ model:
 ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/sse.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	checks/four_state.sh $(BUILD)/four_state
 	$(MAKE) ci-flow
 
 # LAYOUT PICTURE

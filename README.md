@@ -50,6 +50,8 @@ Closed:
 * Technology set-up, constraints of both modes, and the flow through
   placement with scan chains, setup repair and the floorplan check.
 * Placed timing at the slow corner (R07).
+* The four-state check: no control output is unknown after reset in Icarus
+  (`make four-state`, also in CI).
 
 Open:
 
@@ -59,9 +61,11 @@ Open:
 * Mutants: 24 of 30 over all modules, against 26. The six survivors are
   listed with their reasons in signoff/pending.
 * Clock trees, routing, GDS, the whole sign-off run in both modes, the
-  layer-RC correlation and the stage margins.
-* Scan shift simulation through every chain, the four-state simulation, and
-  the TopMetal2 and clock-slew scripts.
+  layer-RC correlation and the stage margins. The clock-tree and routing
+  stages exist and were tried once (R08): after the tree WNS was -0.756 ns
+  with hold met, and global routing overflowed in the buffer column.
+* Scan shift simulation through every chain, and the TopMetal2 and
+  clock-slew scripts.
 * Coverage in CI, which starts at RTL freeze. RTL freeze is not declared.
 
 The open items with their figures are listed in signoff/pending.
@@ -92,7 +96,8 @@ with `cryptography` and `pytest`, and rumur for `make model`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, then the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the four-state check, then the flow through placement with its checks and `signoff run --early` |
+| `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make model` | the Murphi models and their counterexamples |
 
