@@ -89,7 +89,7 @@ The open items with their figures are listed in signoff/pending.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs Yosys with read_slang,
-OpenROAD, Verilator, KLayout, the IHP SG13G2 kit (`PDK_ROOT`), Python 3.11
+OpenROAD, Verilator, Icarus Verilog 13, KLayout, the IHP SG13G2 kit (`PDK_ROOT`), Python 3.11
 with `cryptography` and `pytest`, and rumur for `make model`.
 
 ## Commands
