@@ -99,3 +99,13 @@ start with global and detailed routing.
      -
      -
      - r08_first_clock_tree.rst
+   * - R09
+     - 0b7e4a2
+     - placement
+     - -0.053
+     - -0.053
+     - -0.515
+     -
+     -
+     - 1,476,180
+     - r09_four_state_fixes.rst

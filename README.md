@@ -9,7 +9,7 @@ Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/place.png)
 
-Placed layout of run R07 (commit 526e2e0): the receive and transmit banks in
+Placed layout of run R09 (commit 0b7e4a2): the receive and transmit banks in
 the west column, the context store on the north edge, the key store in the
 south-east corner, and the empty notch in the north-east.
 
@@ -23,15 +23,16 @@ commits given there.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| SHA-384 block on an idle engine | 84 cycles | 84 cycles | bench workload on eb5d784 |
-| GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | bench workload on eb5d784, R01 |
-| bench runs | all pass | 12 of 12 | signoff bench on eb5d784 |
-| mutants over all modules | 26 of 30 | 24 of 30 (open) | signoff mutants on eb5d784 |
-| mutants in control logic | 14 of 20 | passed | signoff mutants on eb5d784 |
-| placed WNS at 8.5 ns, slow corner, ideal clocks | no worse than -0.43 ns | +0.041 ns, no failing endpoint | R07 on 526e2e0 |
-| placed cells | about 31,000 | 89,703 (open) | R07 |
+| SHA-384 block on an idle engine | 84 cycles | 84 cycles | bench workload on 0b7e4a2 |
+| GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | bench workload on 0b7e4a2, R01 |
+| bench runs | all pass | 12 of 12 | signoff bench on 0b7e4a2 |
+| mutants over all modules | 26 of 30 | 24 of 30 (open) | signoff mutants on 0b7e4a2 |
+| mutants in control logic | 14 of 20 | passed | signoff mutants on 0b7e4a2 |
+| control outputs known after reset (Icarus) | none unknown | none unknown | `make four-state` on 0b7e4a2 |
+| placed WNS at 8.5 ns, slow corner, ideal clocks | no worse than -0.43 ns | -0.053 ns, one failing endpoint | R09 on 0b7e4a2 |
+| placed cells | about 31,000 | 89,885 (open) | R09 |
 | cells in synthesis, buffers and ties aside | at most 93,000 (1.5 x the locked 62,000) | 66,513 at NSBOX 4 | R01 on 52e7bdc |
-| utilization over the L-shaped core | 52% | 50.2% after placement | R07 |
+| utilization over the L-shaped core | 52% | 50.3% after placement | R09 |
 | die (bounding box 1.4:1, north-east notch) | sized for 52% | 2,768 x 1,977 um | R04 |
 | setup, hold, slew and every other sign-off check | SIGNOFF PASS | not run (open) | |
 
@@ -49,14 +50,14 @@ Closed:
 * Top-level testbench: twelve runs pass under `signoff run --only bench`.
 * Technology set-up, constraints of both modes, and the flow through
   placement with scan chains, setup repair and the floorplan check.
-* Placed timing at the slow corner (R07).
+* Placed timing at the slow corner within 5% of the period (R07, R09).
 * The four-state check: no control output is unknown after reset in Icarus
   (`make four-state`, also in CI).
 
 Open:
 
 * Cell count: the design as built is about three times the planned 31,000
-  placed cells, even at the smallest S-box count (R01, R07). The locked
+  placed cells, even at the smallest S-box count (R01, R09). The locked
   planned size of 62,000 is itself twice the requirement's figure.
 * Mutants: 24 of 30 over all modules, against 26. The six survivors are
   listed with their reasons in signoff/pending.
