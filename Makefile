@@ -135,7 +135,7 @@ model:
 # The README names this target as the test command.
 ci:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/sse.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 	checks/four_state.sh $(BUILD)/four_state
 	$(MAKE) ci-flow
 

@@ -28,9 +28,35 @@ proc open_checkpoint {db} {
     global flow_dir dont_use
     read_libraries
     read_db $db
-    read_sdc $::env(SDC)
+    read_flow_sdc
     source $flow_dir/layer_rc.tcl
     set_dont_use $dont_use
+}
+
+# CONSTRAINTS
+# The flow reads the functional SDC with scan_mode left free, so that one set of constraints
+# times functional, capture and shift paths at the functional period: the scan enable and the
+# reset bypass get their buffer trees, and shift paths get hold repair. Sign-off times each
+# mode with its own SDC and case analysis.
+proc read_flow_sdc {} {
+    read_sdc $::env(SDC)
+    unset_case_analysis [get_ports scan_mode]
+}
+
+# ROUTING LAYERS
+# Signals route on Metal2 to Metal5 above the cells' Metal1 pins; TopMetal1 carries the supply
+# pins and TopMetal2 is the chip's. Clock nets take Metal4 and Metal5 only, the layers their
+# estimate assumes (layer_rc.tcl), so that the tree built on the estimate keeps its skew once
+# routed: in R08, with clocks free to use Metal2 and Metal3, the clk_core spread grew from 0.44 to
+# 1.27 ns at global route. Metal2 is derated most, since pin access crowds it. Metal3 keeps 65% of
+# its tracks: in R08 the buffer column's channels overflowed by one or two horizontal tracks a
+# gcell with 50%.
+proc set_routing_resources {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.35
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
 }
 
 # NOTCH

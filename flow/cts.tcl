@@ -139,7 +139,7 @@ estimate_parasitics -placement
 # Port budgets count from the registers' mean arrival only once the tree exists, so the SDC is
 # read again with the tree marked as built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -180,6 +180,19 @@ place_at [find_macro $store_master u_ctx] $ctx_x $ctx_y R0
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The buffer column's channels and the gap between its pairs carry the macro buses, the message
+# ports and the hub's read registers and write path. In R08 the placer packed them to the core's
+# density and their horizontal routing overflowed by one or two tracks a gcell, so placement
+# there is held to 40% of the area.
+set buffer_width [expr {[[[ord::get_db] findMaster $buffer_master] getWidth] / double($dbu)}]
+set column_east [expr {$column_x + $buffer_width + $halo}]
+foreach {bottom top} [list \
+        [expr {$rx1_y + $buffer_height}] $rx0_y \
+        [expr {$rx0_y + $buffer_height}] $tx1_y \
+        [expr {$tx1_y + $buffer_height}] $tx0_y] {
+    create_blockage -region [list $margin_x $bottom $column_east $top] -max_density 40
+}
+
 # A row piece narrower than the gap between two TopMetal1 straps reaches a strap of one net at
 # most, and pdngen cannot repair it once Metal5 crosses it. Such pieces are removed, which takes
 # the 18 um strip between the context store and the notch.

@@ -4,21 +4,23 @@ source $flow_dir/scan_chains.tcl
 open_checkpoint $::env(INPUT_DB)
 
 # ROUTING LAYERS
-# Signals route on Metal2 to Metal5 above the cells' Metal1 pins, and TopMetal1 carries the
-# supply pins. Metal2 and Metal3 are derated most, since pin access and the macro buses crowd them.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_resources
 
 # GLOBAL PLACEMENT
 # Timing only weights the nets here. With its resizer changes kept, the placer rebuffers every
 # failing net on its own, ahead of the repair below.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -pad_left 1 -pad_right 1
 
-# SCAN CHAINS
+# The detailed placer takes every placement blockage as a hard one, so the partial blockages of
+# the floorplan, which only steer global placement, are removed here.
 set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0.0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# SCAN CHAINS
 set domains [dict create clk_core {} clk_reg {} clk_key {}]
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue

@@ -10,19 +10,13 @@ source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROUTING LAYERS
-# No signal goes above Metal5: TopMetal1 carries the block's supply pins and TopMetal2 is the
-# chip's. Metal2 and Metal3 are derated most, since pin access and the macro buses crowd them.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_resources
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
