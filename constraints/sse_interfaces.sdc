@@ -57,6 +57,17 @@ set_port_budget clk_core $core_scan {scan_en scan_mode}
 set_port_budget clk_reg $reg_scan {scan_en scan_mode} -add_delay
 set_port_budget clk_key $key_scan {scan_en scan_mode} -add_delay
 
+# scan_en is given against each domain's clock, and each of those budgets is timed only to its own
+# domain's registers. Without this the 8.5 ns bound on crossings below would take a 16 ns shift
+# budget given against clk_key to the clk_core registers.
+foreach launch {clk_core clk_reg clk_key} {
+    foreach capture {clk_core clk_reg clk_key} {
+        if {$launch eq $capture} continue
+        # A budget against one domain's clock does not hold at another domain's registers.
+        set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+}
+
 # RESETS
 # A reset asserts asynchronously and is released through a synchronizer of its own clock, and in
 # scan mode it reaches the flops directly. Only its delay is bounded, to one core period.

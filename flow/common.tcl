@@ -36,11 +36,13 @@ proc open_checkpoint {db} {
 # CONSTRAINTS
 # The flow reads the functional SDC with scan_mode left free, so that one set of constraints
 # times functional, capture and shift paths at the functional period: the scan enable and the
-# reset bypass get their buffer trees, and shift paths get hold repair. Sign-off times each
-# mode with its own SDC and case analysis.
+# reset bypass get their buffer trees, and shift paths get hold repair. scan_mode itself is static
+# through a test, so its own paths are false here. Sign-off times each mode with its own SDC and
+# case analysis.
 proc read_flow_sdc {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports scan_mode]
+    set_false_path -from [get_ports scan_mode]
 }
 
 # ROUTING LAYERS
