@@ -110,7 +110,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route \
     -output_drc $stage_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 
