@@ -14,7 +14,10 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all tech synth floorplan pdn place ci-flow check-floorplan early clean FORCE
 
-all: place
+all: views
+
+# A stage that fails after writing its database must not leave it as done.
+.DELETE_ON_ERROR:
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes: each stamp holds a hash of
@@ -110,6 +113,109 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	$(STAGE_ENV) ROUTE_STEP=detailed INPUT_DB=$(abspath $(BUILD)/global_route/global_route.odb) \
 		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/route.log flow/route.tcl
 
+# ECO
+# The last violations are repaired on the routed database against its extracted parasitics, and
+# only the nets that the repair touched are routed again.
+.PHONY: eco
+
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/route/route.odb FORCE
+	$(call stamp)
+
+$(BUILD)/eco/route_fast.spef: $(BUILD)/eco/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/route/route.odb) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/route_fast.spef
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/route/route.odb) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/eco.log flow/eco.tcl
+
+# FINISH
+.PHONY: finish gds views
+
+finish: $(BUILD)/finish/sse_top.odb
+
+$(BUILD)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(BUILD)/eco/eco.odb FORCE
+	$(call stamp)
+
+$(BUILD)/finish/sse_top.odb: $(BUILD)/finish/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/eco/eco.odb) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+
+$(BUILD)/finish/sse_top.def $(BUILD)/finish/sse_top.v: $(BUILD)/finish/sse_top.odb ;
+
+# GDS
+# The cells' layouts and the layer map are the kit's, read in place.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_GDS := $(PDK)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(PDK)/sg13g2_sram/gds/$(sram).gds)
+
+gds: $(BUILD)/finish/sse_top.gds
+
+$(BUILD)/finish/gds_inputs.sha256: flow/gds.py $(BUILD)/finish/sse_top.def $(TECH)/manifest.txt \
+		$(KIT_GDS) $(KLAYOUT_TECH)/sg13g2.lyt $(KLAYOUT_TECH)/sg13g2.map FORCE
+	$(call stamp)
+
+$(BUILD)/finish/sse_top.gds: $(BUILD)/finish/gds_inputs.sha256
+	$(PYTHON_EXE) flow/gds.py $(TECH) $(BUILD)/finish/sse_top.def $@
+
+# HAND-OFF VIEWS
+# Each Liberty model is written in a session that holds only its own corner.
+VIEWS := $(BUILD)/views
+FINAL_DB := $(abspath $(BUILD)/finish/sse_top.odb)
+
+views: $(foreach corner,slow typ fast,$(VIEWS)/sse_top_$(corner).lib) \
+	$(foreach mode,func shift,$(VIEWS)/sse_top_$(mode).sdc) $(VIEWS)/sse_top.v $(VIEWS)/sse_top.gds
+
+$(VIEWS)/inputs.sha256: flow/views.tcl flow/views_liberty.tcl $(COMMON) $(BUILD)/finish/sse_top.odb FORCE
+	$(call stamp)
+
+$(VIEWS)/sse_top_fast.spef: $(VIEWS)/inputs.sha256
+	$(STAGE_ENV) VIEW_STEP=abstract INPUT_DB=$(FINAL_DB) $(OPENROAD) -log $(@D)/abstract.log flow/views.tcl
+
+$(VIEWS)/sse_top.lef $(VIEWS)/sse_top_slow.spef $(VIEWS)/sse_top_typ.spef: $(VIEWS)/sse_top_fast.spef ;
+
+$(VIEWS)/sse_top_%.sdc: $(VIEWS)/sse_top_fast.spef
+	$(STAGE_ENV) VIEW_STEP=constraints MODE=$* SDC=$(abspath constraints/sse_$*.sdc) INPUT_DB=$(FINAL_DB) \
+		$(OPENROAD) -log $(@D)/constraints_$*.log flow/views.tcl
+
+$(VIEWS)/sse_top_%.lib: $(VIEWS)/sse_top_fast.spef
+	$(STAGE_ENV) CORNER=$* INPUT_DB=$(FINAL_DB) $(OPENROAD) -log $(@D)/liberty_$*.log flow/views_liberty.tcl
+
+$(VIEWS)/sse_top.v: $(BUILD)/finish/sse_top.v
+	cp $< $@
+
+$(VIEWS)/sse_top.gds: $(BUILD)/finish/sse_top.gds
+	cp $< $@
+
+# SIGN-OFF
+# The sign-off command judges the finished design in both modes, then the project's own checks
+# run on it. Every check runs even when one before it fails, and the target fails at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+.PHONY: signoff own-checks
+SIGNOFF_ARGS ?=
+CHECKPOINTS := $(BUILD)/place/place.odb $(BUILD)/cts/cts.odb $(BUILD)/global_route/global_route.odb \
+	$(BUILD)/route/route.odb $(BUILD)/eco/eco.odb $(BUILD)/finish/sse_top.odb
+
+signoff: views
+	@status=0; \
+	signoff run signoff/sse.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: views
+	@status=0; \
+	checks/scan_shift.sh $(BUILD)/finish/sse_top.odb $(BUILD)/scan_shift || status=1; \
+	checks/four_state.sh $(BUILD)/four_state || status=1; \
+	openroad -no_init -no_splash -exit -python checks/floorplan.py $(BUILD)/finish/sse_top.odb || status=1; \
+	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/finish/sse_top.gds || status=1; \
+	openroad -no_init -no_splash -exit -python checks/cell_use.py $(TECH) $(CHECKPOINTS) || status=1; \
+	mkdir -p $(BUILD)/correlation; \
+	TECH_DIR=$(abspath $(TECH)) STAGE_DIR=$(abspath $(BUILD)/correlation) SDC=$(abspath $(FUNC_SDC)) \
+		INPUT_DB=$(FINAL_DB) openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(BUILD)/correlation/layer_rc.log checks/layer_rc.tcl || status=1; \
+	python3 checks/layer_rc.py $(BUILD)/correlation || status=1; \
+	python3 checks/stage_margins.py --build $(BUILD) --report $(BUILD)/signoff/sse/report.json || status=1; \
+	exit $$status
+
 # CI
 # OpenSTA only warns about a constraint that matches nothing, so the logs are searched for it.
 check-floorplan: $(BUILD)/place/place.odb
@@ -124,7 +230,8 @@ ci-flow: place
 	$(MAKE) check-floorplan early
 
 clean:
-	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route
+	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
+		$(BUILD)/eco $(BUILD)/finish $(BUILD)/views $(BUILD)/signoff
 
 # MODELS
 # The Murphi models run outside CI, with rumur from the distribution.

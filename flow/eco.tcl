@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_report.tcl
+
+# DESIGN
+read_libraries
+read_db $::env(INPUT_DB)
+source $flow_dir/layer_rc.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Repair works on the routed wires as OpenRCX extracted them, in a session of their own, since
+# extraction drops the router's patches from the database.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/route_$corner.spef
+}
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+# The SDC's port loads are timed only once the parasitics are read after them.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/route_$corner.spef
+}
+report_wns
+report_tns
+report_worst_slack -min
+
+# STATE BEFORE
+# Every instance's master and location, and every net's pins, so that only the nets that the
+# repair touched lose their wires.
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# Setup first, then hold at both corners. The margins are small, because the parasitics are
+# already extracted at each corner's scale.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
+        dict set changed_insts $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach term [$net getITerms] {
+            if {[dict exists $changed_insts [[$term getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: [dict size $changed_insts] instances changed, $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# ROUTE AND FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route \
+    -output_drc $stage_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# CHECKPOINT
+write_db $stage_dir/eco.odb
+estimate_parasitics -global_routing
+write_stage_report eco
