@@ -91,9 +91,25 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-detailed_route \
-    -output_drc $stage_dir/eco_drc.rpt -verbose 1
-check_antennas -report_file $stage_dir/antenna.rpt
+detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# The routed wires can break the antenna rule where the global route did not, on 20 nets in
+# R10. Diodes go on those nets, which are routed again, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $stage_dir/antenna.rpt]} {
+        break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+}
+if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
+    puts "antenna violations remain after three rounds, see $stage_dir/antenna.rpt"
+}
 
 # CHECKPOINT
 write_db $stage_dir/eco.odb
