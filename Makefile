@@ -143,6 +143,10 @@ $(BUILD)/finish/sse_top.odb: $(BUILD)/finish/inputs.sha256
 
 $(BUILD)/finish/sse_top.def $(BUILD)/finish/sse_top.v: $(BUILD)/finish/sse_top.odb ;
 
+# The chip grid's feed points for the drop analysis, which signoff/sse.power.toml must equal.
+$(BUILD)/finish/sse.power.toml: flow/power_sources.py $(BUILD)/finish/sse_top.odb
+	openroad -no_init -no_splash -exit -python flow/power_sources.py $(BUILD)/finish/sse_top.odb $@
+
 # GDS
 # The cells' layouts and the layer map are the kit's, read in place.
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -162,7 +166,7 @@ $(BUILD)/finish/sse_top.gds: $(BUILD)/finish/gds_inputs.sha256
 VIEWS := $(BUILD)/views
 FINAL_DB := $(abspath $(BUILD)/finish/sse_top.odb)
 
-views: $(foreach corner,slow typ fast,$(VIEWS)/sse_top_$(corner).lib) \
+views: $(BUILD)/finish/sse.power.toml $(foreach corner,slow typ fast,$(VIEWS)/sse_top_$(corner).lib) \
 	$(foreach mode,func shift,$(VIEWS)/sse_top_$(mode).sdc) $(VIEWS)/sse_top.v $(VIEWS)/sse_top.gds
 
 $(VIEWS)/inputs.sha256: flow/views.tcl flow/views_liberty.tcl $(COMMON) $(BUILD)/finish/sse_top.odb FORCE

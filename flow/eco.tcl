@@ -6,6 +6,7 @@ read_libraries
 read_db $::env(INPUT_DB)
 source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use
+set_routing_resources
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -48,10 +49,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Setup first, then hold at both corners. The margins are small, because the parasitics are
+# Slew and load first, since in R10 a detoured net left one gate driving 0.3 pF at a 4.4 ns slew.
+# Then setup, then hold at both corners. The margins are small, because the parasitics are
 # already extracted at each corner's scale.
+# The resizer estimates the nets it changes from global routes, which a routed database does not
+# keep (RSZ-0074), so they are made again first.
 remove_fillers
+global_route -congestion_iterations 30
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -1,4 +1,4 @@
-include = "signoff/sse.limits.toml"
+include = ["signoff/sse.limits.toml", "signoff/sse.power.toml"]
 design = "design.json"
 
 [files]
@@ -14,6 +14,12 @@ sdc = ["constraints/sse_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sse_shift.sdc"]
+
+# POWER SOURCES
+# The feed points are generated from the finished database, and the committed copy must equal it.
+[[rebuilt]]
+committed = "signoff/sse.power.toml"
+built = "build/finish/sse.power.toml"
 
 # MACROS
 [[macro]]
