@@ -20,12 +20,13 @@ foreach term $sram_terms {
 # Liberty's fanout limit of 8 holds on clock nets too, so no cluster is larger. Trunks are
 # buffered every 100 um, because at 200 um the root of clk_reg drove more than 8 loads.
 # The tree gets no non-default rule, because the global router spends its congestion
-# iterations on each such net before it drops the rule.
+# iterations on each such net before it drops the rule. Dummy loads are left out: in R10 the
+# builder added 809 of them, 206 on sg13g2_inv_1, which is no clock cell.
 repair_clock_inverters
 set tree_buffers [lsearch -all -inline $clock_cells sg13g2_buf_*]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

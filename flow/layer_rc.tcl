@@ -1,11 +1,14 @@
 # LAYER RC
-# Starting values from the platform's correlation on other designs, in ohm/um and pF/um. Metal1
-# carries almost no routing, so its capacitance is a token positive value.
+# Resistance in ohm/um is the platform's. Capacitance in pF/um on Metal2 to Metal5 is the fit
+# against OpenRCX on the routed design of R10, where the platform's value for Metal5 was half
+# the extracted one and the clock tree, routed on Metal4 and Metal5, came out 0.7 ns slower at
+# some registers than its estimate. Metal1 carries almost no routing, so its capacitance is a
+# token positive value.
 set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1.0e-10
-set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.319e-04
+set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.758e-04
+set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.479e-04
+set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 1.681e-04
 
 # VIAS
 set_layer_rc -via Via1 -resistance 2.0e-03
