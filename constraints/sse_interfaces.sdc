@@ -57,17 +57,6 @@ set_port_budget clk_core $core_scan {scan_en scan_mode}
 set_port_budget clk_reg $reg_scan {scan_en scan_mode} -add_delay
 set_port_budget clk_key $key_scan {scan_en scan_mode} -add_delay
 
-# scan_en is given against each domain's clock, and each of those budgets is timed only to its own
-# domain's registers. Without this the 8.5 ns bound on crossings below would take a 16 ns shift
-# budget given against clk_key to the clk_core registers.
-foreach launch {clk_core clk_reg clk_key} {
-    foreach capture {clk_core clk_reg clk_key} {
-        if {$launch eq $capture} continue
-        # A budget against one domain's clock does not hold at another domain's registers.
-        set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-    }
-}
-
 # RESETS
 # A reset asserts asynchronously and is released through a synchronizer of its own clock, and in
 # scan mode it reaches the flops directly. Only its delay is bounded, to one core period.
@@ -84,21 +73,24 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_key_n]
 set_false_path -hold -from [get_ports rst_key_n]
 
 # CLOCK DOMAIN CROSSINGS
+# Each bound starts at the launching domain's registers. A port path into another domain, such
+# as scan_en given against clk_key and reaching clk_core registers in shift, is then timed by the
+# two clocks' own relation.
 # Register bridge request level and held address and data: the core samples them through a
 # synchronizer, and the held fields must settle within one core period of the level.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Bridge acknowledge level, held read data and the interrupt level, each taken into clk_reg
 # through a synchronizer or after one.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # The two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Key FIFO write pointer in Gray code and the FIFO words it qualifies.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_key]
+set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_key]
 # The two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_key]
 # Key FIFO read pointer in Gray code and the key-side reset request.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_key] -to [get_clocks clk_core]
+set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_key] -to [get_clocks clk_core]
 # The two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_key] -to [get_clocks clk_core]

@@ -43,6 +43,17 @@ proc read_flow_sdc {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports scan_mode]
     set_false_path -from [get_ports scan_mode]
+
+    # At the functional periods the three clocks' edges come within 0.5 ns of each other, so each
+    # budget of scan_en is timed here only to its own domain's registers. Sign-off times the
+    # other paths in shift, where all three clocks run at 40 ns.
+    foreach launch {clk_core clk_reg clk_key} {
+        foreach capture {clk_core clk_reg clk_key} {
+            if {$launch ne $capture} {
+                set_false_path -setup -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+            }
+        }
+    }
 }
 
 # ROUTING LAYERS

@@ -154,10 +154,12 @@ set store_width [expr {[[[ord::get_db] findMaster $store_master] getWidth] / dou
 set store_height [expr {[[[ord::get_db] findMaster $store_master] getHeight] / double($dbu)}]
 
 # Buffer column, 90 um in from the west edge. Each channel holds a bank pair's read registers and
-# write path, with the pins of both macros facing it.
+# write path, with the pins of both macros facing it. In R11 the 79 um channels could not carry
+# their horizontal nets, and global routing detoured a 360 um net of the transmit port over
+# 2,400 um, so the channels are 32 rows high and the gap between the pairs gives up 4 rows.
 set column_x 90.0
-set channel 79.38                 ;# 21 rows
-set gap 60.48                     ;# 16 rows
+set channel 120.96                ;# 32 rows
+set gap 45.36                     ;# 12 rows
 set rx1_y $margin_y
 set rx0_y [expr {$rx1_y + $buffer_height + $channel}]
 set tx1_y [expr {$rx0_y + $buffer_height + $gap}]

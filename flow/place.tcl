@@ -6,6 +6,10 @@ open_checkpoint $::env(INPUT_DB)
 # ROUTING LAYERS
 set_routing_resources
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which the placer puts at the pin.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 # Timing only weights the nets here. With its resizer changes kept, the placer rebuffers every
 # failing net on its own, ahead of the repair below.

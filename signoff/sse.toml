@@ -72,6 +72,11 @@ reason = "FIFO write and read pointers in Gray code, one bit changing at a time"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ide.read_bin[1]"]
+reason = "top bit of the FIFO read pointer, equal in Gray code and in binary, which synthesis keeps as one flop"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ide.core_hold_req$*", "u_ide.key_realign$*", "u_ide.key_hold_ack"]
 reason = "levels of the handshake that realigns the pointers after a reset of one side"
 
