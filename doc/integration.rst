@@ -63,3 +63,34 @@ The block's supplies are ``VDD`` and ``VSS`` on its vertical TopMetal1
 straps, which the chip's TopMetal2 grid must cross. The block has no shape on
 TopMetal2. Signal pins are on Metal2 and Metal3 on the block's edges, and the
 north-east notch has none. The notch is reserved for the TRNG noise source.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the
+finished database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``sse_top.gds``
+     - the layout, with the kit's cells and SRAMs merged in
+   * - ``sse_top.lef``
+     - abstract with pins on Metal2 and Metal3 and supply pins on TopMetal1
+   * - ``sse_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, each written with only its own corner loaded and without
+       the SDC's port drivers
+   * - ``sse_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - OpenRCX at nominal RC, with capacitance scaled by 1.12 and 0.88 for the
+       slow and fast corners
+   * - ``sse_top.v``
+     - the final netlist without fill cells
+   * - ``sse_top_func.sdc``, ``sse_top_shift.sdc``
+     - the constraints of each mode as the sign-off reads them
+
+Two limits of the views are known. The abstract blocks every layer from
+Metal1 to TopMetal1 over the whole bounding box, the notch included, so the
+chip cannot yet place the noise source there from the LEF alone. The timing
+models are written in the functional mode, so the scan ports carry no arcs.

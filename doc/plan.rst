@@ -351,27 +351,33 @@ set from the synthesis and locked at RTL freeze.
 
 The flow sizes the L from the cell area at the floorplan, with 15% added for
 the tree, repair and scan, plus the macros, at 52%. The design as built holds
-about twice the planned logic, so run R04 derived a larger outline:
+about twice the planned logic, so the outline is larger than the first
+estimate.
+
+The RTL is frozen at commit 4878c92 (the RTL of 0b7e4a2, unchanged since).
+Its netlist gives the outline below, which the flow derives again from the
+same netlist on every run (R10, R11):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R04
+     - at RTL freeze
    * - cell area at the floorplan
-     - 1.413 mm2
+     - 1.347 mm2
    * - macro area
      - 0.787 mm2
    * - L-shaped core
-     - (1.413 x 1.15 + 0.787) / 0.52 = 4.64 mm2
+     - (1.347 x 1.15 + 0.787) / 0.52 = 4.49 mm2
    * - die (bounding box, 1.4:1)
-     - 2,768.16 x 1,976.94 um
-   * - notch (north-east)
-     - x from 1,845.60 um and y from 1,186.92 um
-   * - utilization after placement
-     - 49.1%
-
-This outline is not frozen yet.
+     - 2,725.44 x 1,946.70 um
+   * - core
+     - 10.08 um in from the west and east edges, 11.34 um from the south and
+       north edges
+   * - notch (north-east, no cell, wire or pin)
+     - x from 1,817.28 um to 2,725.44 um and y from 1,168.02 um to 1,946.70 um
+   * - die area of the L
+     - 4.598 mm2
 
 * The four buffer macros form a column along the west side, about 90 um in
   from the edge to leave room for pins and port flops. From the south:
