@@ -133,7 +133,7 @@ def main(path):
         if master.isBlock():
             macro_area += area
             macros[inst.getName()] = inst
-        elif master.isCore():
+        elif master.isCore() and not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += area
             cells.append((inst, box))
         if overlaps(box, keep_out):
