@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["place", "cts", "global_route", "finish"]
-FIGURE = "setup_slack_func_slow_ns"
+FIGURE = "setup_slack_func_slow_1p08V_125C_ns"
 FIELD = re.compile(r"([a-z_0-9]+)\s+(\S+)")
 
 
