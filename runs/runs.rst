@@ -3,8 +3,11 @@ Runs
 
 One row for each run that decided something. Slack figures are at the slow
 corner (1.08 V, 125 C) with the functional SDC, 5% derates and 0.25 ns setup
-uncertainty, before the clock tree (ideal clocks). Overflow and DRC counts
-start with global and detailed routing.
+uncertainty. Up to R09 they are placed figures with ideal clocks. From R10 on
+they are the sign-off run's extracted figures where a run reached it, and the
+finish stage's otherwise. Overflow is global routing's, DRC counts the
+router's violations after the last detailed route, and area is the placed
+cell area before routing.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +112,33 @@ start with global and detailed routing.
      -
      - 1,476,180
      - r09_four_state_fixes.rst
+   * - R10
+     - 4878c92 to 38b286e
+     - finish (sign-off stopped in DRC)
+     - -0.656
+     - -11.39
+     - -0.010
+     - 0
+     - 0
+     - 1,498,774
+     - r10_first_route.rst
+   * - R11
+     - 83f3a47
+     - sign-off
+     - -5.001
+     - -25.2
+     - +0.046
+     - 0
+     - 0
+     - 1,490,072
+     - r11_first_signoff.rst
+   * - R12
+     - 6f41578
+     - sign-off
+     - -0.374
+     - -8.03
+     - +0.034
+     - 0
+     - 0
+     - 1,491,909
+     - r12_wider_channels.rst
