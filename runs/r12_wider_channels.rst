@@ -60,8 +60,10 @@ Sign-off
 --------
 
 The run ended SIGNOFF FAIL only because rows of the old open list had nothing
-left under them. With the list brought to this run, every remaining failure
-is one of the four below, so the same report reads SIGNOFF OPEN.
+left under them. With the list brought to this run, a second sign-off run on
+the same database at commit 0800133 read::
+
+   SIGNOFF OPEN sse (not signed off): 26 passed; open: mutants, rtl, slack, electrical; not applicable: lock, frozen, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,9 @@ south-east corner, and the empty notch in the north-east.
 The design is **not signed off**. The RTL is frozen. `make signoff` from a
 clean export of commit 6f41578 (run R12) reached GDS and a whole sign-off
 report in both modes, with DRC, LVS, routing, antenna and IR drop clean and
-hold met. Its misses stand in signoff/pending with their figures, under which
-the report reads SIGNOFF OPEN. Two own checks were mended after the run and
+hold met. Its misses stand in signoff/pending with their figures. Run again
+on R12's database with that list at commit 0800133, the sign-off reads
+SIGNOFF OPEN: 26 checks pass, and slack, electrical, rtl and mutants are open. Two own checks were mended after the run and
 run again on its database at 89b0419. Figures below are R12's unless the last
 column says otherwise (records in runs/).
 
@@ -80,10 +81,10 @@ Open, each with its figure in signoff/pending:
 
 The sign-off command does not trace scan chains, measure TopMetal2 spacing,
 check the cells of the clock trees or correlate the flow's estimates. These
-scripts do, and `make signoff` runs them after it. Each was seen to fail on a
-damaged input.
+scripts do, and `make signoff` runs them after it. Each has been seen to
+fail, most of them on a damaged copy of their input.
 
-| script | checks | damaged input that failed it | R12 |
+| script | checks | input seen to fail it | R12 |
 | --- | --- | --- | --- |
 | checks/scan_shift.sh | a Verilator simulation of the netlist shifts through all 8 chains, with capture, `scan_out` low while `scan_mode` is low, and the key FIFO cleared on entry to test | a broken link, two swapped links, a clock gate's test enable tied low, the storage reset cut | pass |
 | checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass |
@@ -123,7 +124,7 @@ OpenROAD, Verilator, Icarus Verilog 13, KLayout with its Python module
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, then the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command (18.7 min from a fresh clone of 0800133): model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, then the flow through placement with its checks and `signoff run --early` |
 | `make` | every stage to the hand-off views in build/views |
 | `make signoff` | the views, then `signoff run signoff/sse.toml` and the own checks; hours, outside CI |
 | `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to that stage |
