@@ -80,3 +80,9 @@ max = 84
 
 [[goal]]
 figure = "bench_gcm_block_cycles"
+
+# OUTLINE
+# Bounding box of the L at RTL freeze, 2,725.44 x 1,946.70 um, sized for 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5305700
