@@ -6,7 +6,7 @@ SHELL := /bin/bash
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/sse_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/sse_shift.sdc constraints/sse_interfaces.sdc
-COMMON := flow/common.tcl flow/layer_rc.tcl $(SDC_FILES) $(BUILD)/tech/manifest.txt
+COMMON := flow/common.tcl flow/margins.tcl flow/layer_rc.tcl $(SDC_FILES) $(BUILD)/tech/manifest.txt
 
 TECH := $(BUILD)/tech
 STAGE_ENV = TECH_DIR=$(abspath $(TECH)) STAGE_DIR=$(abspath $(@D)) SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS)
@@ -47,13 +47,14 @@ $(TECH)/manifest.txt: $(TECH)/inputs.sha256
 # SYNTHESIS
 synth: $(BUILD)/synth/sse_top.v
 
-$(BUILD)/synth/inputs.sha256: flow/synth.tcl $(RTL_FILES) $(TECH)/manifest.txt FORCE
+$(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/synth_timing.tcl $(RTL_FILES) $(COMMON) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: give RTL_FILES or design.json"; exit 1; }
 	$(call stamp,$(RTL_FILES))
 
 $(BUILD)/synth/sse_top.v: $(BUILD)/synth/inputs.sha256
 	$(STAGE_ENV) RTL_FILES="$(abspath $(RTL_FILES))" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@tail -n 4 $(@D)/cells.txt
+	$(STAGE_ENV) NETLIST=$(abspath $@) $(OPENROAD) -log $(@D)/synth_timing.log flow/synth_timing.tcl
 
 # FLOORPLAN AND POWER GRID
 floorplan: $(BUILD)/floorplan/floorplan.odb

@@ -11,6 +11,8 @@ SUMMARY_COLUMNS = ["layer", "nets", "layer_rc_pf_per_um", "median_ratio", "mean_
                    "placement_median_ratio", "global_routing_median_ratio", "fit_pf_per_um"]
 NET_COLUMNS = ["net", "layer", "length_um", "layer_rc_ff", "placement_ff", "global_routing_ff",
                "extracted_ff"]
+CAPACITANCE_TOLERANCE = 0.08
+DELAY_TOLERANCE = 0.05
 PATH_COLUMNS = ["endpoint"] + [f"{source}_{figure}_ns" for figure in ("arrival", "slack")
                                for source in SOURCES + ["extracted"]]
 
@@ -157,27 +159,49 @@ def main():
     print()
     if not paths:
         fail("layer_rc_paths.csv holds no endpoint")
+    misses = []
     for source in SOURCES:
         values = []
         for where, row in paths:
             estimate = number(row[f"{source}_arrival_ns"], where, optional=True)
             extracted = number(row["extracted_arrival_ns"], where)
             if estimate is not None and estimate > 0:
-                values.append(extracted / estimate)
-        if not values:
-            if source == "placement":
-                fail("no endpoint has a placement arrival")
-            print(f"arrival extracted/{source}: not measured")
-            continue
+                values.append((estimate / extracted, row["endpoint"]))
+        if len(values) != len(paths):
+            misses.append(f"{len(paths) - len(values)} of {len(paths)} endpoints have no {source} arrival")
+            if not values:
+                continue
         values.sort()
+        ratios_only = [value for value, name in values]
         last = len(values) - 1
-        print(f"arrival extracted/{source} over {len(values)} endpoints: min {values[0]:.3f} "
-              f"p10 {values[round(0.1 * last)]:.3f} median {statistics.median(values):.3f} "
-              f"mean {statistics.mean(values):.3f} p90 {values[round(0.9 * last)]:.3f} max {values[-1]:.3f}")
+        worst_ratio, worst_name = max(values, key=lambda value: abs(value[0] - 1.0))
+        print(f"arrival {source}/extracted over {len(values)} endpoints: min {ratios_only[0]:.3f} "
+              f"p10 {ratios_only[round(0.1 * last)]:.3f} median {statistics.median(ratios_only):.3f} "
+              f"p90 {ratios_only[round(0.9 * last)]:.3f} max {ratios_only[-1]:.3f}; "
+              f"worst error {100 * (worst_ratio - 1):+.1f}% at {worst_name}")
+        if abs(worst_ratio - 1.0) > DELAY_TOLERANCE:
+            misses.append(f"{source} arrival at {worst_name} is {100 * (worst_ratio - 1):+.1f}% off the "
+                          f"extracted one (at most {100 * DELAY_TOLERANCE:.0f}%)")
+
+    # CAPACITANCE BAR
+    # The ratio is estimated over extracted capacitance, the set_layer_rc figure times the net's
+    # routed length on each layer against OpenRCX.
+    for layer in LAYERS:
+        if not ratios[layer]:
+            continue
+        median = statistics.median(1.0 / ratio for ratio in ratios[layer])
+        if abs(median - 1.0) > CAPACITANCE_TOLERANCE:
+            misses.append(f"{layer}: median estimated/extracted capacitance {median:.3f} "
+                          f"(within {100 * CAPACITANCE_TOLERANCE:.0f}%)")
 
     if empty:
-        fail(f"no qualifying net on {', '.join(empty)}")
-    print("LAYER RC DONE")
+        misses.append(f"no qualifying net on {', '.join(empty)}")
+    for miss in misses:
+        print(f"FAIL {miss}")
+    if misses:
+        print("LAYER RC FAILED")
+        sys.exit(1)
+    print("LAYER RC PASS")
 
 
 if __name__ == "__main__":

@@ -149,8 +149,12 @@ if {[grt::have_routes]} {
 }
 
 # EXTRACTION
+# Extraction is scaled to the slow corner, as the flow's estimates are, so that like is compared
+# with like.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+set scale [dict get $capacitance_scale slow]
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
 write_spef $stage_dir/extracted.spef
 read_spef $stage_dir/extracted.spef
 lappend sources extracted

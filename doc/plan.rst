@@ -349,14 +349,14 @@ estimate was about 6,000 scan flops (0.38 mm2), 25,000 other cells
 core of about 2.9 mm2 and a bounding box near 2,200 x 1,570 um. The outline is
 set from the synthesis and locked at RTL freeze.
 
-The flow sizes the L from the cell area at the floorplan, with 15% added for
-the tree, repair and scan, plus the macros, at 52%. The design as built holds
+The L was sized from the cell area at the floorplan, with 15% added for the
+tree, repair and scan, plus the macros, at 52%. The design as built holds
 about twice the planned logic, so the outline is larger than the first
 estimate.
 
-The RTL is frozen at commit 4878c92 (the RTL of 0b7e4a2, unchanged since).
-Its netlist gives the outline below, which the flow derives again from the
-same netlist on every run (R10, R11):
+The RTL was frozen at commit 4878c92 (the RTL of 0b7e4a2). Its netlist gave
+the outline below. Its area is a locked goal, so the floorplan script states
+the die and the notch as numbers and no longer derives them from the netlist:
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +399,24 @@ same netlist on every run (R10, R11):
   the notch.
 * Signals route on Metal1 to Metal5. Over a macro only Metal5 is free.
 
+No vertical layer crosses a buffer macro, so a net between a channel and the
+area north of the column must go round the column's east end, about 900 um
+further than its straight line. In R12 the placer put much of the round
+engine there, and 110 nets detoured by 700 um on average: they were the
+slew misses at sign-off and most of the ECO's work. Placement therefore
+steers by density as well as by the macros:
+
+* The channels and the gap between the pairs are held to 40% during global
+  placement, so their horizontal routes fit.
+* The area north of ``u_tx0`` and west of the column's east end is held to
+  20%, which leaves room for the register bridge and the context store's read
+  registers and moves the round engine east of the column, as planned.
+* Every SRAM read register, with a gate between pin and register, is placed at
+  its ``A_DOUT`` pin before global placement, in two staggered rows outside the
+  macro's 10 um halo, because a scan flop is wider than the pin pitch. Every
+  port register is placed 12 um in from its pin. Both are legalized with the
+  rest after global placement.
+
 Power
 -----
 
@@ -427,6 +445,59 @@ Targets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and
   about 6.6 ns.
 * Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with
   ``set_false_path -hold``.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage repairs setup to the period less its own margin, set once in
+flow/margins.tcl. A margin must cover the gap, on the final run, between the
+stage's worst slack and the extracted sign-off slack (func mode, slow corner),
+and checks/stage_margins.py fails in ``make signoff`` where it does not. A
+positive gap means that the stage was optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin (ns)
+     - where the flow uses it
+     - gap in R12 (ns)
+   * - synthesis
+     - 2.4
+     - ABC's delay target, 8.5 - 2.4 = 6.1 ns
+     - 1.440
+   * - placement
+     - 0.3
+     - ``repair_timing -setup_margin`` after global placement
+     - 0.235
+   * - clock tree
+     - 0.3
+     - ``repair_timing -setup_margin`` after the tree
+     - 0.233
+   * - global route
+     - 0.1
+     - ``repair_timing -setup_margin`` on the routed estimate
+     - -0.301
+
+The synthesis margin is what ABC keeps back from the period, because it maps
+without uncertainty, derates, flop timing or wires: 0.25 ns of uncertainty,
+0.4 ns of late derate, 0.7 ns of scan flop clock-to-output and setup, and
+1.0 ns for wires. The synthesis row is timed by OpenSTA on the mapped netlist
+with ideal clocks and no wires (flow/synth_timing.tcl), with recovery left
+out until placement builds the reset trees. R12's placement and tree repaired
+to 0.2 ns and read 0.235 ns better than sign-off, so both margins are 0.3 ns.
+R12's global route stage repaired nothing, and its estimate read 0.30 ns
+worse than sign-off after the ECO. It now repairs slew, load and setup on the
+routed estimate with 0.1 ns kept for the coupling that the estimate leaves
+out. The ECO stage repairs to 0.05 ns on the extracted parasitics.
+
+Sign-off extracts the slow corner with the maximum rules and the fast corner
+with the minimum rules of the flow's set, about 12% above and below nominal in
+capacitance. OpenRCX has only the kit's nominal rules here, so the flow scales
+its extraction by 1.12 and 0.88 for the ECO and the SPEF views, and the
+placement and routing estimates carry the same factors (flow/layer_rc.tcl),
+so that every stage repairs the slow corner against the loads that sign-off
+will see. The layer correlation compares like with like at the slow corner.
 
 Models
 ------

@@ -1,5 +1,12 @@
 source $::env(TECH_DIR)/tech.tcl
 set flow_dir [file dirname [info script]]
+source $flow_dir/margins.tcl
+
+# CAPACITANCE SCALING
+# Sign-off extracts the slow corner with maximum rules and the fast one with minimum rules, about
+# 12% above and below the nominal set that is the flow's only one. Extraction and the estimates
+# scale nominal capacitance by these factors.
+set capacitance_scale {slow 1.12 fast 0.88}
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 

@@ -22,9 +22,14 @@ foreach term $sram_terms {
 # The tree gets no non-default rule, because the global router spends its congestion
 # iterations on each such net before it drops the rule. Dummy loads are left out: in R10 the
 # builder added 809 of them, 206 on sg13g2_inv_1, which is no clock cell.
+# Buffers are sized for their loads. A leaf drives at most 8 flops within 60 um, which
+# sg13g2_buf_4 serves, and a trunk buffer 100 um of wire and up to 8 buffers, which sg13g2_buf_8
+# serves. Left to choose, the builder took sg13g2_buf_16 for 3,022 of R12's 3,051 drivers, at
+# 45 um2 each and 48.8 of the block's 97.8 mW.
 repair_clock_inverters
 set tree_buffers [lsearch -all -inline $clock_cells sg13g2_buf_*]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -154,7 +159,7 @@ report_tns
 # TIMING REPAIR
 # Hold is repaired at both corners with 0.05 ns kept over the SDC's own uncertainty, for the
 # wires that routing adds.
-repair_timing -setup -setup_margin 0.2 -max_passes 6 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(cts) -max_passes 6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # DETAILED PLACEMENT

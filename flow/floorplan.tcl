@@ -48,11 +48,20 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $scan_flops on [$scan_enable getName]"
 
-# SIZE
-# The L-shaped core is sized for 52% utilization of cells and macros, with 15% of the cell area
-# kept for the clock tree and repair. The bounding box is 1.4:1 and the north-east notch takes a
-# third of the width and 40% of the height.
+# OUTLINE
+# The outline was fixed at RTL freeze from the first synthesis: a 1.4:1 bounding box with the
+# north-east notch taking a third of the width and 40% of the height. Its area is a locked goal,
+# so it is stated here and not derived again from the netlist.
 set dbu [$block getDbUnitsPerMicron]
+set die_width 2725.44
+set die_height 1946.70
+set notch_x 1817.28
+set notch_y 1168.02
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,29 +73,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set growth 1.15
-set aspect 1.4
-set notch_width 0.3333
-set notch_height 0.40
-set site_width 0.48
-set row_height 3.78
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-
-set l_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set a [expr {$aspect * (1.0 - $notch_width * $notch_height)}]
-set b [expr {-(2.0 * $aspect * $margin_y + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $l_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
-set die_height [expr {2 * $margin_y + $rows * $row_height}]
-set sites [expr {int(ceil(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
-set die_width [expr {2 * $margin_x + $sites * $site_width}]
-set notch_x [expr {$site_width * round($die_width * (1.0 - $notch_width) / $site_width)}]
-set notch_y [expr {$margin_y + $row_height * round(($die_height * (1.0 - $notch_height) - $margin_y) / $row_height)}]
-puts [format "cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, notch from (%.2f, %.2f)" \
-    $cell_area $macro_area $die_width $die_height $notch_x $notch_y]
+set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "cells %.0f um2, macros %.0f um2, L core %.0f um2, %.1f%% filled before scan, tree and repair" \
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # OUTLINE AND ROWS
 initialize_floorplan -site CoreSite \
@@ -194,6 +183,13 @@ foreach {bottom top} [list \
         [expr {$tx1_y + $buffer_height}] $tx0_y] {
     create_blockage -region [list $margin_x $bottom $column_east $top] -max_density 40
 }
+
+# No vertical layer crosses the buffer macros, so a net between a channel and the area north of
+# the column detours round the column's east end. In R12 the placer filled that area with the
+# round engine, against the plan, and 110 nets detoured by 700 um on average. Placement there
+# is held to 20%, room for the register bridge and the context store's read registers.
+create_blockage -region [list $margin_x [expr {$tx0_y + $buffer_height + $halo}] $column_east [expr {$die_height - $margin_y}]] \
+    -max_density 20
 
 # A row piece narrower than the gap between two TopMetal1 straps reaches a strap of one net at
 # most, and pdngen cannot repair it once Metal5 crosses it. Such pieces are removed, which takes

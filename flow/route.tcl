@@ -74,6 +74,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # a database whose global route overflowed.
     global_route -congestion_iterations 30 -allow_congestion -verbose \
         -congestion_report_file $stage_dir/congestion.rpt
+    estimate_parasitics -global_routing
+    report_wns
+    report_tns
+
+    # REPAIR ON THE ROUTES
+    # No vertical layer crosses the buffer macros, so a net between a channel and the logic
+    # beyond a macro detours round the column's end, up to 1,000 um longer than its straight
+    # estimate. In R12 such nets became the slew misses of sign-off and the ECO's -1.65 ns.
+    # Slew, load and setup are repaired here on the routed estimate, each followed by an
+    # incremental route of the nets that changed.
+    repair_design -slew_margin 20 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    estimate_parasitics -global_routing
+
+    repair_timing -setup -setup_margin $setup_margin(global_route) -max_passes 6 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    check_placement -verbose
 
     # ANTENNAS
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

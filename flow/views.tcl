@@ -24,7 +24,7 @@ if {$::env(VIEW_STEP) eq "abstract"} {
 
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rcx_rules
-    foreach {corner scale} {typ 1.0 slow 1.12 fast 0.88} {
+    foreach {corner scale} [list typ 1.0 {*}$capacitance_scale] {
         set spef $stage_dir/sse_top_$corner.spef
         file delete $spef
         adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
