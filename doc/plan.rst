@@ -160,6 +160,22 @@ their place in the bank, and writes the slot after the pass. The slot's valid
 bit is cleared before its first word is written and set after its last, so a
 push never reads a mixed key.
 
+Buffer hub
+~~~~~~~~~~
+
+The hub serves the four banks through two channels, one for the receive banks
+and one for the transmit banks. Each channel's owner is picked a cycle ahead
+by round robin, and its word goes to the macro from the channel register in
+the next cycle. The message streams take their macro port directly.
+
+The hub relies on bank ownership instead of holding words back. A stream only
+uses a bank that no command and no window holds, so a channel word never meets
+a stream on its macro, and the hub has no skid register. The register file
+refuses a receive bank for the SHA lane's digest and verify data and for the
+accelerator link's results, so the receive channel carries reads, window
+accesses and the AES lane's writes only. We counted both cases over all twelve bench runs of R12's
+RTL and found none.
+
 Command control
 ~~~~~~~~~~~~~~~
 

@@ -84,6 +84,11 @@ module sse_buf_hub (
   localparam int DATA_BITS = 72;              // write data and mask
   localparam int DATA_COPIES = 3;
 
+  // The SHA lane and the accelerator link write only transmit banks, because
+  // the register file refuses a receive bank for their results. They have no
+  // write path to the receive channel.
+  localparam logic [SOURCES-1:0] RECEIVE_SOURCES = 7'b101_0111;
+
   // Only the SHA lane takes a read beat in every cycle, and six places cover
   // its fetch loop. The AES lane takes at most one beat in two cycles, and
   // the accelerator link moves a few words per operation.
@@ -136,7 +141,6 @@ module sse_buf_hub (
   logic [SOURCES-1:0]   owner [2];
   logic                 owner_valid [2];
   logic [3:0]           data_owner [2][DATA_COPIES];   // write sources and window
-  logic                 take [2];
 
   logic                 pick_sel [2];
   logic                 pick_write [2];
@@ -145,22 +149,12 @@ module sse_buf_hub (
   logic [DATA_BITS-1:0] pick_data [2];
 
   logic        channel_valid [2];
-  logic        channel_taken [2];
-  logic        channel_free [2];
   logic [2:0]  channel_source [2];
   logic        channel_sel [2];
   logic        channel_write [2];
   logic [8:0]  channel_addr [2];
   logic [63:0] channel_wdata [2];
   logic [7:0]  channel_wmask [2];
-
-  logic        skid_valid [2];
-  logic [2:0]  skid_source [2];
-  logic        skid_sel [2];
-  logic        skid_write [2];
-  logic [8:0]  skid_addr [2];
-  logic [63:0] skid_wdata [2];
-  logic [7:0]  skid_wmask [2];
 
   logic        issued_valid [2];
   logic [2:0]  issued_source [2];
@@ -425,20 +419,18 @@ module sse_buf_hub (
   // CHANNEL ARBITERS
   // Round robin by a mask of the sources after the last grant. The owner of
   // each channel is picked a cycle ahead from the requests for that cycle, so
-  // grants and the word select come from flops. The owner is taken only
-  // while the skid register is empty, which is registered state, so the
-  // message streams do not reach the arbiters.
+  // grants and the word select come from flops.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       logic [SOURCES-1:0] requests;
       logic [SOURCES-1:0] masked;
 
       for (int k = 0; k < SOURCES; k++) begin
-        requests[k] = source_next[k] && source_channel_next[k] == 1'(c);
+        requests[k] = (c == 1 || RECEIVE_SOURCES[k]) && source_next[k] && source_channel_next[k] == 1'(c);
       end
 
       mask_next[c] = priority_mask[c];
-      if (take[c]) begin
+      if (owner_valid[c]) begin
         mask_next[c] = ~((owner[c] << 1) - 1'b1);
       end
 
@@ -482,21 +474,15 @@ module sse_buf_hub (
   end
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      take[c] = owner_valid[c] && !skid_valid[c];
-    end
-
     for (int k = 0; k < SOURCES; k++) begin
-      source_gnt[k] = (owner[0][k] && take[0]) || (owner[1][k] && take[1]);
+      source_gnt[k] = owner[0][k] || owner[1][k];
     end
 
     for (int i = 0; i < 3; i++) begin
       read_gnt[i] = source_gnt[i];
       write_gnt[i] = source_gnt[i+3];
       write_pending[i] = (channel_valid[0] && channel_source[0] == 3'(i + 3))
-                      || (channel_valid[1] && channel_source[1] == 3'(i + 3))
-                      || (skid_valid[0] && skid_source[0] == 3'(i + 3))
-                      || (skid_valid[1] && skid_source[1] == 3'(i + 3));
+                      || (channel_valid[1] && channel_source[1] == 3'(i + 3));
     end
   end
 
@@ -523,17 +509,15 @@ module sse_buf_hub (
   end
 
   // CHANNEL REGISTERS
-  // The channel register drives the macro. A word that cannot leave because
-  // a message stream holds its macro stays there, and the next owned word
-  // waits in the skid register.
+  // The channel register drives the macro for one cycle. Bank ownership
+  // keeps a message stream off every bank that a channel word is aimed at,
+  // so a word never waits and the register loads in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         channel_valid[c] <= 1'b0;
         channel_source[c] <= 3'd0;
         channel_sel[c] <= 1'b0;
-        skid_valid[c] <= 1'b0;
-        skid_source[c] <= 3'd0;
         issued_valid[c] <= 1'b0;
         issued_source[c] <= 3'd0;
         issued_sel[c] <= 1'b0;
@@ -543,17 +527,11 @@ module sse_buf_hub (
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (channel_free[c]) begin
-          channel_valid[c] <= skid_valid[c] || take[c];
-          channel_source[c] <= skid_valid[c] ? skid_source[c] : pick_source[c];
-          channel_sel[c] <= skid_valid[c] ? skid_sel[c] : pick_sel[c];
-          skid_valid[c] <= 1'b0;
-        end else if (take[c]) begin
-          skid_valid[c] <= 1'b1;
-          skid_source[c] <= pick_source[c];
-        end
+        channel_valid[c] <= owner_valid[c];
+        channel_source[c] <= pick_source[c];
+        channel_sel[c] <= pick_sel[c];
 
-        issued_valid[c] <= channel_taken[c] && !channel_write[c];
+        issued_valid[c] <= channel_valid[c] && !channel_write[c];
         issued_source[c] <= channel_source[c];
         issued_sel[c] <= channel_sel[c];
         return_valid[c] <= issued_valid[c];
@@ -565,38 +543,22 @@ module sse_buf_hub (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (channel_free[c]) begin
-        channel_write[c] <= skid_valid[c] ? skid_write[c] : pick_write[c];
-        channel_addr[c] <= skid_valid[c] ? skid_addr[c] : pick_addr[c];
-        channel_wdata[c] <= skid_valid[c] ? skid_wdata[c] : pick_data[c][63:0];
-        channel_wmask[c] <= skid_valid[c] ? skid_wmask[c] : pick_data[c][71:64];
-      end
-
-      if (!skid_valid[c]) begin
-        skid_sel[c] <= pick_sel[c];
-        skid_write[c] <= pick_write[c];
-        skid_addr[c] <= pick_addr[c];
-        skid_wdata[c] <= pick_data[c][63:0];
-        skid_wmask[c] <= pick_data[c][71:64];
-      end
+      channel_write[c] <= pick_write[c];
+      channel_addr[c] <= pick_addr[c];
+      channel_wdata[c] <= pick_data[c][63:0];
+      channel_wmask[c] <= pick_data[c][71:64];
     end
   end
 
   // MACRO PORTS
-  // The message stream owns its bank for a whole frame and always wins. A
-  // channel word aimed at the same macro stays in its register until the
-  // stream leaves.
+  // The message stream owns its bank for a whole frame and takes the macro
+  // port whenever it is enabled.
   assign stream_hit[0] = rxs_en && !rxs_bank;
   assign stream_hit[1] = rxs_en && rxs_bank;
   assign stream_hit[2] = txs_en && !txs_bank;
   assign stream_hit[3] = txs_en && txs_bank;
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      channel_taken[c] = channel_valid[c] && !stream_hit[{1'(c), channel_sel[c]}];
-      channel_free[c] = !channel_valid[c] || channel_taken[c];
-    end
-
     for (int m = 0; m < 4; m++) begin
       macro_en[m] = stream_hit[m]
                  || (channel_valid[m/2] && channel_sel[m/2] == 1'(m % 2));

@@ -301,12 +301,17 @@ module sse_buf_hub_tb;
     end
   endtask
 
+  // The SHA lane and the accelerator link write only transmit banks
+  function automatic int lane_bank(int agent, int bank);
+    return (agent == 1) ? bank : (bank | 2);
+  endfunction
+
   task automatic random_write(int agent, int bank, int offset, int length, int valid_mode);
     write_bytes[agent].delete();
     for (int i = 0; i < length; i++) begin
       write_bytes[agent].push_back(8'($urandom));
     end
-    write_range(agent, bank, offset, length, valid_mode);
+    write_range(agent, lane_bank(agent, bank), offset, length, valid_mode);
   endtask
 
   // In-place transform as the AES lane does it: every byte read is
@@ -317,6 +322,7 @@ module sse_buf_hub_tb;
     int sent = 0;
     logic [7:0] original [$];
     logic [7:0] changed [$];
+    bank = lane_bank(agent, bank);
     for (int i = 0; i < length; i++) original.push_back(model[bank][offset + i]);
     @(negedge clk);
     while (rd_busy[agent] || wr_busy[agent]) @(negedge clk);
@@ -363,11 +369,11 @@ module sse_buf_hub_tb;
 
   int write_first_cycle [3];
   int write_last_cycle [3];
-  int stream_waits = 0;
+  int shared_cycles = 0;
 
   always @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (u_hub.channel_valid[c] && !u_hub.channel_taken[c]) stream_waits++;
+      if (u_hub.channel_valid[c] && (u_hub.stream_hit[2*c] || u_hub.stream_hit[2*c+1])) shared_cycles++;
     end
   end
 
@@ -462,11 +468,12 @@ module sse_buf_hub_tb;
     end
   endtask
 
-  task automatic window_traffic(int rounds);
+  task automatic window_traffic(int rounds, logic [3:0] banks = 4'hf);
     logic [63:0] value;
     for (int n = 0; n < rounds; n++) begin
       int b = $urandom % 4;
       int w = 384 + $urandom % 128;
+      while (!banks[b]) b = $urandom % 4;
       if ($urandom % 2 == 0) begin
         window_access(1'b1, b, w, {$urandom, $urandom}, 8'($urandom), value);
       end else begin
@@ -496,7 +503,7 @@ module sse_buf_hub_tb;
     int lengths [4] = '{200, 77, 8, 1000};
     for (int k = 0; k < 4; k++) begin
       int agent = k % 3;
-      int bank = (k + 1) % 4;
+      int bank = lane_bank(agent, (k + 1) % 4);
       logic [7:0] original [$];
       for (int i = 0; i < lengths[k]; i++) original.push_back(model[bank][offsets[k] + i]);
       fork
@@ -524,7 +531,8 @@ module sse_buf_hub_tb;
   endtask
 
   // Message stream ports: rxs writes rx0 while agents use rx1, txs reads tx1
-  // while agents use tx0, then both streams hit the macros that the agents use.
+  // while agents use tx0, then the other way round. A stream never shares a
+  // bank with the agents or the window, but it shares a channel with them.
   task automatic stream_writes(int bank, int words, int start_word, logic rewrite);
     for (int w = 0; w < words; w++) begin
       logic [63:0] value = rewrite ? model_word(bank, start_word + w) : {$urandom, $urandom};
@@ -570,17 +578,18 @@ module sse_buf_hub_tb;
       stream_reads(3, 200, 0);
       read_range(0, 1, 8, 1000, 1);
       random_write(1, 2, 100, 900, 1);
-      window_traffic(30);
+      window_traffic(30, 4'b0110);
     join
     fork
       stream_writes(1, 300, 100, 1'b1);
       stream_reads(2, 300, 100);
-      read_range(0, 1, 0, 3200, 0);
-      read_range(1, 2, 3, 4000, 0);
-      random_write(2, 1, 3400, 600, 0);
+      read_range(0, 0, 0, 3000, 0);
+      read_range(1, 0, 3, 3000, 0);
+      random_write(2, 3, 3400, 600, 0);
+      window_traffic(30, 4'b0001);
     join
-    if (stream_waits == 0) fail("no channel word waited for a stream");
-    $display("INFO channel words held by a stream: %0d cycles", stream_waits);
+    if (shared_cycles == 0) fail("no stream ran beside a channel word");
+    $display("INFO channel words beside a stream: %0d cycles", shared_cycles);
     compare_banks("streams");
   endtask
 
