@@ -271,6 +271,365 @@ Context store map
    * - ``0xB0`` to ``0xC7``
      - accelerator response staging
 
+Registers
+---------
+
+The synthesized netlist of R12 holds 11,983 flip-flops against the first
+estimate of 6,000: 11,832 in ``clk_core``, 88 in ``clk_reg`` and 63 in
+``clk_key``. The counts below are taken from instance names in that netlist.
+Yosys names a flop after one alias of its output, so a unit's output register
+often carries the name of the top-level net it drives (``sha_wr_data`` is the
+SHA lane's write register, ``pka_ks_rdata`` the key store's read register). We
+count such flops with the unit that drives the net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - SHA lane with the round engine (``u_hkdf``)
+     - 3,612
+   * - buffer hub (``u_hub``)
+     - 3,315
+   * - AES lane (``u_aes``)
+     - 2,471
+   * - key port (``u_ide``)
+     - 761
+   * - accelerator link (``u_pka``)
+     - 655
+   * - message interface (``u_msg_if``)
+     - 614
+   * - register file (``u_regs``)
+     - 213
+   * - register bridge (``u_reg_if``)
+     - 170
+   * - stores (``u_store``)
+     - 166
+   * - reset synchronizers
+     - 6
+
+The estimate counted the datapath state of the two engines and little else.
+Most of the difference is buffering: read and write queues for three lanes in
+the hub, a transmit queue, two whole frames in the key FIFO, and a register on
+each side of every long store and bank path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - reason
+   * - round engine
+     - message schedule, 16 x 64 (``schedule``, ``schedule_next``)
+     - 1,024
+     - the 16 words that the schedule recurrence reads
+   * - round engine
+     - working state ``a``, ``b``, ``c``, ``e``, ``f``, ``g``
+     - 384
+     - ``d`` and ``h`` are not stored, because their sums are formed a cycle ahead
+   * - round engine
+     - ``hkw`` and ``dhkw``
+     - 128
+     - ``h + K + W`` and ``d + h + K + W`` for the next round, off the round loop
+   * - round engine
+     - ``k_word``
+     - 64
+     - round constant from the ROM through a register
+   * - round engine
+     - chaining value H0 to H7 (``g_state``, with a scrub bit each)
+     - 520
+     - feed-forward after round 79, and the state saved to a context
+   * - round engine
+     - round counter, phase, one-hot selects, schedule clears
+     - 58
+     - control, with copies of the selects to split their loads
+   * - SHA lane
+     - traffic key (``key_word``, 4 x 64)
+     - 256
+     - holds the derived key while the IV is derived, because the group is written as one locked group
+   * - SHA lane
+     - bank read buffer (``bank_entry``, 3 x 64)
+     - 192
+     - three entries let ``rd_ready`` come from flops
+   * - SHA lane
+     - byte packer (``pack_data``)
+     - 128
+     - any byte offset and length into 64-bit engine words
+   * - SHA lane
+     - store return registers (``cs_return_data``, ``ks_return_data``)
+     - 128
+     - a cycle of the store read data on its way to the packer and the engine
+   * - SHA lane
+     - message and padding lengths (``context_length``, ``length_bytes``)
+     - 125
+     - the context's 64-bit length and the padding length
+   * - SHA lane
+     - group copy word (``copy_word``)
+     - 64
+     - one word between the read and the write of a key group copy
+   * - SHA lane
+     - store and bank write data (``sha_cs_wdata``, ``sha_ks_wdata``, ``sha_wr_data``)
+     - 192
+     - each port is driven from its own register
+   * - SHA lane
+     - sequencer, segments, counters, addresses
+     - 349
+     - control
+   * - AES lane
+     - key group (``cipher_key`` 256 and ``group_words`` 96)
+     - 352
+     - one register holding the 256-bit key and the 96-bit IV as read (synthesis removes the unused upper half of word 5)
+   * - AES lane
+     - sequence number
+     - 64
+     - the nonce and the write-back
+   * - AES lane
+     - round key (``g_round_key``, 2 x 128)
+     - 256
+     - the on-the-fly key schedule of the core
+   * - AES lane
+     - cipher state (named ``aes_out``)
+     - 128
+     - the core's round state, also its output
+   * - AES lane
+     - S-box inputs, 4 x 8
+     - 32
+     - one register per shared S-box
+   * - AES lane
+     - hash mask ``E(K, J0)`` (``hash_mask``)
+     - 128
+     - tag mask, formed once before the text
+   * - AES lane
+     - GHASH: hash key H, accumulator (named ``ghash_digest``), operand and digit, count
+     - 388
+     - the digit-serial multiplier
+   * - AES lane
+     - text block (``text_block``)
+     - 128
+     - a block assembled from two beats, also the received tag for the compare
+   * - AES lane
+     - keystream (``keystream``)
+     - 128
+     - a finished counter block, so the core can start the next one
+   * - AES lane
+     - slot capture (``capture``)
+     - 320
+     - the 40 bytes of an IDE key, held from the read-back until the slot write
+   * - AES lane
+     - read beat, write data (``beat``, ``aes_wr_data``, ``write_high``)
+     - 192
+     - one beat in, and the two halves of a block out
+   * - AES lane
+     - key store write data (``aes_ks_wdata``)
+     - 64
+     - the grant reaches the write data only through a clock gate
+   * - AES lane
+     - phases, lengths, counters, selects
+     - 291
+     - control, with kept copies of the phase selects
+   * - buffer hub
+     - macro read registers (``macro_rdata``, 4 x 64)
+     - 256
+     - every read is registered at the macro
+   * - buffer hub
+     - lane return registers (``read_data``, 3 x 64)
+     - 192
+     - the return from a macro read register to each lane, over up to 1.5 mm
+   * - buffer hub
+     - read queues: SHA 5, AES 2, PKA 1 entries of 64 bits
+     - 512
+     - cover the round trip from request to return, so each lane reads a word a cycle
+   * - buffer hub
+     - read output registers (``sha_rd_data``, ``aes_rd_data``, ``pka_rd_data``)
+     - 192
+     - lane outputs from flops
+   * - buffer hub
+     - read and write alignment carries (``previous_word``, ``carry``, 6 x 56)
+     - 336
+     - bytes of the previous word for an unaligned offset
+   * - buffer hub
+     - write queues with masks: SHA 4, AES 2 words
+     - 432
+     - words formed and not yet granted
+   * - buffer hub
+     - write beat registers (``beat_data``, 3 x 64)
+     - 192
+     - the incoming beat of each lane
+   * - buffer hub
+     - channel write and skid registers, with masks
+     - 288
+     - two channels, with a skid entry so the arbiter's grant is taken from flops
+   * - buffer hub
+     - write request word and mask registers (named ``source_data``)
+     - 106
+     - the registered request word of the write lanes
+   * - buffer hub
+     - window port
+     - 113
+     - firmware access to a bank
+   * - buffer hub
+     - addresses, lengths, owners, counters
+     - 696
+     - control of seven requesters and two channels
+   * - message interface
+     - transmit queue (``queue_data`` 5 x 64, with keep and last)
+     - 365
+     - covers the bank's read latency, so ``tx_data`` can move every cycle
+   * - message interface
+     - receive write word and mask (``rxs_wdata``, ``rxs_wmask``)
+     - 72
+     - the receive bank write
+   * - message interface
+     - frame lengths, addresses, stages
+     - 177
+     - control
+   * - key port
+     - FIFO storage (``storage_word`` 10 x 64, ``storage_stream``, ``storage_slot``)
+     - 664
+     - two whole frames of five words
+   * - key port
+     - key data out, pointers, synchronizers
+     - 97
+     - ``clk_key`` side and the crossings
+   * - accelerator link
+     - store skid registers, store and bank write data, response and queue
+     - 532
+     - staged and checked responses, each port from its own register
+   * - accelerator link
+     - state, request number, counters
+     - 123
+     - control
+   * - register file
+     - command fields, read data, valid and busy bits, interrupts
+     - 213
+     - the register map
+   * - register bridge
+     - held address, write data and read data, with the core's copies
+     - 153
+     - the four-phase bridge
+   * - stores
+     - key and context read registers (``pka_ks_rdata``, ``sha_cs_rdata``)
+     - 128
+     - every read is registered at the macro
+   * - stores
+     - arbiters and sweep
+     - 38
+     - control
+
+Duplicated state
+~~~~~~~~~~~~~~~~
+
+We looked for registers that only hold what can be formed cheaply from other
+state in every cycle.
+
+GHASH does not store key powers. It holds H (128 flops), the accumulator
+(128, named ``ghash_digest``), the operand with its digit (128) and a 4-bit
+count, 388 flops in all. The eight multiples ``H x^b`` are formed from H by
+shifts and XOR in ``sse_ghash``. A figure of 1,024 flops for eight stored
+powers therefore does not hold.
+
+In the AES lane, ``cipher_key`` and ``group_words`` are one register of 352
+bits, not a key and a copy. ``aes_out`` is the core's round state and
+``ghash_digest`` the GHASH accumulator, both named after their outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flops
+     - finding
+   * - ``u_aes`` key group (``cipher_key``, ``group_words``)
+     - 352
+     - needed, because the core's on-the-fly schedule consumes its round key and every block starts again from the cipher key
+   * - ``u_aes.u_core`` round key
+     - 256
+     - needed, the working key schedule
+   * - ``u_aes.hash_mask``
+     - 128
+     - not a copy: it can only be formed by another cipher block
+   * - ``u_aes.keystream``
+     - 128
+     - not a copy in time: ``aes_out`` moves on to the next counter block while the keystream waits for its text block
+   * - ``u_aes.text_block``, ``aes_out``, ``ghash_digest``
+     - 384
+     - needed, the assembled block, the round state and the accumulator
+   * - ``u_aes.capture``
+     - 320
+     - needed in the present order of work, where the slot is written from the captured bytes after the bank is zeroed
+   * - ``u_aes.write_high``
+     - 64
+     - holds the upper half of a block while the lower half is sent, because the keystream may already be reloaded
+   * - ``u_hkdf.key_word``
+     - 256
+     - needed, the only copy of the traffic key while the IV's HMAC runs
+   * - ``u_hkdf.bank_entry``
+     - 192
+     - not a copy, but a second buffer behind the hub's five-entry SHA read queue
+   * - ``u_hkdf.pack_data``
+     - 128
+     - needed, the packer
+   * - ``u_hkdf.cs_return_data``, ``ks_return_data``
+     - 128
+     - a pure copy of the store read registers, delayed one cycle and gated by the valid
+   * - ``u_hkdf.copy_word``, ``context_length``
+     - 128
+     - needed, one word of a group copy and the context's length
+   * - ``u_hkdf.u_sha.g_state``
+     - 520
+     - needed, the feed-forward state, which the working state overwrites
+   * - ``u_msg_if.queue_data``
+     - 320
+     - needed for one word a cycle against the bank's read latency
+   * - ``u_hub`` read queues and output registers
+     - 704
+     - needed, sized per lane
+   * - ``u_hub.read_data``
+     - 192
+     - a pure copy of the selected macro read register, one cycle later, kept for the wire
+   * - ``u_ide.storage_word``
+     - 640
+     - one frame is needed, and the second lets the core fill while the key side drains
+
+The removable registers, for a decision at the next RTL change. None was
+changed in R12's RTL. The slack of the affected paths was not measured one by
+one. R12's worst setup paths run from the receive keep inputs into the frame
+lengths and touch none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - saving in flops
+     - cost and risk
+   * - drop ``cs_return_data`` and ``ks_return_data`` and take the store read registers straight into the packer and the engine
+     - 128
+     - the read register of ``u_ctx`` sits on the north edge, so the wire and the packer's input select then share one period. High timing risk, and the sequencer's counts shift by a cycle.
+   * - stage the derived traffic key in the key store's spare words (``0x68`` to ``0x6F`` and ``0xD8`` to ``0xDF``) and write the group through ``copy_word``
+     - 256
+     - about 16 more store cycles per derivation, the locked group write becomes a copy, and the key-update and derivation runs of the bench must be checked. Low timing risk.
+   * - write the slot from the read-back beats as they arrive and zero the bank after
+     - 256 of the 320 in ``capture``
+     - the read stream stalls on key store grants, and the valid bit order must be kept. Medium risk to the slot tests.
+   * - one frame in the key FIFO instead of two
+     - 320 plus 8 of stream and slot
+     - a second push waits for the first frame to drain (five ``clk_key`` beats and the pointer crossing), and the pointer width and the crossing list change. Medium risk.
+   * - drop ``keystream`` and let the core hold its result until it is consumed
+     - 128
+     - the core waits a few cycles per block, which lengthens the 70-cycle GCM block. Low timing risk.
+   * - drop ``write_high`` and hold the keystream reload until both halves are sent
+     - 64
+     - one or two cycles per block. Low risk.
+   * - reduce ``bank_entry`` to two entries, or the hub's SHA read queue by one
+     - 64
+     - ``rd_ready`` of the SHA lane then comes from logic, or the lane reads slower than a word a cycle. Medium timing risk.
+   * - drop ``u_hub.read_data``
+     - 192
+     - the return wire of up to 1.5 mm (about 6.6 ns) then meets the aligner's shift in the same period. High timing risk, not advised.
+
+The first five items give about 1,100 flops, under 10% of the total, so the
+register count will stay near 11,000 whatever is decided.
+
 Clocks and resets
 -----------------
 
@@ -427,6 +786,140 @@ Targets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and
   about 6.6 ns.
 * Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with
   ``set_false_path -hold``.
+
+Timing exceptions
+-----------------
+
+R12's sign-off counts 16 exceptions in the two modes. Two are the case
+analysis of ``scan_mode``, and 14 are path exceptions in the shared interface
+constraints: a delay bound and a hold cut for each reset port and for each
+pair of clocks that data crosses. The counts are the endpoints each exception
+reaches at the slow corner, 284 in ``func`` and 40,049 in ``shift``. The
+sign-off adds them over exceptions and modes to 40,333 of 76,822 timed
+endpoints, so an endpoint under both a bound and a hold cut counts twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - endpoints func
+     - endpoints shift
+     - written reason
+   * - ``set_case_analysis 0 scan_mode``
+     - func
+     - not counted
+     - none
+     - functional mode holds ``scan_mode`` low
+   * - ``set_case_analysis 1 scan_mode``
+     - shift
+     - none
+     - not counted
+     - the tester holds ``scan_mode`` high for the whole test
+   * - ``set_max_delay 8.5`` from ``rst_core_n``
+     - both
+     - 5
+     - 7,891
+     - asynchronous assertion, release through a synchronizer, only the delay bounded
+   * - ``set_false_path -hold`` from ``rst_core_n``
+     - both
+     - 5
+     - 7,891
+     - reset assertion has no hold relation to any clock
+   * - ``set_max_delay 8.5`` from ``rst_reg_n``
+     - both
+     - 3
+     - 11
+     - as ``rst_core_n``
+   * - ``set_false_path -hold`` from ``rst_reg_n``
+     - both
+     - 3
+     - 11
+     - as ``rst_core_n``
+   * - ``set_max_delay 8.5`` from ``rst_key_n``
+     - both
+     - 3
+     - 61
+     - as ``rst_core_n``
+   * - ``set_false_path -hold`` from ``rst_key_n``
+     - both
+     - 3
+     - 61
+     - as ``rst_core_n``
+   * - ``set_max_delay 8.5`` from ``clk_reg`` registers to ``clk_core``
+     - both
+     - 46
+     - 46
+     - bridge request level and held fields, which settle within a core period of the level
+   * - ``set_false_path -hold`` from ``clk_reg`` to ``clk_core``
+     - both
+     - 46
+     - 11,901
+     - asynchronous clocks
+   * - ``set_max_delay 8.5`` from ``clk_core`` registers to ``clk_reg``
+     - both
+     - 34
+     - 34
+     - bridge acknowledge, held read data and interrupt level
+   * - ``set_false_path -hold`` from ``clk_core`` to ``clk_reg``
+     - both
+     - 34
+     - 122
+     - asynchronous clocks
+   * - ``set_max_delay 8.5`` from ``clk_core`` registers to ``clk_key``
+     - both
+     - 47
+     - 47
+     - key FIFO write pointer in Gray code and the words it qualifies
+   * - ``set_false_path -hold`` from ``clk_core`` to ``clk_key``
+     - both
+     - 47
+     - 110
+     - asynchronous clocks
+   * - ``set_max_delay 8.5`` from ``clk_key`` registers to ``clk_core``
+     - both
+     - 4
+     - 4
+     - key FIFO read pointer and the key side's reset request
+   * - ``set_false_path -hold`` from ``clk_key`` to ``clk_core``
+     - both
+     - 4
+     - 11,859
+     - asynchronous clocks
+
+None of them is a multicycle path, and none cuts a path that starts and ends
+in one clock. The rule that such a path needs a proof or a testbench assertion
+is therefore not invoked. What each relies on instead:
+
+* Case analysis. Each mode fixes ``scan_mode`` and the other mode times the
+  other value, so no flop is left untimed in both. In ``func`` the scan enable
+  of every flop is constant low and the reset synchronizers are in the path.
+* Reset bounds. In ``func`` the reset ports reach only the synchronizers'
+  flops, whose release is timed as ordinary ``clk_core``, ``clk_reg`` and
+  ``clk_key`` paths (the synchronizer's second stage shows +0.216 ns in R12).
+  In ``shift``, ``scan_mode`` bypasses the synchronizers and the ports reach
+  7,963 reset pins directly. Their recovery and removal then rest on the test
+  procedure in the integration notes, which holds every reset steady while
+  shifting. No testbench assertion checks this, and it should be added to the
+  scan simulation.
+* Crossing bounds. Every path under them starts in one clock and ends in
+  another that is asynchronous to it, and the sign-off's crossing check finds
+  each one listed as a synchronizer, a qualified bus or a reset. The bound of
+  8.5 ns is at most one period of the fastest receiving clock.
+* Hold cuts between clocks. In ``func`` they cover the same endpoints as the
+  bounds. In ``shift`` they also reach the port paths of ``scan_en`` and
+  ``scan_in`` given against the other two clocks (for example ``scan_en``
+  against ``clk_reg`` into about 11,850 ``clk_core`` endpoints). The hold check of those
+  ports against the flop's own clock is kept, because every scan port has a
+  budget against each clock it reaches.
+
+The qualified buses (the bridge's held address, data and read data, 77 bits,
+and the key FIFO's 664 storage bits) depend on their data staying constant
+until the qualifying level or pointer has passed its synchronizer. The RTL
+loads them only while their side is idle or before the pointer that
+qualifies them is published, and the bench passes, but no
+testbench assertion or proof checks this stability. It is the open item for
+the exceptions.
 
 Models
 ------
