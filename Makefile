@@ -47,7 +47,7 @@ $(TECH)/manifest.txt: $(TECH)/inputs.sha256
 # SYNTHESIS
 synth: $(BUILD)/synth/sse_top.v
 
-$(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/synth_timing.tcl $(RTL_FILES) $(COMMON) FORCE
+$(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/synth_timing.tcl flow/common.tcl flow/margins.tcl $(RTL_FILES) $(SDC_FILES) $(TECH)/manifest.txt FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: give RTL_FILES or design.json"; exit 1; }
 	$(call stamp,$(RTL_FILES))
 

@@ -102,7 +102,7 @@ proc write_stage_report {stage} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master isCore]} {
+        } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER" && ![string match sg13g2_fill_* [$master getName]]} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
         }

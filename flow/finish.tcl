@@ -49,18 +49,25 @@ write_verilog -remove_cells $physical_only $stage_dir/sse_top.v
 write_verilog -include_pwr_gnd $stage_dir/sse_top_pg.v
 
 # EXTRACTED PARASITICS
-# The rules hold one set of values, which both corners take here.
+# Each corner takes the nominal extraction at its capacitance scale, as sign-off's rules do.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/sse_top.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/sse_top.spef
+foreach {corner scale} $capacitance_scale {
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $stage_dir/sse_top_$corner.spef
+}
+foreach {corner scale} $capacitance_scale {
+    read_spef -corner $corner $stage_dir/sse_top_$corner.spef
 }
 
 # CONSTRAINTS AFTER THE TREE
+# The SDC's port loads are timed only once the parasitics are read after them.
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
+foreach {corner scale} $capacitance_scale {
+    read_spef -corner $corner $stage_dir/sse_top_$corner.spef
+}
 
 # STAGE REPORT
 write_stage_report finish

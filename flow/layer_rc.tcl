@@ -18,7 +18,7 @@ set layer_rc {
 # capacitance, and extraction here scales the nominal result the same way. The estimates follow,
 # so that every stage repairs the slow corner against the loads that sign-off will see. The
 # factors are set in common.tcl.
-foreach {corner scale} $capacitance_scale {
+foreach {corner scale} $::capacitance_scale {
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -corner $corner -layer $layer -resistance $resistance \
             -capacitance [expr {$capacitance * ($layer eq "Metal1" ? 1.0 : $scale)}]
