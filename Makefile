@@ -162,27 +162,35 @@ $(BUILD)/finish/sse_top.gds: $(BUILD)/finish/gds_inputs.sha256
 	$(PYTHON_EXE) flow/gds.py $(TECH) $(BUILD)/finish/sse_top.def $@
 
 # HAND-OFF VIEWS
-# Each Liberty model is written in a session that holds only its own corner.
+# Each Liberty model is written in a session that holds only its own corner and mode.
 VIEWS := $(BUILD)/views
 FINAL_DB := $(abspath $(BUILD)/finish/sse_top.odb)
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sse_top_$(mode)_$(corner).lib))
 
-views: $(BUILD)/finish/sse.power.toml $(foreach corner,slow typ fast,$(VIEWS)/sse_top_$(corner).lib) \
+views: $(BUILD)/finish/sse.power.toml $(VIEWS)/sse_top.lef $(VIEW_LIBS) \
 	$(foreach mode,func shift,$(VIEWS)/sse_top_$(mode).sdc) $(VIEWS)/sse_top.v $(VIEWS)/sse_top.gds
 
-$(VIEWS)/inputs.sha256: flow/views.tcl flow/views_liberty.tcl $(COMMON) $(BUILD)/finish/sse_top.odb FORCE
+$(VIEWS)/inputs.sha256: flow/views.tcl flow/views_liberty.tcl flow/lef_outline.py $(COMMON) $(BUILD)/finish/sse_top.odb FORCE
 	$(call stamp)
 
-$(VIEWS)/sse_top_fast.spef: $(VIEWS)/inputs.sha256
+$(VIEWS)/sse_top.lef: $(VIEWS)/inputs.sha256
 	$(STAGE_ENV) VIEW_STEP=abstract INPUT_DB=$(FINAL_DB) $(OPENROAD) -log $(@D)/abstract.log flow/views.tcl
 
-$(VIEWS)/sse_top.lef $(VIEWS)/sse_top_slow.spef $(VIEWS)/sse_top_typ.spef: $(VIEWS)/sse_top_fast.spef ;
+$(VIEWS)/sse_top_fast.spef: $(VIEWS)/inputs.sha256
+	$(STAGE_ENV) VIEW_STEP=parasitics INPUT_DB=$(FINAL_DB) $(OPENROAD) -log $(@D)/parasitics.log flow/views.tcl
+
+$(VIEWS)/sse_top_slow.spef $(VIEWS)/sse_top_typ.spef: $(VIEWS)/sse_top_fast.spef ;
 
 $(VIEWS)/sse_top_%.sdc: $(VIEWS)/sse_top_fast.spef
 	$(STAGE_ENV) VIEW_STEP=constraints MODE=$* SDC=$(abspath constraints/sse_$*.sdc) INPUT_DB=$(FINAL_DB) \
 		$(OPENROAD) -log $(@D)/constraints_$*.log flow/views.tcl
 
-$(VIEWS)/sse_top_%.lib: $(VIEWS)/sse_top_fast.spef
-	$(STAGE_ENV) CORNER=$* INPUT_DB=$(FINAL_DB) $(OPENROAD) -log $(@D)/liberty_$*.log flow/views_liberty.tcl
+# The stem is MODE_CORNER.
+$(VIEW_LIBS): $(VIEWS)/sse_top_%.lib: $(VIEWS)/sse_top_fast.spef
+	$(STAGE_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SDC=$(abspath constraints/sse_$(word 1,$(subst _, ,$*)).sdc) INPUT_DB=$(FINAL_DB) \
+		$(OPENROAD) -log $(@D)/liberty_$*.log flow/views_liberty.tcl
 
 $(VIEWS)/sse_top.v: $(BUILD)/finish/sse_top.v
 	cp $< $@
@@ -211,6 +219,10 @@ own-checks: views
 	checks/four_state.sh $(BUILD)/four_state || status=1; \
 	openroad -no_init -no_splash -exit -python checks/floorplan.py $(BUILD)/finish/sse_top.odb || status=1; \
 	$(PYTHON_EXE) checks/topmetal2.py $(BUILD)/finish/sse_top.gds || status=1; \
+	openroad -no_init -no_splash -exit -python checks/lef_notch.py $(BUILD)/finish/sse_top.odb $(VIEWS)/sse_top.lef || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+		python3 checks/liberty_arcs.py $(VIEWS)/sse_top_shift_$$corner.lib 'scan_in[*]' 'scan_out[*]' scan_en || status=1; \
+	done; \
 	openroad -no_init -no_splash -exit -python checks/cell_use.py $(TECH) $(CHECKPOINTS) || status=1; \
 	mkdir -p $(BUILD)/correlation; \
 	TECH_DIR=$(abspath $(TECH)) STAGE_DIR=$(abspath $(BUILD)/correlation) SDC=$(abspath $(FUNC_SDC)) \

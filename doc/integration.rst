@@ -1,9 +1,118 @@
 Integration notes
 =================
 
-``sse_top`` is delivered as a hardened block with its GDS, LEF abstract,
-Liberty views at the slow, typical and fast corners, the final netlist and the
-constraints of both modes. These notes give what the chip must do around it.
+``sse_top`` is a hardened block on IHP SG13G2 with an L-shaped outline. Its
+bounding box is 2,725.44 x 1,946.70 um with the origin at the lower left, and
+a north-east notch from (1,817.28, 1,168.02) to the top-right corner is left
+to the chip for its TRNG noise source. The block uses Metal1 to TopMetal1 and
+has no shape on TopMetal2, which is the chip's. These notes give what the chip
+must provide around it. Figures marked R12 were measured on run R12's finished
+database.
+
+Outline and notch
+-----------------
+
+The abstract keeps ``SIZE`` as the bounding box and gives the L on the
+``OVERLAP`` layer, so that the chip's placer can use the notch. Metal1 to
+TopMetal1 are obstructed over the L only, and the notch is free on every layer.
+No pin and no supply strap lies on the notch edges. Inside the block, cells
+are kept 10.08 um west and 11.34 um south of the notch, and routing stops at
+its edge, so the chip keeps only its own design-rule spacing to the notch
+edges.
+
+Pins
+----
+
+Every signal pin is a 0.2 um wide rectangle, 0.8 um deep, placed on the die edge
+on its layer's track grid (Metal2 at 0.48 um, Metal3 at 0.42 um). Positions are
+pin centres along the edge, taken from the abstract. The north edge carries no
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - position (um)
+     - pitch (um)
+   * - west
+     - Metal3
+     - ``rx_*``
+     - 75
+     - y 183.96 to 342.72
+     - 2.10 to 2.52
+   * - west
+     - Metal3
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - y 526.26, 548.94
+     -
+   * - west
+     - Metal3
+     - ``tx_*``
+     - 75
+     - y 732.90 to 891.66
+     - 2.10 to 2.52
+   * - west
+     - Metal3
+     - ``clk_reg``, ``rst_reg_n``, ``scan_in[6]``, ``scan_out[6]``, ``reg_*``
+     - 84
+     - y 1,108.80 to 1,910.58
+     - 9.66
+   * - south
+     - Metal2
+     - ``scan_mode``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 14
+     - x 1,553.28 to 1,627.68
+     - 5.28 to 5.76
+   * - south
+     - Metal2
+     - ``clk_key``, ``rst_key_n``, ``scan_in[7]``, ``scan_out[7]``, ``key_*``
+     - 51
+     - x 1,653.12 to 1,908.00
+     - 4.80 to 5.28
+   * - east
+     - Metal3
+     - ``pka_req_*``
+     - 67
+     - y 153.72 to 639.66
+     - 7.14 to 7.56
+   * - east
+     - Metal3
+     - ``pka_rsp_*``
+     - 67
+     - y 647.22 to 1,133.16
+     - 7.14 to 7.56
+
+Within a group the pins are in port order, bit 0 first, from south to north or
+from west to east.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's vertical TopMetal1 straps, 36 of
+each net, 3.2 um wide. Each net repeats every 75.6 um, ``VSS`` first at
+x = 23.48 um and ``VDD`` 37.8 um after it. West of the notch the straps run
+from y = 11.12 to 1,935.58 um. Below the notch they stop at 1,166.38 um.
+
+The chip's TopMetal2 grid must cross them with horizontal straps of 2.2 um at a
+pitch of 75.6 um per net. Our drop analysis assumes ``VDD`` straps with their
+lower edge at y = 13.6 + 75.6k um in block coordinates and ``VSS`` straps
+37.8 um above them, each connected by a via stack at every crossing with a
+TopMetal1 strap of its own net. That gives 816 ``VDD`` and 780 ``VSS`` feed
+points, which the analysis holds at the ideal supply. The block must therefore
+be placed on the chip's grid phase in y. A chip grid of another pitch, phase or
+width moves the feed points, and the analysis must then be run again with the
+chip's own points.
+
+The block's limit is a static drop of 3% of 1.2 V (36 mV) per rail from the
+feed points. R12 measured 0.13% (1.56 mV) on ``VDD`` and 0.11% (1.33 mV) on
+``VSS`` at 97.8 mW, so 2.87% (34.4 mV) and 2.89% (34.7 mV) of the 3% are left
+for the chip's grid and package up to the feed points. These are estimates,
+because the analysis is static, takes its power at the typical corner from a
+zero-delay activity run, and sees the SRAMs only through their abstracts.
 
 Clocks
 ------
@@ -12,85 +121,182 @@ Clocks
    :header-rows: 1
 
    * - port
-     - period
-     - relation
+     - function
+     - shift
+     - domain
    * - ``clk_core``
      - 8.5 ns (117.6 MHz)
-     - asynchronous to the others
+     - 40 ns
+     - message streams, accelerator link, scan chains 0 to 5
    * - ``clk_reg``
      - 20 ns (50 MHz)
-     - asynchronous to the others
+     - 40 ns
+     - register port, scan chain 6
    * - ``clk_key``
      - 16 ns (62.5 MHz)
-     - asynchronous to the others
+     - 40 ns
+     - IDE key port, scan chain 7
 
-In scan shift every clock runs at 40 ns. Interface budgets count from the
-mean clock arrival at the block's port registers, which is given with the
-Liberty views.
+In function the three clocks are asynchronous to each other, and every
+crossing inside the block goes through a synchronizer. In shift they are timed
+as one clock at 40 ns with aligned edges, because ``scan_en`` and the capture
+paths reach all three domains. The tester must therefore drive them from one
+source, and the chip's skew between the three ports adds to those paths.
+
+Each interface is budgeted against its own clock. A budget is the delay outside
+the block, counted from the mean clock arrival at the block's port registers,
+which the Liberty models include. The minimum external delay is 0 ns on every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block (ns)
+   * - ``rx_*``, ``tx_*``
+     - ``clk_core``
+     - 3.4
+   * - ``pka_*``
+     - ``clk_core``
+     - 3.8
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10.0
+   * - ``key_*``
+     - ``clk_key``
+     - 8.0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - each chain's clock
+     - 40% of the period (16 ns in shift)
 
 Resets
 ------
 
 Each reset is active low, asynchronous on assertion, and released inside the
-block by a synchronizer. Hold each one low for at least 100 ns with all three
-clocks running. A reset of one domain alone is safe at any time, and its
-effect on the other interfaces is given in the interface page. The first
-commands after a core reset are refused with ``NOT_READY`` for 256 core cycles
-while the stores are cleared. Poll ``STATUS[0]`` before issuing.
+block through a synchronizer of its own clock. The resets can be asserted and
+released in any order and at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - minimum low time
+     - note
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 100 ns, every clock running
+     - commands are refused with ``NOT_READY`` for 256 core cycles while the
+       stores are cleared. Poll ``STATUS[0]`` before issuing.
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 100 ns, every clock running
+     - core state is kept
+   * - ``rst_key_n``
+     - ``clk_key``
+     - 100 ns, every clock running
+     - key frames in flight and queued are dropped
+
+The 100 ns are five periods of the slowest clock (``clk_reg``). Each interface
+is ready again within four cycles of its own clock after its reset rises. The
+effect of each reset on the other interfaces is given in *Interface of
+sse_top*, section Resets.
 
 Test
 ----
 
-Scan must enter and leave only through a reset of the whole block, because
-the stores and the key registers are cleared by the resets:
+Scan must be entered and left only through a reset of the whole block, because
+the resets clear the stores and every register that holds a key:
 
 #. Hold ``rst_core_n``, ``rst_reg_n`` and ``rst_key_n`` low for at least
    100 ns with the clocks running.
 #. Raise ``scan_mode`` while the resets are low, then release them.
-#. Shift and capture. ``scan_en`` has no effect while ``scan_mode`` is low,
-   and ``scan_out`` is then held low.
+#. Shift with ``scan_en`` high and capture with it low. While ``scan_mode`` is
+   low, ``scan_en`` has no effect and every ``scan_out`` is held low.
 #. To leave test, hold the three resets low again for 100 ns, lower
    ``scan_mode``, and release them.
 
-Chains 0 to 5 are clocked by ``clk_core``, chain 6 by ``clk_reg`` and chain 7
-by ``clk_key``. Chain 6's pins are on the west edge by the register port, the
-others on the south edge.
+``scan_mode`` is static through a test. It bypasses the reset synchronizers and
+holds the key and context stores disabled.
 
-Power and layers
-----------------
+.. list-table::
+   :header-rows: 1
 
-The block's supplies are ``VDD`` and ``VSS`` on its vertical TopMetal1
-straps, which the chip's TopMetal2 grid must cross. The block has no shape on
-TopMetal2. Signal pins are on Metal2 and Metal3 on the block's edges, and the
-north-east notch has none. The notch is reserved for the TRNG noise source.
+   * - chain
+     - clock
+     - flops (R12)
+     - pins
+   * - 0 to 5
+     - ``clk_core``
+     - 1,972 each
+     - south edge
+   * - 6
+     - ``clk_reg``
+     - 88
+     - west edge, by the register port
+   * - 7
+     - ``clk_key``
+     - 63
+     - south edge, by the key port
+
+All 11,983 scan flops of R12 are on a chain, and no chain inverts. A load of
+the longest chains takes 1,972 shifts, 78.9 us at 40 ns.
+
+SRAM test
+~~~~~~~~~
+
+The six SRAM macros are not on the scan chains, and their BIST ports do not
+reach the block's pins. Inside the block every ``A_BIST_*`` input (``CLK``,
+``EN``, ``MEN``, ``WEN``, ``REN``, ``ADDR``, ``DIN``, ``BM``) is tied low and
+``A_DLY`` is tied high. The receive banks can be filled from the receive
+stream and read through the receive window, and the transmit banks written
+and read through the transmit window, so firmware can test the four buffer
+macros. The key and context stores have no register window.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the
-finished database.
+``make views`` writes the hand-off views from the finished database.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - checked with
    * - ``sse_top.gds``
-     - the layout, with the kit's cells and SRAMs merged in
+     - layout with the kit's cells and SRAMs merged in
+     - sign-off DRC and LVS (R12 pass, the SRAMs as black boxes), our
+       TopMetal2 check (R12 no shape)
    * - ``sse_top.lef``
-     - abstract with pins on Metal2 and Metal3 and supply pins on TopMetal1
-   * - ``sse_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models, each written with only its own corner loaded and without
-       the SDC's port drivers
-   * - ``sse_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - OpenRCX at nominal RC, with capacitance scaled by 1.12 and 0.88 for the
-       slow and fast corners
+     - abstract: signal pins, supply straps as pins, obstructions and
+       ``OVERLAP`` outline over the L
+     - our LEF notch check (no obstruction or pin on the notch, outline equal
+       to the L), read back by OpenROAD with the kit's technology LEF
+   * - ``sse_top_func_<corner>.lib``, ``sse_top_shift_<corner>.lib``
+     - timing models of each mode at ``slow``, ``typ`` and ``fast``, each
+       written with only its corner and mode loaded and without the SDC's
+       port drivers
+     - our Liberty arc check for ``scan_in``, ``scan_out`` and ``scan_en``
+       arcs in the shift models. The models are not compared with the
+       block's own timing.
+   * - ``sse_top_<corner>.spef``
+     - OpenRCX at nominal RC, capacitance scaled by 1.12 and 0.88 for slow and
+       fast
+     - each file's total capacitance against the typical one when written
    * - ``sse_top.v``
-     - the final netlist without fill cells
+     - final netlist without fill cells
+     - sign-off equivalence with the synthesized netlist (at ``scan_en`` = 0)
+       and gate-level simulation of the bench
    * - ``sse_top_func.sdc``, ``sse_top_shift.sdc``
-     - the constraints of each mode as the sign-off reads them
+     - the constraints of each mode as sign-off reads them
+     - sign-off constraint checks
 
-Two limits of the views are known. The abstract blocks every layer from
-Metal1 to TopMetal1 over the whole bounding box, the notch included, so the
-chip cannot yet place the noise source there from the LEF alone. The timing
-models are written in the functional mode, so the scan ports carry no arcs.
+The timing models hide the block's internal paths. R12 misses setup by
+0.374 ns at the slow corner on 31 internal endpoints, which the models do not
+show. In the functional models ``scan_mode`` is held low, so ``scan_out`` and
+``scan_en`` have no arcs. In the shift models it is held high and has no arc
+either, so the chip must set it as a constant in each mode. The SRAMs' fast
+model is characterized at -55 C and the cells' at -40 C, and the fast views
+combine the two.

@@ -7,8 +7,21 @@ if {$::env(VIEW_STEP) eq "abstract"} {
 
     # ABSTRACT
     # The block's pins lie on Metal2 and Metal3 at the die edge and its supply pins on TopMetal1.
-    # Every layer that carries wiring is blocked whole, so the top routes nothing over the block.
-    write_abstract_lef -bloat_occupied_layers $stage_dir/sse_top.lef
+    # Every layer that carries wiring is blocked, so the top routes nothing over the block.
+    # write_abstract_lef blocks the whole bounding box, so the notch is cut out of each layer's
+    # obstruction afterwards and the L is given on the OVERLAP layer, which leaves the notch free
+    # for the chip's cells and wiring.
+    lassign [notch_box] keep_x keep_y notch_x notch_y
+    write_abstract_lef -bloat_occupied_layers $stage_dir/sse_top_box.lef
+    exec python3 $flow_dir/lef_outline.py $stage_dir/sse_top_box.lef $notch_x $notch_y $stage_dir/sse_top.lef
+    file delete $stage_dir/sse_top_box.lef
+    exit
+}
+
+if {$::env(VIEW_STEP) eq "parasitics"} {
+
+    # DESIGN
+    read_db $::env(INPUT_DB)
 
     # PARASITICS
     # The kit's nominal rules are the only OpenRCX set, and its minimum and maximum sets differ
