@@ -18,7 +18,35 @@ read_slang --top sse_top {*}$::env(RTL_FILES)
 hierarchy -check -top sse_top
 
 # GENERIC SYNTHESIS
-synth -top sse_top -flatten -run begin:fine
+# The coarse steps of synth are written out so that memory widening can be left out. Widening
+# folds the words of a small register array into word 0 (channel_wdata[1] becomes the upper half
+# of channel_wdata[0]), and the comparison with the RTL then cannot pair those flops by name.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
+opt_clean
+
 opt -fast -full
 memory_map
 opt -full
