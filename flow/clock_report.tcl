@@ -51,3 +51,48 @@ proc report_clock_arrivals {file} {
         puts $file $line
     }
 }
+
+# TREE DRIVERS
+# Walks each clock from its port through buffers, inverters and clock gates, and counts the
+# drivers by cell, their area and the deepest chain of them to a register.
+proc report_clock_drivers {file} {
+    global clock_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach clock {clk_core clk_reg clk_key} {
+        set counts [dict create]
+        set area 0.0
+        set depth 0
+        set level 0
+        set nets [list [[$block findBTerm $clock] getNet]]
+        set seen [dict create]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach term [$net getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set inst [$term getInst]
+                    set master [$inst getMaster]
+                    if {[$master getName] ni $clock_cells || [dict exists $seen [$inst getName]]} continue
+                    dict set seen [$inst getName] 1
+                    dict incr counts [$master getName]
+                    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            if {[llength $next]} {
+                incr level
+            }
+            set nets $next
+        }
+        set line [format "%-8s drivers %5d  levels %2d  area %8.0f um2 " $clock [dict size $seen] $level $area]
+        foreach name [lsort [dict keys $counts]] {
+            append line " $name [dict get $counts $name]"
+        }
+        puts $file $line
+    }
+}

@@ -195,6 +195,7 @@ write_db $stage_dir/cts.odb
 write_stage_report cts
 set file [open $stage_dir/clocks.rpt w]
 report_clock_arrivals $file
+report_clock_drivers $file
 close $file
 puts [exec cat $stage_dir/clocks.rpt]
 report_clock_skew -setup -digits 3 > $stage_dir/clock_skew.rpt

@@ -76,9 +76,10 @@ close $file
 # script for -D gave 13.5 ns at the slow corner and this one 4.4 ns, for about a fifth more area.
 # Yosys passes -D only where the script says {D}, so map and upsize name it. dnsize is left
 # without a target, because with one it lengthens paths up to the target to save area.
-# The target is what is left of 8.5 ns after 0.25 ns of uncertainty, the 5% late derate
-# (0.4 ns), a scan flop's clock-to-output and setup (0.7 ns) and 1 ns for wires.
-set abc_target 6100
+# The target is the period less the synthesis margin: 0.25 ns of uncertainty, the 5% late
+# derate (0.4 ns), a scan flop's clock-to-output and setup (0.7 ns) and 1 ns for wires.
+source [file join [file dirname [info script]] margins.tcl]
+set abc_target [expr {round((8.5 - $setup_margin(synthesis)) * 1000)}]
 set abc_script "+strash;dch;map {D} -B 0.9;topo;stime -c;buffer -c;upsize -c {D};dnsize -c"
 abc -D $abc_target -script $abc_script -liberty $slow_lib -constr $abc_constraints {*}$dont_use_args
 opt_clean -purge
