@@ -34,6 +34,7 @@ module sse_tb;
   localparam logic [7:0] OP_HASH_UPDATE = 8'h02;
   localparam logic [7:0] OP_HASH_FINAL = 8'h03;
   localparam logic [7:0] OP_DERIVE_HS = 8'h10;
+  localparam logic [7:0] OP_KEY_UPDATE = 8'h12;
   localparam logic [7:0] OP_DECRYPT = 8'h21;
   localparam logic [7:0] OP_PKA_ECDHE = 8'h30;
   localparam logic [7:0] OP_PKA_SIGN = 8'h31;
@@ -49,6 +50,8 @@ module sse_tb;
   localparam real RESET_NS = 100.0;
   localparam int SWEEP_CYCLES = 256;
   localparam int KEY_FRAME_BEATS = 10;
+  localparam int KEY_UPDATE_FIRST = 8;
+  localparam int KEY_UPDATE_LAST = 15;
 
   // SESSION DATA
   bytes_t peer_key;
@@ -247,6 +250,24 @@ module sse_tb;
   always @(posedge clk_key)
     if (checks_on && !rst_key_n && key_valid)
       error("key_valid high during key reset");
+
+  // READ DATA MOVES ONLY WITH THE ACKNOWLEDGE
+  // reg_rdata must keep the last acknowledged read while reg_ack is low, also when a reset cuts an access.
+  // A reset can end an acknowledge within half a cycle, so its rising edge is caught on its own.
+  logic [31:0] rdata_seen = '0;
+  bit          rdata_loaded = 1'b0;
+  bit          ack_rose = 1'b0;
+
+  always @(posedge reg_ack)
+    ack_rose = 1'b1;
+
+  always @(negedge clk_reg) begin
+    if (checks_on && rdata_loaded && reg_rdata != rdata_seen && !ack_rose)
+      error($sformatf("reg_rdata moved from %08x to %08x without a rising reg_ack", rdata_seen, reg_rdata));
+    rdata_seen = reg_rdata;
+    rdata_loaded = rdata_loaded || ack_rose;
+    ack_rose = 1'b0;
+  end
 
   always @(posedge clk_core)
     if (checks_on && scan_out != 8'h00)
@@ -1582,6 +1603,32 @@ module sse_tb;
              last - first + 1, whole, cut, finished);
   endtask
 
+  // KEY UPDATE CUT BY A CORE RESET
+  // The reset falls at each clk_core cycle of a window after the command write, which covers the copy of the
+  // current key into the previous one. The first command after the sweep is another key update, so nothing
+  // of the cut one may survive into it.
+  task automatic sweep_key_update(int first, int last, string what);
+    logic [31:0] command;
+
+    command = command_word(OP_KEY_UPDATE, 1'b0, 1'b0, 2'd0, 4'd0);
+    for (int position = first; position <= last; position++) begin
+      phase = $sformatf("%s, reset at core cycle %0d", what, position);
+      fork
+        write_register(ADDR_CMD, command);
+        begin
+          wait (reg_req && reg_addr == ADDR_CMD);
+          repeat (position) @(posedge clk_core);
+          #(within_cycle(core_period));
+          hold_resets(1'b1, 1'b0, 1'b0);
+        end
+      join
+      wait_engine_ready(phase);
+      run_command(command, ADDR_SHA_RESULT, {phase, ", first key update after the reset"});
+    end
+    slot_loaded = 1'b0;
+    $display("%s: %0d resets", what, last - first + 1);
+  endtask
+
   // DIRECTED RUNS
   task automatic test_reset_core();
     bytes_t pattern;
@@ -1595,6 +1642,7 @@ module sse_tb;
     write_register(ADDR_VERSION, 32'h5A);
     sweep_register_access(1'b1, "core reset, register access");
     wait_engine_ready(phase);
+    sweep_key_update(KEY_UPDATE_FIRST, KEY_UPDATE_LAST, "core reset, key update");
 
     // stale accelerator response, offered in the first cycle after the reset
     phase = "core reset, stale accelerator response";
