@@ -14,6 +14,11 @@ Conventions
 
 * Every interface is valid/ready. A beat moves on a rising edge of its clock
   where both are high. A source keeps valid and its data stable until ready.
+  The register port is the exception, a four-phase handshake: ``reg_req``
+  rises with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, ``reg_ack``
+  rises when the access is done, and each falls after the other. ``reg_rdata``
+  changes only on the edge where ``reg_ack`` rises and holds the last read's
+  data otherwise, through a reset too.
 * Byte order is little-endian on every bus and in every buffer word. Byte ``i``
   of a 64-bit beat or word is bits ``[8i+7:8i]``, and beat ``k`` of a frame
   carries bytes ``8k`` to ``8k+7``. A 32-bit key-port beat carries bytes ``4k``
