@@ -14,6 +14,10 @@ Conventions
 
 * Every interface is valid/ready. A beat moves on a rising edge of its clock
   where both are high. A source keeps valid and its data stable until ready.
+* Every input lands in a flip-flop and every output is driven by one. A ready
+  input acts only on the enables of its port register and on the flip-flops
+  that record a beat taken, so the engine learns of a transfer a cycle after
+  it.
 * Byte order is little-endian on every bus and in every buffer word. Byte ``i``
   of a 64-bit beat or word is bits ``[8i+7:8i]``, and beat ``k`` of a frame
   carries bytes ``8k`` to ``8k+7``. A 32-bit key-port beat carries bytes ``4k``
@@ -150,10 +154,16 @@ A receive frame is written into a free receive bank (``rx0`` before ``rx1``).
 bank holds one message of up to 4,096 bytes. The frame's length is
 ``8 x (beats - 1)`` plus the number of set bits of ``rx_keep`` on the last beat;
 ``rx_keep`` of other beats is ignored, and the set bits of the last beat must
-be the lowest ones. At the last beat the bank becomes full, its length is
-recorded and interrupt ``RX0`` or ``RX1`` is raised. A frame longer than 4,096
-bytes is taken to its end and dropped, the bank stays free and ``RX_ERR`` is
-raised. A bank returns to the stream when firmware writes ``RX_RELEASE``.
+be the lowest ones. One cycle after the last beat the bank becomes full, its
+length is recorded and interrupt ``RX0`` or ``RX1`` is raised. A frame longer
+than 4,096 bytes is taken to its end and dropped, the bank stays free and
+``RX_ERR`` is raised. A bank returns to the stream when firmware writes
+``RX_RELEASE``.
+
+``rx_ready`` is registered, so it stays high for one cycle after the last beat
+that fills the second bank. A beat taken in that cycle starts a frame that is
+held in the engine and goes to the first bank released. ``rx_ready`` is low
+while such a frame is held.
 
 A transmit bank belongs to firmware until ``TX_SEND`` names it with a length.
 It is then sent as ``ceil(length / 8)`` beats, with ``tx_keep`` all ones but on
@@ -513,8 +523,10 @@ PKA lane
 The header beat holds the operation code (1 ECDHE, 2 SIGN, 3 VERIFY) in
 ``[7:0]`` and a 16-bit request number in ``[31:16]``, other bits zero. The
 accelerator echoes both in its response header. One request is outstanding at a
-time. The request number advances with every request and is not cleared by a
-core reset, so a response to a request from before a reset never matches.
+time. Request beats leave at most every second cycle, because
+``pka_req_valid`` falls after each beat taken. The request number advances
+with every request and is not cleared by a core reset, so a response to a
+request from before a reset never matches.
 
 A response is accepted only if its header matches the outstanding request and
 ``pka_rsp_last`` comes exactly on the last beat of the operation. Any other
@@ -541,7 +553,9 @@ A key frame carries the 32-byte key and then the 8-byte IFV, with
 ``key_stream`` and ``key_slot`` from ``ARG2`` on every beat and ``key_last`` on
 the tenth. ``PUSH_DONE`` means that the frame is in the key FIFO. Frames leave
 in order, whole, and a started frame is never cut by the core. The FIFO holds
-one frame beyond the one being sent, and a push waits for room.
+one frame beyond the one being sent, and a push waits for room. As on the
+request stream, ``key_valid`` falls after each beat taken, so a frame takes at
+least 20 cycles of ``clk_key``.
 
 Where requests meet
 -------------------
@@ -568,7 +582,7 @@ Where requests meet
    * - hash updates of one or two contexts
      - run one at a time, each accepted only while the SHA lane is idle; a
        context is saved and restored at block boundaries
-   * - a command in the same cycle as a receive frame's last beat
+   * - a command in the cycle after a receive frame's last beat
      - the bank becomes full first, so the command sees it full
    * - ``IRQ_STATUS`` clear in the cycle that raises the same bit
      - the bit stays set

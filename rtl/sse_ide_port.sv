@@ -262,7 +262,9 @@ module sse_ide_port (
 
   assign frame_present = !key_realign && !key_hold_ack && !core_hold_key
                          && read_gray != write_gray_key;
-  assign output_free = !key_valid || key_ready;
+  // The port register loads only while it is empty, so key_ready reaches
+  // nothing but key_valid. A beat leaves at most every second cycle.
+  assign output_free = !key_valid;
   assign beat_load = output_free && (frame_open || frame_present);
 
   // Storage is read straight from the core flops. A slot is only read after
@@ -308,7 +310,7 @@ module sse_ide_port (
       key_last <= beat_index == 4'd9;
       frame_open <= beat_index != 4'd9;
       beat_index <= beat_index == 4'd9 ? 4'd0 : beat_index + 4'd1;
-    end else if (output_free) begin
+    end else if (key_ready) begin
       key_valid <= 1'b0;
     end
   end

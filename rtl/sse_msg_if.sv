@@ -40,12 +40,29 @@ module sse_msg_if (
   output logic [1:0]  tx_frame_done
 );
 
-  // Five queue entries cover the loop from a fetch to the entry it frees. The
-  // loop is five cycles because the fetch limit uses registered state only.
-  localparam int TX_SLOTS = 5;
+  // Seven queue entries cover the loop from a fetch to the entry it frees.
+  // The loop is seven cycles because the fetch limit uses registered state
+  // only, the port register adds a cycle, and an entry is freed a cycle after
+  // its beat leaves the port.
+  localparam int TX_SLOTS = 7;
+
+  // RECEIVE PORT REGISTER
+  logic        port_valid;              // beat taken at the pins last cycle
+  logic [63:0] port_data;
+  logic [7:0]  port_keep;
+  logic        port_last;
+  logic        skid_valid;
+  logic        skid_valid_next;
+  logic [63:0] skid_data;
+  logic [7:0]  skid_keep;
+  logic        skid_last;
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [7:0]  beat_keep;
+  logic        beat_last;
 
   // RECEIVE STATE
-  logic        rx_accept;
+  logic        beat_take;
   logic        frame_active;
   logic        frame_bank;
   logic [8:0]  beat_index;
@@ -90,16 +107,62 @@ module sse_msg_if (
   logic [TX_SLOTS-1:0] write_select;   // one-hot pointers
   logic [TX_SLOTS-1:0] read_select;
   logic [2:0]  queue_count;
-  logic        beat_taken;
+  logic        beat_taken;              // beat left the port last cycle
   logic        last_taken;
   logic        first_next;
+  logic        output_load;
+  logic [1:0]  next_offset;
+  logic [TX_SLOTS-1:0] next_select;
+  logic        next_valid;
+  logic [63:0] next_data;
+  logic [7:0]  next_keep;
+  logic        next_last;
+
+  // RECEIVE PORT REGISTER
+  // The pins land in flops before any logic. rx_ready is registered, so a
+  // beat can arrive in the cycle after the last beat that fills the second
+  // bank. The skid entry holds that beat until a bank is released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= rx_valid && rx_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= rx_data;
+    port_keep <= rx_keep;
+    port_last <= rx_last;
+  end
+
+  assign beat_valid = skid_valid || port_valid;
+  assign beat_data = skid_valid ? skid_data : port_data;
+  assign beat_keep = skid_valid ? skid_keep : port_keep;
+  assign beat_last = skid_valid ? skid_last : port_last;
+  assign skid_valid_next = skid_valid ? !beat_take || port_valid : port_valid && !beat_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid ? beat_take : !beat_take) begin
+      skid_data <= port_data;
+      skid_keep <= port_keep;
+      skid_last <= port_last;
+    end
+  end
 
   // RECEIVE CAPTURE
-  // Frame state and rx_ready follow the pins in the same cycle, so that a
-  // frame can start right after another one fills the last free bank.
-  assign rx_accept = rx_valid && rx_ready;
+  // A beat waits only at the start of a frame, for a free bank.
+  assign beat_take = beat_valid && (frame_active || !rx_full[0] || !rx_full[1]);
   assign bank_now = frame_active ? frame_bank : rx_full[0];
-  assign frame_ends_full = rx_accept && rx_last && !overflow;
+  assign frame_ends_full = beat_take && beat_last && !overflow;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -122,16 +185,17 @@ module sse_msg_if (
       rx_error <= 1'b0;
     end else begin
       rx_full <= full_next;
-      rx_ready <= (rx_accept ? !rx_last : frame_active) || !full_next[0] || !full_next[1];
-      rxs_en <= rx_accept && !overflow;
+      rx_ready <= !skid_valid_next
+                  && ((beat_take ? !beat_last : frame_active) || !full_next[0] || !full_next[1]);
+      rxs_en <= beat_take && !overflow;
       rx_frame_done[0] <= frame_ends_full && !bank_now;
       rx_frame_done[1] <= frame_ends_full && bank_now;
-      rx_error <= rx_accept && rx_last && overflow;
+      rx_error <= beat_take && beat_last && overflow;
 
-      if (rx_accept) begin
+      if (beat_take) begin
         rxs_bank <= bank_now;
         rxs_addr <= beat_index;
-        if (rx_last) begin
+        if (beat_last) begin
           frame_active <= 1'b0;
           beat_index <= 9'd0;
           overflow <= 1'b0;
@@ -148,17 +212,16 @@ module sse_msg_if (
   end
 
   always_ff @(posedge clk) begin
-    rxs_wdata <= rx_data;
-    rxs_wmask <= rx_last ? rx_keep : 8'hff;
+    rxs_wdata <= beat_data;
+    rxs_wmask <= beat_last ? beat_keep : 8'hff;
   end
 
   // FRAME LENGTH
-  // The length is formed from the pins as the last beat arrives, so it is
-  // registered in the same cycle that the bank reads full.
+  // The length is registered in the same cycle that the bank reads full.
   always_comb begin
     keep_bytes = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      keep_bytes = keep_bytes + {3'd0, rx_keep[i]};
+      keep_bytes = keep_bytes + {3'd0, beat_keep[i]};
     end
   end
 
@@ -295,10 +358,7 @@ module sse_msg_if (
     end
   end
 
-  // TRANSMIT OUTPUT
-  // The port shows the queue entry at the one-hot read pointer, so tx_ready
-  // moves only the pointer, the count and tx_valid.
-  assign beat_taken = tx_valid && tx_ready;
+  // TRANSMIT QUEUE ENTRIES
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TX_SLOTS; k++) begin
@@ -326,13 +386,13 @@ module sse_msg_if (
     end
   end
 
+  // The read pointer and the count follow the port a cycle late, from
+  // beat_taken, so the beat on the port is still counted in the queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= TX_SLOTS'(1);
       read_select <= TX_SLOTS'(1);
       queue_count <= 3'd0;
-      tx_valid <= 1'b0;
-      last_taken <= 1'b0;
     end else begin
       if (stage2_valid) begin
         write_select <= {write_select[TX_SLOTS-2:0], write_select[TX_SLOTS-1]};
@@ -341,19 +401,57 @@ module sse_msg_if (
         read_select <= {read_select[TX_SLOTS-2:0], read_select[TX_SLOTS-1]};
       end
       queue_count <= queue_count + {2'd0, stage2_valid} - {2'd0, beat_taken};
-      tx_valid <= queue_count + {2'd0, stage2_valid} - {2'd0, beat_taken} != 3'd0;
-      last_taken <= beat_taken && tx_last;
     end
   end
 
+  // TRANSMIT OUTPUT REGISTER
+  // The port beat is entry read_select + beat_taken, and the beat after it is
+  // one further on while tx_valid is high. tx_ready reaches only the load
+  // enable of the port flops and the two taken flops.
+  assign output_load = !tx_valid || tx_ready;
+  assign next_offset = {1'b0, beat_taken} + {1'b0, tx_valid};
+  assign next_valid = queue_count > {1'b0, next_offset};
+
   always_comb begin
-    tx_data = '0;
-    tx_keep = '0;
-    tx_last = 1'b0;
+    case (next_offset)
+      2'd0: next_select = read_select;
+      2'd1: next_select = {read_select[TX_SLOTS-2:0], read_select[TX_SLOTS-1]};
+      default: next_select = {read_select[TX_SLOTS-3:0], read_select[TX_SLOTS-1:TX_SLOTS-2]};
+    endcase
+  end
+
+  always_comb begin
+    next_data = '0;
+    next_keep = '0;
+    next_last = 1'b0;
     for (int k = 0; k < TX_SLOTS; k++) begin
-      tx_data = tx_data | ({64{read_select[k]}} & queue_data[k]);
-      tx_keep = tx_keep | ({8{read_select[k]}} & queue_keep[k]);
-      tx_last = tx_last | (read_select[k] & queue_last[k]);
+      next_data = next_data | ({64{next_select[k]}} & queue_data[k]);
+      next_keep = next_keep | ({8{next_select[k]}} & queue_keep[k]);
+      next_last = next_last | (next_select[k] & queue_last[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_valid <= 1'b0;
+      tx_keep <= 8'd0;
+      tx_last <= 1'b0;
+      beat_taken <= 1'b0;
+      last_taken <= 1'b0;
+    end else begin
+      if (output_load) begin
+        tx_valid <= next_valid;
+        tx_keep <= next_keep;
+        tx_last <= next_last;
+      end
+      beat_taken <= tx_valid && tx_ready;
+      last_taken <= tx_valid && tx_ready && tx_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      tx_data <= next_data;
     end
   end
 
@@ -364,8 +462,8 @@ module sse_msg_if (
     if (!rst_n) begin
       tx_frame_done <= 2'b00;
     end else begin
-      tx_frame_done[0] <= beat_taken && tx_last && !first_next;
-      tx_frame_done[1] <= beat_taken && tx_last && first_next;
+      tx_frame_done[0] <= last_taken && !first;
+      tx_frame_done[1] <= last_taken && first;
     end
   end
 

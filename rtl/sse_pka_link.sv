@@ -122,10 +122,9 @@ module sse_pka_link (
   assign key_base = session ? 8'h70 : 8'h00;
 
   // REQUEST QUEUE
-  // Two entries, and the port shows the one at the read pointer, so
-  // pka_req_ready moves only the pointer, the count and pka_req_valid.
-  // The entry at the write pointer loads whenever it is free, and push_valid
-  // moves only the pointer and the count, so the wide enables come from flops.
+  // Two entries behind the port register. The entry at the write pointer
+  // loads whenever it is free, and push_valid moves only the pointer and the
+  // count, so the wide enables come from flops.
   logic        push_valid;
   logic [63:0] push_data;
   logic        push_last;
@@ -138,7 +137,7 @@ module sse_pka_link (
   logic [1:0]  queue_count;
   logic [1:0]  count_next;
 
-  assign pop = pka_req_valid && pka_req_ready;
+  assign pop = !pka_req_valid && queue_count != 2'd0;
   assign push_ready = queue_count != 2'd2;
   assign count_next = queue_count + {1'b0, push_valid} - {1'b0, pop};
 
@@ -154,17 +153,33 @@ module sse_pka_link (
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= 2'd0;
-      pka_req_valid <= 1'b0;
     end else begin
       if (push_valid) queue_write <= !queue_write;
       if (pop) queue_read <= !queue_read;
       queue_count <= count_next;
-      pka_req_valid <= count_next != 2'd0;
     end
   end
 
-  assign pka_req_data = queue_data[queue_read];
-  assign pka_req_last = queue_last[queue_read];
+  // REQUEST PORT REGISTER
+  // The port register loads only while it is empty, so pka_req_ready reaches
+  // nothing but pka_req_valid. A beat leaves at most every second cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pka_req_valid <= 1'b0;
+      pka_req_last <= 1'b0;
+    end else if (pop) begin
+      pka_req_valid <= 1'b1;
+      pka_req_last <= queue_last[queue_read];
+    end else if (pka_req_ready) begin
+      pka_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      pka_req_data <= queue_data[queue_read];
+    end
+  end
 
   // REQUEST NUMBER
   // The request number has no reset. It advances as a header is queued, so it

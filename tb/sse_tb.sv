@@ -1583,12 +1583,47 @@ module sse_tb;
   endtask
 
   // DIRECTED RUNS
+  // A frame that starts in the cycle after the second bank fills is held in
+  // the engine and goes to the first bank released, here rx1.
+  task automatic check_held_frame();
+    bytes_t first;
+    bytes_t second;
+    bytes_t held;
+    bytes_t seen;
+    logic [31:0] value;
+
+    phase = "held receive frame";
+    repeat (21) first.push_back(8'($urandom()));
+    repeat (29) second.push_back(8'($urandom()));
+    repeat (37) held.push_back(8'($urandom()));
+    queue_frame(first);
+    queue_frame(second);
+    queue_frame(held);
+    poll_register(ADDR_RX_STATUS, 32'h3, 32'h3, 200, "both banks full", value);
+    repeat (20) @(posedge clk_core);
+    if (rx_queue.size() != (held.size() + 7) / 8 - 1)
+      error($sformatf("%0d beats of the held frame still queued", rx_queue.size()));
+    write_register(ADDR_RX_RELEASE, 32'h2);
+    wait_receive_idle(phase);
+    poll_register(ADDR_RX_STATUS, 32'h3, 32'h3, 200, "held frame in rx1", value);
+    expect_register(ADDR_RX0_LEN, 32'(first.size()), 32'h1FFF, "rx0 length");
+    expect_register(ADDR_RX0_LEN + 12'd1, 32'(held.size()), 32'h1FFF, "held frame length");
+    select_window(1, 0);
+    read_window(ADDR_RX_WIN, 0, (held.size() + 7) / 8, seen);
+    foreach (held[i])
+      if (seen[i] !== held[i])
+        error($sformatf("held frame byte %0d is %h, expected %h", i, seen[i], held[i]));
+    select_window(0, 0);
+    release_receive_banks();
+  endtask
+
   task automatic test_reset_core();
     bytes_t pattern;
     bytes_t seen;
     bytes_t frame;
     int taken;
 
+    check_held_frame();
     phase = "core reset, first use";
     load_slot(0);
     push_slot(0, 8'h11, 4'h1, "first push");

@@ -219,8 +219,16 @@ module sse_msg_if_tb;
 
   // RECEIVE DRIVER
   // The driver keeps its own copy of the bank state: a bank is free when
-  // the engine must choose it for the next frame.
+  // the engine must choose it for the next frame. rx_ready may stay high for
+  // one cycle after the beat that fills the second bank. A frame started in
+  // that cycle is held, and it goes to the first bank released.
   logic [1:0] model_full = 2'b00;
+  int         filled_cycle = -10;
+  int         held_bank = -1;
+  int         frames_held = 0;
+  logic       held_ended = 1'b0;
+  logic       held_drop;
+  logic [7:0] held_bytes [$];
   int         valid_mode = 0;          // 0 back to back, 1 random gaps
   logic [7:0] pending_frame [2][$];
   int         frames_done = 0;
@@ -234,6 +242,7 @@ module sse_msg_if_tb;
     logic [7:0] bytes [$];
     int sent = 0;
     int bank = -1;
+    logic held = 1'b0;
     logic drop = beats > 512;
     for (int i = 0; i < 8*beats; i++) bytes.push_back(8'($urandom));
     while (sent < beats) begin
@@ -250,23 +259,37 @@ module sse_msg_if_tb;
       if (sent == 0 && !rx_ready && model_full != 2'b11) begin
         fail("rx_ready low with a free bank");
       end
-      if (sent == 0 && rx_ready && model_full == 2'b11) begin
+      if (sent == 0 && rx_ready && model_full == 2'b11 && cycle != filled_cycle + 1) begin
         fail("rx_ready high with both banks full");
       end
       if (rx_valid && rx_ready) begin
-        if (sent == 0) begin
+        if (sent == 0 && model_full == 2'b11) begin
+          held = 1'b1;
+          held_bank = -1;
+          frames_held++;
+        end else if (sent == 0) begin
           bank = model_full[0] ? 1 : 0;
         end
-        if (rx_last && !drop) begin
+        if (held && bank < 0 && held_bank >= 0) begin
+          bank = held_bank;
+        end
+        if (rx_last && !drop && bank >= 0) begin
           model_full[bank] = 1'b1;
+          if (model_full == 2'b11) filled_cycle = cycle;
         end
         sent++;
       end
     end
-    expected_bank.push_back(bank);
-    expected_drop.push_back(drop);
     bytes = bytes[0:(drop ? 0 : length - 1)];
-    expected_bytes.push_back(bytes);
+    if (bank < 0) begin
+      held_ended = 1'b1;
+      held_drop = drop;
+      held_bytes = bytes;
+    end else begin
+      expected_bank.push_back(bank);
+      expected_drop.push_back(drop);
+      expected_bytes.push_back(bytes);
+    end
   endtask
 
   // The check runs at the negedge after the frame-done pulse, when the last
@@ -320,6 +343,14 @@ module sse_msg_if_tb;
     rx_release = 2'(1 << bank);
     @(posedge clk);
     model_full[bank] = 1'b0;
+    if (held_bank < 0) held_bank = bank;
+    if (held_ended) begin
+      held_ended = 1'b0;
+      expected_bank.push_back(bank);
+      expected_drop.push_back(held_drop);
+      expected_bytes.push_back(held_bytes);
+      if (!held_drop) model_full[bank] = 1'b1;
+    end
     @(negedge clk);
     rx_release = 2'b00;
   endtask
@@ -463,7 +494,7 @@ module sse_msg_if_tb;
         while (model_full != 2'b11) @(negedge clk);
         repeat (30) begin
           @(negedge clk);
-          if (rx_ready) fail("rx_ready high with both banks full");
+          if (rx_ready && cycle != filled_cycle + 1) fail("rx_ready high with both banks full");
         end
         while (expected_bank.size() > 0) @(negedge clk);
         release_bank(1);
@@ -475,6 +506,44 @@ module sse_msg_if_tb;
     if (value != macro_word(1, 2)) fail("window read of a received frame");
     release_bank(0);
     release_bank(1);
+  endtask
+
+  // A one-beat frame and a longer one, each started in the cycle after the
+  // second bank fills, wait for the bank released first.
+  task automatic test_rx_held();
+    valid_mode = 0;
+    send_frame(16);
+    send_frame(5);
+    send_frame(3);
+    rx_idle();
+    wait_rx_checked();
+    repeat (10) begin
+      @(negedge clk);
+      if (rx_ready) fail("rx_ready high with a frame held");
+    end
+    release_bank(1);
+    wait_rx_checked();
+    if (rx_full != 2'b11 || rx_len1 != 13'd3) fail("held frame not in the released bank");
+    release_bank(1);
+    release_bank(0);
+    fork
+      begin
+        send_frame(800);
+        send_frame(30);
+        send_frame(100);
+        rx_idle();
+      end
+      begin
+        while (model_full != 2'b11) @(negedge clk);
+        repeat (20) @(negedge clk);
+        release_bank(0);
+      end
+    join
+    wait_rx_checked();
+    if (rx_len0 != 13'd100) fail("held frame not in the released bank");
+    release_bank(0);
+    release_bank(1);
+    if (frames_held != 3) fail($sformatf("%0d frames held, expected 3", frames_held));
   endtask
 
   task automatic test_rx_overlong();
@@ -616,6 +685,8 @@ module sse_msg_if_tb;
     $display("INFO receive basic done at cycle %0d", cycle);
     test_rx_banks();
     $display("INFO receive banks done at cycle %0d", cycle);
+    test_rx_held();
+    $display("INFO receive held done at cycle %0d", cycle);
     test_rx_overlong();
     $display("INFO receive overlong done at cycle %0d", cycle);
     test_rx_random();
@@ -626,7 +697,8 @@ module sse_msg_if_tb;
     $display("INFO both directions done at cycle %0d", cycle);
     test_reset();
     $display("INFO reset done at cycle %0d", cycle);
-    $display("INFO %0d frames received, %0d dropped, %0d sent", frames_done, frames_dropped, tx_frames_seen);
+    $display("INFO %0d frames received, %0d dropped, %0d held, %0d sent", frames_done, frames_dropped,
+             frames_held, tx_frames_seen);
 
     if (errors == 0) begin
       $display("PASS sse_msg_if_tb");
