@@ -82,17 +82,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # No vertical layer crosses the buffer macros, so a net between a channel and the logic
     # beyond a macro detours round the column's end, up to 1,000 um longer than its straight
     # estimate. In R12 such nets became the slew misses of sign-off and the ECO's -1.65 ns.
-    # Slew, load and setup are repaired here on the routed estimate, each followed by an
-    # incremental route of the nets that changed.
-    repair_design -slew_margin 20 -cap_margin 10
+    # Slew, load, setup and hold are repaired here on the routed estimate, inside an
+    # incremental route that reroutes the nets that changed.
     global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-    estimate_parasitics -global_routing
-
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin(global_route) -max_passes 6 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
-    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
     check_placement -verbose
