@@ -21,21 +21,32 @@ hierarchy -check -top sse_top
 # The coarse steps of synth are written out so that memory widening can be left out. Widening
 # folds the words of a small register array into word 0 (channel_wdata[1] becomes the upper half
 # of channel_wdata[0]), and the comparison with the RTL then cannot pair those flops by name.
+
+# Flip-flops are left out of opt_merge. The RTL copies some registers on purpose to split their
+# load (the GHASH running flag, the hub's owner copies), and a merged copy leaves its RTL register
+# without a partner, which makes everything it feeds differ in the comparison with the RTL.
+# Constant and unused flops are still removed by opt_dff and opt_clean.
+proc opt_keep_copies {args} {
+    yosys opt {*}$args {t:$*dff*} {t:$_*DFF*_} %u %n
+    yosys opt_dff {*}[lsearch -all -inline -regexp $args {^-no(dffe|sdff)$}]
+    yosys opt_clean
+}
+
 yosys proc
 check
 flatten
 opt_expr
 opt_clean
 check
-opt -nodffe -nosdff
+opt_keep_copies -nodffe -nosdff
 fsm
-opt
+opt_keep_copies
 wreduce
 peepopt
 opt_clean
 alumacc
 share
-opt
+opt_keep_copies
 opt_mem
 opt_mem_priority
 opt_mem_feedback
@@ -47,11 +58,11 @@ opt_clean
 memory_collect
 opt_clean
 
-opt -fast -full
+opt_keep_copies -fast -full
 memory_map
-opt -full
+opt_keep_copies -full
 techmap
-opt -fast
+opt_keep_copies -fast
 
 # REGISTER NAMES
 # Each flop is named after the register it holds, so equivalence and the scan script can match it.
