@@ -69,6 +69,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     check_placement -verbose
 
+    # The diodes and their legalization leave nets whose estimate is stale, and the repair
+    # below refuses to start on such a state (EST-0104), so the estimate is made again.
+    estimate_parasitics -placement
+
     # GLOBAL ROUTE
     # Congestion is allowed so that the stage always writes its report. The detailed step refuses
     # a database whose global route overflowed.
