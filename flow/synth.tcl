@@ -17,6 +17,9 @@ foreach lib $libs(slow) {
 read_slang --top sse_top {*}$::env(RTL_FILES)
 hierarchy -check -top sse_top
 
+# Assertions are for the bench and leave no cell.
+chformal -remove
+
 # GENERIC SYNTHESIS
 # The coarse steps of synth are written out so that memory widening can be left out. Widening
 # folds the words of a small register array into word 0 (channel_wdata[1] becomes the upper half

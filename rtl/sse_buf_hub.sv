@@ -443,6 +443,15 @@ module sse_buf_hub (
     end
   end
 
+  // The receive channel has no path for the other sources, so a request of
+  // theirs for it would be lost. Every bench run checks that none is made.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SOURCES; k++) begin
+      assert (!rst_n || RECEIVE_SOURCES[k] || !source_next[k] || source_channel_next[k])
+        else $error("hub source %0d requests the receive channel", k);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
