@@ -124,6 +124,20 @@ module sse_aes_core #(
         return steps;
     endfunction
 
+    // Slot and source pairs with the same steps share the flops of the first such pair.
+    function automatic int pick_owner(logic [MAX_STEPS*16*5-1:0] sources, int length, int slot, int source,
+                                      int sbox_count);
+        logic [MAX_STEPS+1:0] steps;
+        int owner;
+        steps = pick_steps(sources, length, slot, 5'(source));
+        owner = -1;
+        for (int i = 0; i < sbox_count; i++)
+            for (int j = 0; j < 20; j++)
+                if (owner < 0 && pick_steps(sources, length, i, 5'(j)) == steps)
+                    owner = i * 20 + j;
+        return owner;
+    endfunction
+
     function automatic bit key_split(logic [MAX_STEPS*16*5-1:0] sources, int sbox_count);
         bit split;
         bit has_first;
@@ -182,6 +196,8 @@ module sse_aes_core #(
     logic [3:0]           key_round;
     wire                  pick [NSBOX][20];       // slot i reads source j in this step
     wire                  pick_next [NSBOX][20];  // the same for the next step
+    wire                  pick_held [NSBOX][20];  // flops of the owning pairs
+    wire                  ahead_held [NSBOX][20];
     logic                 data_last;
     logic                 key_last;
     logic                 final_round;
@@ -239,12 +255,13 @@ module sse_aes_core #(
         end
     end
 
-    // Two flops per used source: one for the running step, one decoded a step ahead for the
-    // S-box input registers.
+    // Two flops per distinct pick pattern: one for the running step, one decoded a step ahead for
+    // the S-box input registers.
     for (genvar i = 0; i < NSBOX; i++) begin : g_pick_slot
         for (genvar j = 0; j < 20; j++) begin : g_pick_source
             localparam logic [MAX_STEPS+1:0] PICK_STEPS = pick_steps(SCHEDULE, STEPS, i, 5'(j));
-            if (PICK_STEPS != '0) begin : g_used
+            localparam int OWNER = pick_owner(SCHEDULE, STEPS, i, j, NSBOX);
+            if (PICK_STEPS != '0 && OWNER == i * 20 + j) begin : g_used
                 logic pick_flop;
                 logic ahead_flop;
 
@@ -258,9 +275,17 @@ module sse_aes_core #(
                     end
                 end
 
-                assign pick[i][j] = pick_flop;
-                assign pick_next[i][j] = ahead_flop;
+                assign pick_held[i][j] = pick_flop;
+                assign ahead_held[i][j] = ahead_flop;
             end else begin : g_unused
+                assign pick_held[i][j] = 1'b0;
+                assign ahead_held[i][j] = 1'b0;
+            end
+
+            if (PICK_STEPS != '0) begin : g_pick
+                assign pick[i][j] = pick_held[OWNER / 20][OWNER % 20];
+                assign pick_next[i][j] = ahead_held[OWNER / 20][OWNER % 20];
+            end else begin : g_never
                 assign pick[i][j] = 1'b0;
                 assign pick_next[i][j] = 1'b0;
             end

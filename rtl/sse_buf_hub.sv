@@ -61,8 +61,8 @@ module sse_buf_hub (
   input  logic        win_write,
   input  logic [1:0]  win_bank,
   input  logic [8:0]  win_addr,
-  input  logic [63:0] win_wdata,
-  input  logic [7:0]  win_wmask,
+  input  logic [31:0] win_wdata,
+  input  logic        win_half,
   output logic        win_gnt,
   output logic        win_rvalid,
   output logic [63:0] win_rdata,
@@ -124,8 +124,8 @@ module sse_buf_hub (
   logic        window_write;
   logic [1:0]  window_bank;
   logic [8:0]  window_addr;
-  logic [63:0] window_wdata;
-  logic [7:0]  window_wmask;
+  logic [31:0] window_wdata;
+  logic        window_half;
 
   logic                 source_next [SOURCES];          // requests in the next cycle
   logic                 source_channel_next [SOURCES];
@@ -384,13 +384,14 @@ module sse_buf_hub (
       window_write <= win_write;
       window_addr <= win_addr;
       window_wdata <= win_wdata;
-      window_wmask <= win_wmask;
+      window_half <= win_half;
     end
   end
 
   // REQUESTERS
   // Requests are for the next cycle. The window competes only from the cycle
-  // after its register is loaded.
+  // after its register is loaded. A window write carries one 32-bit half,
+  // placed in both halves of the word and masked by the half select.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       source_next[i] = read_req_next[i];
@@ -413,7 +414,7 @@ module sse_buf_hub (
     source_bank[WINDOW] = window_bank;
     source_write[WINDOW] = window_write;
     source_addr[WINDOW] = window_addr;
-    source_data[WINDOW] = {window_wmask, window_wdata};
+    source_data[WINDOW] = {{4{window_half}}, {4{!window_half}}, window_wdata, window_wdata};
   end
 
   // CHANNEL ARBITERS

@@ -17,8 +17,8 @@ module sse_regs (
   output logic        win_write,
   output logic [1:0]  win_bank,
   output logic [8:0]  win_addr,
-  output logic [63:0] win_wdata,
-  output logic [7:0]  win_wmask,
+  output logic [31:0] win_wdata,
+  output logic        win_half,
   input  logic        win_gnt,
   input  logic        win_rvalid,
   input  logic [63:0] win_rdata,
@@ -589,11 +589,12 @@ module sse_regs (
   always_ff @(posedge clk) begin
     if (core_req) begin
       win_addr <= core_addr[9:1];
-      win_wdata <= {core_wdata, core_wdata};
-      win_wmask <= core_addr[0] ? 8'hF0 : 8'h0F;
+      win_wdata <= core_wdata;
       window_half <= core_addr[0];
     end
   end
+
+  assign win_half = window_half;
 
   // BUFFER CONTROL
   logic [12:0] send_length;

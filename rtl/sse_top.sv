@@ -128,8 +128,8 @@ module sse_top #(
   logic        win_write;
   logic [1:0]  win_bank;
   logic [8:0]  win_addr;
-  logic [63:0] win_wdata;
-  logic [7:0]  win_wmask;
+  logic [31:0] win_wdata;
+  logic        win_half;
   logic        win_gnt;
   logic        win_rvalid;
   logic [63:0] win_rdata;
@@ -209,7 +209,7 @@ module sse_top #(
     .win_bank            (win_bank),
     .win_addr            (win_addr),
     .win_wdata           (win_wdata),
-    .win_wmask           (win_wmask),
+    .win_half            (win_half),
     .win_gnt             (win_gnt),
     .win_rvalid          (win_rvalid),
     .win_rdata           (win_rdata),
@@ -428,7 +428,7 @@ module sse_top #(
     .win_bank     (win_bank),
     .win_addr     (win_addr),
     .win_wdata    (win_wdata),
-    .win_wmask    (win_wmask),
+    .win_half     (win_half),
     .win_gnt      (win_gnt),
     .win_rvalid   (win_rvalid),
     .win_rdata    (win_rdata),

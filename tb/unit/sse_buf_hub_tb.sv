@@ -37,8 +37,8 @@ module sse_buf_hub_tb;
   logic        win_write;
   logic [1:0]  win_bank;
   logic [8:0]  win_addr;
-  logic [63:0] win_wdata;
-  logic [7:0]  win_wmask;
+  logic [31:0] win_wdata;
+  logic        win_half;
   logic        win_gnt;
   logic        win_rvalid;
   logic [63:0] win_rdata;
@@ -112,7 +112,7 @@ module sse_buf_hub_tb;
     .win_bank     (win_bank),
     .win_addr     (win_addr),
     .win_wdata    (win_wdata),
-    .win_wmask    (win_wmask),
+    .win_half     (win_half),
     .win_gnt      (win_gnt),
     .win_rvalid   (win_rvalid),
     .win_rdata    (win_rdata),
@@ -174,7 +174,7 @@ module sse_buf_hub_tb;
   logic window_lock = 1'b0;
 
   task automatic window_access(input logic write, input int bank, input int word,
-                               input logic [63:0] data, input logic [7:0] mask,
+                               input logic half, input logic [31:0] data,
                                output logic [63:0] result);
     while (window_lock) @(negedge clk);
     window_lock = 1'b1;
@@ -184,7 +184,7 @@ module sse_buf_hub_tb;
     win_bank = 2'(bank);
     win_addr = 9'(word);
     win_wdata = data;
-    win_wmask = mask;
+    win_half = half;
     #1;
     while (!win_gnt) begin
       @(negedge clk);
@@ -193,8 +193,8 @@ module sse_buf_hub_tb;
     @(negedge clk);
     win_req = 1'b0;
     if (write) begin
-      for (int i = 0; i < 8; i++) begin
-        if (mask[i]) model[bank][8*word + i] = data[8*i +: 8];
+      for (int i = 0; i < 4; i++) begin
+        model[bank][8*word + 4*half + i] = data[8*i +: 8];
       end
     end else begin
       while (!win_rvalid) @(negedge clk);
@@ -382,7 +382,8 @@ module sse_buf_hub_tb;
     logic [63:0] unused;
     for (int b = 0; b < 4; b++) begin
       for (int w = 0; w < 512; w++) begin
-        window_access(1'b1, b, w, {$urandom, $urandom}, 8'hff, unused);
+        window_access(1'b1, b, w, 1'b0, $urandom, unused);
+        window_access(1'b1, b, w, 1'b1, $urandom, unused);
       end
     end
   endtask
@@ -392,9 +393,8 @@ module sse_buf_hub_tb;
     for (int n = 0; n < 40; n++) begin
       int b = $urandom % 4;
       int w = $urandom % 512;
-      logic [7:0] mask = 8'($urandom);
-      window_access(1'b1, b, w, {$urandom, $urandom}, mask, value);
-      window_access(1'b0, b, w, 64'd0, 8'd0, value);
+      window_access(1'b1, b, w, 1'($urandom), $urandom, value);
+      window_access(1'b0, b, w, 1'b0, 32'd0, value);
       if (value !== model_word(b, w)) begin
         fail($sformatf("window read bank %0d word %0d is %h, expected %h", b, w, value, model_word(b, w)));
       end
@@ -475,9 +475,9 @@ module sse_buf_hub_tb;
       int w = 384 + $urandom % 128;
       while (!banks[b]) b = $urandom % 4;
       if ($urandom % 2 == 0) begin
-        window_access(1'b1, b, w, {$urandom, $urandom}, 8'($urandom), value);
+        window_access(1'b1, b, w, 1'($urandom), $urandom, value);
       end else begin
-        window_access(1'b0, b, w, 64'd0, 8'd0, value);
+        window_access(1'b0, b, w, 1'b0, 32'd0, value);
         if (value !== model_word(b, w)) begin
           fail($sformatf("window read bank %0d word %0d is %h, expected %h", b, w, value, model_word(b, w)));
         end
@@ -611,8 +611,8 @@ module sse_buf_hub_tb;
     win_write = 1'b0;
     win_bank = 2'd0;
     win_addr = 9'd0;
-    win_wdata = 64'd0;
-    win_wmask = 8'd0;
+    win_wdata = 32'd0;
+    win_half = 1'b0;
     rxs_en = 1'b0;
     rxs_bank = 1'b0;
     rxs_addr = 9'd0;

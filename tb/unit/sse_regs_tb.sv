@@ -53,8 +53,8 @@ module sse_regs_tb;
   logic        win_write;
   logic [1:0]  win_bank;
   logic [8:0]  win_addr;
-  logic [63:0] win_wdata;
-  logic [7:0]  win_wmask;
+  logic [31:0] win_wdata;
+  logic        win_half;
   logic        win_gnt;
   logic        win_rvalid;
   logic [63:0] win_rdata;
@@ -137,9 +137,7 @@ module sse_regs_tb;
     if (win_gnt) begin
       grant_wait <= $urandom_range(0, 3);
       if (win_write) begin
-        for (int i = 0; i < 8; i++) begin
-          if (win_wmask[i]) bank_memory[win_bank][win_addr][8*i +: 8] <= win_wdata[8*i +: 8];
-        end
+        bank_memory[win_bank][win_addr][32*win_half +: 32] <= win_wdata;
       end else begin
         read_pipe[0] <= 1'b1;
         read_data[0] <= bank_memory[win_bank][win_addr];
