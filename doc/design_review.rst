@@ -205,3 +205,88 @@ for the plan, and each is fixed in the design as built.
        before it writes, so the other key can be tried on the same ciphertext.
      - secured-message model; bench ``test=key_update``: a retry under the old
        key and then a record under the new key are both accepted
+
+Review of the first full layout
+-------------------------------
+
+The reports, runs and scripts of R12, the first run to reach a whole sign-off,
+were read against the plan, and each fault was shown on R12's figures. The
+fixes changed the RTL after its freeze, each for the reason given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R17
+     - high
+     - ``rx_keep[1]``, with 3.4 ns of input budget, reached the receive frame
+       lengths through 8 to 11 levels of logic, and setup failed by 0.374 ns
+       at the slow corner. The plan lands every input in a flop.
+     - Every stream, accelerator and key port is registered at its pin, and the
+       flow places each port register 12 um in from its pin. The accelerator
+       request and key ports send at most one beat every second cycle.
+     - bench, all runs; ``sse_msg_if`` unit bench (held frame); sign-off
+       setup from R14
+   * - R18
+     - high
+     - No vertical layer crosses a buffer macro. The placer put much of the
+       round engine north of the column, and 110 nets between it and the
+       channels detoured by 700 um on average. They were 71 slew misses at
+       sign-off and most of the ECO's 780 changes.
+     - Placement north of the column is held to 20% density during global
+       placement. The global route stage repairs slew, load and timing on the
+       routed estimate.
+     - sign-off electrical and slack from R14; runs/r14 record
+   * - R19
+     - medium
+     - The context store's ``A_DOUT[16]`` drove 68.5 fF against the macro's
+       64 fF, because its read register sat far from the pin.
+     - Every SRAM read register is placed at its ``A_DOUT`` pin before global
+       placement.
+     - sign-off electrical from R14
+   * - R20
+     - medium
+     - 3,022 of 3,051 clock tree drivers were ``sg13g2_buf_16``, 135,425 um2
+       and 48.8 of 97.8 mW.
+     - Leaves are ``sg13g2_buf_4`` and trunk buffers ``sg13g2_buf_8``.
+     - tree report of the clock tree stage; sign-off power from R14
+   * - R21
+     - medium
+     - The RTL comparison could not pair 2,035 registers: synthesis widened
+       small register arrays into word 0 and merged equal flops.
+     - Synthesis runs without memory widening and leaves flops out of the
+       merge. Registers that only repeated another one were removed from the
+       RTL.
+     - sign-off ``rtl``
+   * - R22
+     - low
+     - The hub's skid register and the receive-channel write paths of the SHA
+       lane and the accelerator link were reached by no command.
+     - Removed. An assertion in every bench run checks that no such request is
+       made.
+     - bench, all runs
+   * - R23
+     - low
+     - The eight scan outputs had no port buffer.
+     - A buffer is inserted at each scan output pin after stitching.
+     - sign-off electrical from R14
+   * - R24
+     - medium
+     - The flow's repair margins were not tied to the measured stage gaps:
+       placement repaired to 0.2 ns and read 0.235 ns better than sign-off, and
+       there was no synthesis row.
+     - One margin file for synthesis, placement, tree and global route, and
+       a check that fails when a margin is below its gap.
+     - ``checks/stage_margins.py`` in ``make signoff``
+   * - R25
+     - medium
+     - The abstract LEF blocked the notch, where the chip places its noise
+       source.
+     - Obstructions are cut to the L and its outline is given on the
+       ``OVERLAP`` layer.
+     - ``checks/lef_notch.py``, which fails on R12's abstract

@@ -86,12 +86,19 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # No vertical layer crosses the buffer macros, so a net between a channel and the logic
     # beyond a macro detours round the column's end, up to 1,000 um longer than its straight
     # estimate. In R12 such nets became the slew misses of sign-off and the ECO's -1.65 ns.
-    # Slew, load, setup and hold are repaired here on the routed estimate, inside an
-    # incremental route that reroutes the nets that changed.
-    global_route -start_incremental
+    # Slew, load, setup and hold are repaired here on the routed estimate. The resizer reroutes
+    # the nets it changes by itself; legalization follows each step inside an incremental route.
+    # An outer incremental route around the repair as well drove an edge's usage below zero
+    # (GRT-0229).
     repair_design -slew_margin 20 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    estimate_parasitics -global_routing
+
     repair_timing -setup -setup_margin $setup_margin(global_route) -max_passes 6 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
     check_placement -verbose
