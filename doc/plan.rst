@@ -690,6 +690,49 @@ are idle.
 After every core reset the store sweep writes zero to both stores (256 cycles,
 2.2 us) before any command is accepted.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the tree builder from their loads, with no dummy loads:
+
+* Leaves drive clusters of at most 8 flops within 60 um, the kit's fanout
+  limit, which ``sg13g2_buf_4`` serves.
+* Trunk buffers sit every 100 um of wire and drive at most 8 loads, which
+  ``sg13g2_buf_8`` serves. The root of each clock is ``sg13g2_buf_16``.
+* Clock gates (``sg13g2_slgcp_1`` behind ``sse_clock_gate``) are placed with
+  the logic by the placer, and each gated net gets a tree of its own.
+* The six SRAM clock pins come off the register tree through a buffer at the
+  pin, tapped where they arrive 0.35 ns ahead of the registers' mean at the
+  slow corner (0 to 0.5 ns allowed).
+
+In R12 the builder, left to choose, took ``sg13g2_buf_16`` for 3,022 of the
+3,051 drivers. The sizes above halve the trees' area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` tree
+     - R12 (finished)
+     - R12's placement, new tree (trial R13)
+   * - drivers
+     - 2,997: 2,968 ``buf_16``, 6 ``buf_4``, 23 gates
+     - 2,999: 322 ``buf_16``, 1,090 ``buf_8``, 1,564 ``buf_4``, 23 gates
+   * - levels, port to register
+     - 21
+     - 21
+   * - cell area
+     - 135,425 um2
+     - 63,727 um2
+   * - insertion delay, slow corner (mean)
+     - 2.82 ns
+     - 3.00 ns
+   * - spread of register arrivals, slow corner
+     - 0.454 ns
+     - 0.768 ns
+
+The spread grows with the smaller buffers. Hold repair after the tree takes
+it up, and the sign-off's ``clocks`` check judges the port registers' window.
+
 Scan and test
 -------------
 
