@@ -142,3 +142,13 @@ cell area before routing.
      - 0
      - 1,491,909
      - r12_wider_channels.rst
+   * - R13
+     - after 224d03f (RTL of R12)
+     - global route (trials)
+     - -0.215
+     - -0.893
+     - +0.045
+     - 0
+     -
+     - 1,503,071
+     - r13_flow_trials.rst
