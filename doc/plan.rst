@@ -864,6 +864,34 @@ Targets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and
 * Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with
   ``set_false_path -hold``.
 
+Cell lists
+~~~~~~~~~~
+
+flow/tech_setup.py writes the don't-use and clock-cell lists from the kit at
+build time. Both only remove cells from use, and ``checks/cell_use.py`` reads
+every checkpoint for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - don't-use cells
+     - reason
+   * - ``sg13g2_sighold``
+     - bus keeper, and the block has no tri-state net
+   * - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+     - tri-state drivers
+   * - ``sg13g2_dlh*``, ``sg13g2_dll*``
+     - latches, and the RTL has none
+   * - ``sg13g2_lgcp_1``
+     - clock gates come only from ``sse_clock_gate``, which instantiates
+       ``sg13g2_slgcp_1``
+   * - ``sg13g2_sdfbbp_1``
+     - scan flop with set and reset, to which no plain flop of the kit swaps
+
+Clock nets use only ``sg13g2_buf_2`` to ``sg13g2_buf_16``,
+``sg13g2_inv_2`` to ``sg13g2_inv_16`` and ``sg13g2_slgcp_1``. Delay cells and
+the weak ``_1`` sizes are left out of the trees.
+
 Stage margins
 ~~~~~~~~~~~~~
 
