@@ -80,6 +80,17 @@ def first_stage(inst, clock):
     return False
 
 
+def ports_reached(net, depth=0):
+    names = {bterm.getName() for bterm in net.getBTerms()}
+    for term in net.getITerms():
+        inst = term.getInst()
+        if term.isInputSignal() and re.match(r"sg13g2_buf", inst.getMaster().getName()) and depth < 4:
+            out = inst.findITerm("X")
+            if out is not None and out.getNet() is not None:
+                names |= ports_reached(out.getNet(), depth + 1)
+    return names
+
+
 def chain_loads(net, depth=0):
     found = []
     for term in net.getITerms():
@@ -93,7 +104,7 @@ def chain_loads(net, depth=0):
             out = inst.findITerm("X")
             if out is not None and out.getNet() is not None:
                 found += chain_loads(out.getNet(), depth + 1)
-        elif inst.findITerm("X") is not None and inst.findITerm("X").getNet() is not None and inst.findITerm("X").getNet().getBTerms():
+        elif inst.findITerm("X") is not None and inst.findITerm("X").getNet() is not None and ports_reached(inst.findITerm("X").getNet()):
             found.append(term)
     return found
 
@@ -276,7 +287,7 @@ def main(path):
         if inst is not None and first_stage(inst, clock):
             fail(f"chain {index} ends on {inst.getName()}, the first stage of a synchronizer")
         out = block.findBTerm(f"scan_out[{index}]")
-        if out is None or not any(term.getInst().findITerm("X").getNet().getName() == out.getNet().getName() for term in ends):
+        if out is None or not any(out.getName() in ports_reached(term.getInst().findITerm("X").getNet()) for term in ends):
             fail(f"chain {index} does not end at scan_out[{index}]")
         chained += length
         lengths.append(length)
