@@ -10,8 +10,9 @@ through the register port. Session secrets and traffic keys never reach a
 register address. They are read from the key store only by the SHA engine (as
 HMAC keys and HKDF input), the AES unit and the key port.
 
-The block is hardened flat on IHP SG13G2 at 117.6 MHz, with about 31,000
-placed cells and six SRAM macros. There is one sign-off level, ``sse``. Ports,
+The block is hardened flat on IHP SG13G2 at 117.6 MHz, with six SRAM macros.
+It was planned at about 31,000 placed cells, a size that the first synthesis
+corrected (see Size). There is one sign-off level, ``sse``. Ports,
 registers and commands are specified in the interface page.
 
 Units
@@ -766,6 +767,17 @@ estimate was about 6,000 scan flops (0.38 mm2), 25,000 other cells
 (0.28 mm2), 15% for the tree and repair, and 0.79 mm2 of macros, which gives a
 core of about 2.9 mm2 and a bounding box near 2,200 x 1,570 um. The outline is
 set from the synthesis and locked at RTL freeze.
+
+Size
+~~~~
+
+The requirement's 31,000 placed cells was an estimate, made with about 6,000
+flops. ``NSBOX`` is at its minimum of 4, and nothing is padded or cut. The
+first synthesis (R01) counted 66,513 logic cells, buffers and ties aside, with
+11,832 flops in ``clk_core``, and the Registers section accounts for every
+flop. That count is the planned size. The locked ``cells`` figure is the
+sign-off's ceiling on size, which synthesis may exceed by half, not the
+planned size. Placement adds the port buffers, the trees and the repair.
 
 The L was sized from the cell area at the floorplan, with 15% added for the
 tree, repair and scan, plus the macros, at 52%. The design as built holds
