@@ -647,6 +647,31 @@ lengths and touch none of them.
 The first five items give about 1,100 flops, under 10% of the total, so the
 register count will stay near 11,000 whatever is decided.
 
+Changes since R12
+~~~~~~~~~~~~~~~~~
+
+The RTL changed after R12 in four ways that move the count, and the netlist of
+R15 holds 12,256 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flops
+   * - every stream, accelerator and key port registered at its pin, and the
+       transmit queue at seven entries
+     - +437
+   * - the hub's skid register and the receive-channel write sources removed,
+       which no command reached
+     - -182
+   * - the window's repeated data and mask halves and the AES core's equal
+       pick registers removed
+     - -99
+   * - equal flops no longer merged by synthesis, so that the RTL comparison
+       pairs every register (intended copies such as ``running_copy`` and
+       ``data_owner``)
+     - +127
+
 Clocks and resets
 -----------------
 
