@@ -53,13 +53,21 @@ foreach net [$block getNets] {
 # Then setup, then hold at both corners. The margins are small, because the parasitics are
 # already extracted at each corner's scale.
 # The resizer estimates the nets it changes from global routes, which a routed database does not
-# keep (RSZ-0074), so they are made again first.
+# keep (RSZ-0074), so they are made again first. With the global route as the estimate's source
+# the resizer reroutes each net it changes by itself, and the extracted parasitics, read again
+# over the estimate, stay on every other net. In R14 an incremental route opened around the
+# repair as well left a changed net's route reaching one of its five pins (RSZ-0074).
 remove_fillers
 global_route -congestion_iterations 30
-global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/route_$corner.spef
+}
+report_wns
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
