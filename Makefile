@@ -119,7 +119,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 # only the nets that the repair touched are routed again.
 .PHONY: eco
 
-eco: $(BUILD)/eco/eco.odb
+eco: $(BUILD)/eco2/eco.odb
 
 $(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/route/route.odb FORCE
 	$(call stamp)
@@ -131,16 +131,29 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/route_fast.spef
 	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/route/route.odb) \
 		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/eco.log flow/eco.tcl
 
+# A second round starts from the first one's routed result. The first round can only estimate
+# the nets that it changes from their global routes, and in R14 one of them came out 0.5 ns
+# slower once routed and extracted.
+$(BUILD)/eco2/inputs.sha256: flow/eco.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BUILD)/eco/eco.odb FORCE
+	$(call stamp)
+
+$(BUILD)/eco2/route_fast.spef: $(BUILD)/eco2/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/eco/eco.odb) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+$(BUILD)/eco2/eco.odb: $(BUILD)/eco2/route_fast.spef
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/eco/eco.odb) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/eco.log flow/eco.tcl
+
 # FINISH
 .PHONY: finish gds views
 
 finish: $(BUILD)/finish/sse_top.odb
 
-$(BUILD)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(BUILD)/eco/eco.odb FORCE
+$(BUILD)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(BUILD)/eco2/eco.odb FORCE
 	$(call stamp)
 
 $(BUILD)/finish/sse_top.odb: $(BUILD)/finish/inputs.sha256
-	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/eco/eco.odb) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+	$(STAGE_ENV) INPUT_DB=$(abspath $(BUILD)/eco2/eco.odb) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
 $(BUILD)/finish/sse_top.def $(BUILD)/finish/sse_top.v: $(BUILD)/finish/sse_top.odb ;
 
@@ -206,7 +219,7 @@ $(VIEWS)/sse_top.gds: $(BUILD)/finish/sse_top.gds
 .PHONY: signoff own-checks
 SIGNOFF_ARGS ?=
 CHECKPOINTS := $(BUILD)/place/place.odb $(BUILD)/cts/cts.odb $(BUILD)/global_route/global_route.odb \
-	$(BUILD)/route/route.odb $(BUILD)/eco/eco.odb $(BUILD)/finish/sse_top.odb
+	$(BUILD)/route/route.odb $(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/finish/sse_top.odb
 
 signoff: views
 	@status=0; \
@@ -248,7 +261,7 @@ ci-flow: place
 
 clean:
 	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
-		$(BUILD)/eco $(BUILD)/finish $(BUILD)/views $(BUILD)/signoff
+		$(BUILD)/eco $(BUILD)/eco2 $(BUILD)/finish $(BUILD)/views $(BUILD)/signoff
 
 # MODELS
 # The Murphi models run outside CI, with rumur from the distribution.
