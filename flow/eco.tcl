@@ -52,14 +52,14 @@ foreach net [$block getNets] {
 # Slew and load first, since in R10 a detoured net left one gate driving 0.3 pF at a 4.4 ns slew.
 # Then setup, then hold at both corners. The margins are small, because the parasitics are
 # already extracted at each corner's scale.
-# The resizer estimates the nets it changes from global routes, which a routed database does not
-# keep (RSZ-0074), so they are made again first. With the global route as the estimate's source
-# the resizer reroutes each net it changes by itself, and the extracted parasitics, read again
-# over the estimate, stay on every other net. In R14 an incremental route opened around the
-# repair as well left a changed net's route reaching one of its five pins (RSZ-0074).
+# The nets that the repair changes are estimated from placement, and the extracted parasitics,
+# read again over the estimate, stay on every other net. Estimates from the global route failed
+# on routed databases: in R14 inside an incremental route opened around the repair, and in R15's
+# second round on its own, a changed net's route reached only some of its pins (RSZ-0074). The
+# global route gives the guides for the nets that are routed again below.
 remove_fillers
 global_route -congestion_iterations 30
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/route_$corner.spef
 }
