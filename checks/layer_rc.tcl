@@ -96,10 +96,10 @@ puts "qualifying nets: [llength $nets], unmapped in the timer: $unmapped"
 
 # TIMING UNDER EACH SOURCE
 proc net_capacitances {source} {
-    global nets slow capacitance
+    global nets slow net_capacitance
     foreach entry $nets {
         lassign $entry name sta_net
-        set capacitance($source,$name) [$sta_net wire_capacitance $slow max]
+        set net_capacitance($source,$name) [$sta_net wire_capacitance $slow max]
     }
 }
 
@@ -185,8 +185,8 @@ foreach entry $nets {
     }
     lappend row [format %.4f [expr {$estimate * 1e15}]]
     foreach source {placement global_routing extracted} {
-        if {[info exists capacitance($source,$name)]} {
-            lappend row [format %.4f [expr {$capacitance($source,$name) * 1e15}]]
+        if {[info exists net_capacitance($source,$name)]} {
+            lappend row [format %.4f [expr {$net_capacitance($source,$name) * 1e15}]]
         } else {
             lappend row ""
         }
@@ -250,15 +250,15 @@ foreach layer $signal_layers {
     foreach entry $nets {
         lassign $entry name sta_net top_layer lengths estimate
         if {$top_layer ne $layer} continue
-        set extracted $capacitance(extracted,$name)
+        set extracted $net_capacitance(extracted,$name)
         if {$extracted <= 0} {
             incr not_annotated
             continue
         }
         lappend ratios [expr {$extracted / $estimate}]
         foreach source {placement global_routing} {
-            if {[info exists capacitance($source,$name)] && $capacitance($source,$name) > 0} {
-                lappend source_ratios($source) [expr {$extracted / $capacitance($source,$name)}]
+            if {[info exists net_capacitance($source,$name)] && $net_capacitance($source,$name) > 0} {
+                lappend source_ratios($source) [expr {$extracted / $net_capacitance($source,$name)}]
             }
         }
         set layer_length [dict get $lengths $layer]
