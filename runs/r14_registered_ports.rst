@@ -124,3 +124,74 @@ of 30 over all modules and 18 of 20 in control logic. Both failed only
 because the open list of the export still named them. The 71 slew misses of
 R12 are down to one SRAM address pin, 1.6% over its own limit, and the SRAM
 output and the scan outputs pass.
+
+Every other check passed, DRC, LVS, routing, antenna, IR drop and clocks
+among them. The run ended ``SIGNOFF FAIL sse (not signed off): 25 passed;
+failed: mutants, rtl; open: slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12
+     - R14
+   * - setup, func, slow (ns)
+     - -0.374, 31 endpoints
+     - -0.401, 1 endpoint
+   * - setup, shift, slow (ns)
+     - +0.336
+     - +0.422
+   * - hold, worst corner and mode (ns)
+     - +0.034
+     - +0.058
+   * - slew and capacitance misses, slow corner
+     - 71 and 1 pins
+     - 1 and 0 pins
+   * - ports without a buffer
+     - 8
+     - 0
+   * - power (workload, typical)
+     - 97.8 mW, 48.8 mW in the clock trees
+     - 75.8 mW, 25.6 mW in the clock trees
+   * - static IR drop
+     - 0.13%
+     - 0.07%
+   * - placed cells, cell area
+     - 97,636, 1.647 mm2
+     - 100,009, 1.624 mm2
+   * - utilization of the L at the finish
+     - 54.1%
+     - 53.6%
+   * - flops
+     - 11,983
+     - 12,365
+
+Own checks
+----------
+
+The scan shift simulation, the four-state check, TopMetal2, cell use and the
+abstract's notch passed. The floorplan check failed on 53.6% utilization
+against 52%. The stage margins failed at global route, whose +0.006 ns
+stands 0.407 ns above the -0.401 ns of sign-off, because one ECO round left
+the rerouted net of ``sha_cs_wdata[22]``. The layer correlation stopped with
+a Tcl error, a global variable of the layer RC script named like the check's
+own array; the check was mended and run again on this database by hand.
+
+The layer correlation, run again by hand on this database with the mended
+check (slow corner, estimates and extraction both at the 1.12 scaling)::
+
+   layer     nets    layer_rc   median     mean  placement   global   fit_pf_um
+   Metal2     205  1.4773e-04    1.032    1.017      1.058    0.954  1.4302e-04
+   Metal3    3319  1.9690e-04    1.042    1.025      1.055    0.996  1.9927e-04
+   Metal4    1527  1.6565e-04    1.086    1.086      1.225    1.053  1.8074e-04
+   Metal5    1542  1.8827e-04    1.052    1.035      1.020    1.029  1.9810e-04
+
+   arrival placement/extracted over 100 endpoints: median 1.017, max 1.050; worst error +5.0% at u_msg_if.queue_data[1][62]$_DFFE_PP_/SCE
+   arrival global_routing/extracted over 100 endpoints: median 1.038, max 1.062; worst error +6.2% at u_msg_if.queue_data[1][62]$_DFFE_PP_/SCE
+
+Every layer's median estimated over extracted capacitance holds within 8%
+(Metal4 is the closest, at 0.921). The path delays do not hold within 5%:
+the worst 100 endpoints under the placement estimate are scan-enable pins,
+whose buffer trees both estimates time 5 to 6% slower than the extraction.
+The estimates' capacitance is low on Metal4, so the excess comes from the
+wires' resistance, which is still the platform's figure and was never fitted.
