@@ -193,5 +193,6 @@ Every layer's median estimated over extracted capacitance holds within 8%
 (Metal4 is the closest, at 0.921). The path delays do not hold within 5%:
 the worst 100 endpoints under the placement estimate are scan-enable pins,
 whose buffer trees both estimates time 5 to 6% slower than the extraction.
-The estimates' capacitance is low on Metal4, so the excess comes from the
-wires' resistance, which is still the platform's figure and was never fitted.
+The estimates' capacitance is low, not high, on Metal4, so the excess
+probably comes from the wires' resistance, which is still the platform's
+figure and was never fitted. That was not measured.
