@@ -152,3 +152,13 @@ cell area before routing.
      -
      - 1,503,071
      - r13_flow_trials.rst
+   * - R14
+     - c629c4c (three flow files of later commits)
+     - sign-off
+     - -0.401
+     - -0.401
+     - +0.058
+     - 0
+     - 0
+     - 1,530,330
+     - r14_registered_ports.rst
