@@ -54,9 +54,10 @@ foreach net [$block getNets] {
 # already extracted at each corner's scale.
 # The nets that the repair changes are estimated from placement, and the extracted parasitics,
 # read again over the estimate, stay on every other net. Estimates from the global route failed
-# on routed databases: in R14 inside an incremental route opened around the repair, and in R15's
-# second round on its own, a changed net's route reached only some of its pins (RSZ-0074). The
-# global route gives the guides for the nets that are routed again below.
+# on routed databases: a changed net's route reached only some of its pins (RSZ-0074, R14 and
+# R15). The incremental route opened before the repair gives every net that it adds or changes
+# a global route; opened after it, in R15, the nets that the repair added had none and were
+# left without wires.
 remove_fillers
 global_route -congestion_iterations 30
 estimate_parasitics -placement
@@ -64,10 +65,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/route_$corner.spef
 }
 report_wns
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
