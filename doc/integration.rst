@@ -6,7 +6,7 @@ bounding box is 2,725.44 x 1,946.70 um with the origin at the lower left, and
 a north-east notch from (1,817.28, 1,168.02) to the top-right corner is left
 to the chip for its TRNG noise source. The block uses Metal1 to TopMetal1 and
 has no shape on TopMetal2, which is the chip's. These notes give what the chip
-must provide around it. Figures marked R12 were measured on run R12's finished
+must provide around it. Figures marked R15 were measured on run R15's finished
 database.
 
 Outline and notch
@@ -108,8 +108,8 @@ width moves the feed points, and the analysis must then be run again with the
 chip's own points.
 
 The block's limit is a static drop of 3% of 1.2 V (36 mV) per rail from the
-feed points. R12 measured 0.13% (1.56 mV) on ``VDD`` and 0.11% (1.33 mV) on
-``VSS`` at 97.8 mW, so 2.87% (34.4 mV) and 2.89% (34.7 mV) of the 3% are left
+feed points. R15 measured 0.08% (0.96 mV) on ``VDD`` and 0.07% (0.88 mV) on
+``VSS`` at 75.1 mW, so 2.92% (35.0 mV) and 2.93% (35.1 mV) of the 3% are left
 for the chip's grid and package up to the feed points. These are estimates,
 because the analysis is static, takes its power at the typical corner from a
 zero-delay activity run, and sees the SRAMs only through their abstracts.
@@ -225,11 +225,11 @@ holds the key and context stores disabled.
 
    * - chain
      - clock
-     - flops (R12)
+     - flops (R15)
      - pins
    * - 0 to 5
      - ``clk_core``
-     - 1,972 each
+     - 2,017 or 2,018
      - south edge
    * - 6
      - ``clk_reg``
@@ -240,8 +240,8 @@ holds the key and context stores disabled.
      - 63
      - south edge, by the key port
 
-All 11,983 scan flops of R12 are on a chain, and no chain inverts. A load of
-the longest chains takes 1,972 shifts, 78.9 us at 40 ns.
+All 12,256 scan flops of R15 are on a chain, and no chain inverts. A load of
+the longest chains takes 2,018 shifts, 80.7 us at 40 ns.
 
 SRAM test
 ~~~~~~~~~
@@ -267,8 +267,8 @@ Views
      - checked with
    * - ``sse_top.gds``
      - layout with the kit's cells and SRAMs merged in
-     - sign-off DRC and LVS (R12 pass, the SRAMs as black boxes), our
-       TopMetal2 check (R12 no shape)
+     - sign-off DRC and LVS (R15 pass, the SRAMs as black boxes), our
+       TopMetal2 check (R15 @TM2@)
    * - ``sse_top.lef``
      - abstract: signal pins, supply straps as pins, obstructions and
        ``OVERLAP`` outline over the L
@@ -293,9 +293,9 @@ Views
      - the constraints of each mode as sign-off reads them
      - sign-off constraint checks
 
-The timing models hide the block's internal paths. R12 misses setup by
-0.374 ns at the slow corner on 31 internal endpoints, which the models do not
-show. In the functional models ``scan_mode`` is held low, so ``scan_out`` and
+The timing models hide the block's internal paths. R15 misses setup by
+0.035 ns at the slow corner on one internal endpoint of the SHA-384 round
+loop, which the models do not show. In the functional models ``scan_mode`` is held low, so ``scan_out`` and
 ``scan_en`` have no arcs. In the shift models it is held high and has no arc
 either, so the chip must set it as a constant in each mode. The SRAMs' fast
 model is characterized at -55 C and the cells' at -40 C, and the fast views

@@ -945,22 +945,32 @@ positive gap means that the stage was optimistic.
      - margin (ns)
      - where the flow uses it
      - gap in R12 (ns)
+     - gap in R14 (ns)
+     - gap in R15 (ns)
    * - synthesis
      - 2.4
      - ABC's delay target, 8.5 - 2.4 = 6.1 ns
      - 1.440
+     - 1.622
+     - 1.033
    * - placement
      - 0.3
      - ``repair_timing -setup_margin`` after global placement
      - 0.235
+     - -0.294
+     - -0.019
    * - clock tree
      - 0.3
      - ``repair_timing -setup_margin`` after the tree
      - 0.233
+     - -0.031
+     - -0.195
    * - global route
      - 0.1
      - ``repair_timing -setup_margin`` on the routed estimate
      - -0.301
+     - 0.407
+     - 0.018
 
 The synthesis margin is what ABC keeps back from the period, because it maps
 without uncertainty, derates, flop timing or wires: 0.25 ns of uncertainty,
@@ -972,7 +982,12 @@ to 0.2 ns and read 0.235 ns better than sign-off, so both margins are 0.3 ns.
 R12's global route stage repaired nothing, and its estimate read 0.30 ns
 worse than sign-off after the ECO. It now repairs slew, load and setup on the
 routed estimate with 0.1 ns kept for the coupling that the estimate leaves
-out. The ECO stage repairs to 0.05 ns on the extracted parasitics.
+out. The ECO stage repairs to 0.05 ns on the extracted parasitics, in two
+rounds, because the nets that a round changes are only estimated until they
+are routed and extracted again. R12 had no synthesis row, and its gaps were
+measured after the fact. In R14 one ECO round left one rerouted net 0.4 ns
+short, so the global route's gap exceeded its margin. In R15, with two ECO
+rounds and a sign-off slack of -0.035 ns, every margin covers its gap.
 
 Sign-off extracts the slow corner with the maximum rules and the fast corner
 with the minimum rules of the flow's set, about 12% above and below nominal in
