@@ -268,7 +268,7 @@ Views
    * - ``sse_top.gds``
      - layout with the kit's cells and SRAMs merged in
      - sign-off DRC and LVS (R15 pass, the SRAMs as black boxes), our
-       TopMetal2 check (R15 @TM2@)
+       TopMetal2 check (R15 no shape)
    * - ``sse_top.lef``
      - abstract: signal pins, supply straps as pins, obstructions and
        ``OVERLAP`` outline over the L

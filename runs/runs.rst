@@ -162,3 +162,13 @@ cell area before routing.
      - 0
      - 1,530,330
      - r14_registered_ports.rst
+   * - R15
+     - c92af20 (the release's build files)
+     - sign-off
+     - -0.035
+     - -0.035
+     - +0.045
+     - 0
+     - 0
+     - 1,529,102
+     - r15_release.rst
