@@ -228,7 +228,7 @@ fixes changed the RTL after its freeze, each for the reason given here.
        lengths through 8 to 11 levels of logic, and setup failed by 0.374 ns
        at the slow corner. The plan lands every input in a flop.
      - Every stream, accelerator and key port is registered at its pin, and the
-       flow places each port register 12 um in from its pin. The accelerator
+       flow places each port register 22 um in from its pin. The accelerator
        request and key ports send at most one beat every second cycle.
      - bench, all runs; ``sse_msg_if`` unit bench (held frame); sign-off
        setup from R14

@@ -869,8 +869,8 @@ steers by density as well as by the macros:
 * Every SRAM read register, with a gate between pin and register, is placed at
   its ``A_DOUT`` pin before global placement, in two staggered rows outside the
   macro's 10 um halo, because a scan flop is wider than the pin pitch. Every
-  port register is placed 12 um in from its pin. Both are legalized with the
-  rest after global placement.
+  port register is placed 22 um in from its pin, 12 um inside the core. Both
+  are legalized with the rest after global placement.
 
 Power
 -----
