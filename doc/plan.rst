@@ -730,6 +730,12 @@ The trees are built by the tree builder from their loads, with no dummy loads:
 * The six SRAM clock pins come off the register tree through a buffer at the
   pin, tapped where they arrive 0.35 ns ahead of the registers' mean at the
   slow corner (0 to 0.5 ns allowed).
+* No register is clocked from a trunk net. The builder hangs registers that
+  it left out of every cluster on the trunk above them: 61 in R15, up to
+  800 um from the trunk buffer, where three clock pins read up to 262 ps at
+  the typical corner against the 150 ps limit. flow/cts.tcl moves each to the
+  nearest leaf net of its root with a free load within 100 um, or else gives
+  it a ``sg13g2_buf_4`` leaf of its own, and stops if any remains.
 
 In R12 the builder, left to choose, took ``sg13g2_buf_16`` for 3,022 of the
 3,051 drivers. The sizes above halve the trees' area:
@@ -982,9 +988,13 @@ to 0.2 ns and read 0.235 ns better than sign-off, so both margins are 0.3 ns.
 R12's global route stage repaired nothing, and its estimate read 0.30 ns
 worse than sign-off after the ECO. It now repairs slew, load and setup on the
 routed estimate with 0.1 ns kept for the coupling that the estimate leaves
-out. The ECO stage repairs to 0.05 ns on the extracted parasitics, in two
+out. The ECO stage repairs to 0.1 ns on the extracted parasitics, in two
 rounds, because the nets that a round changes are only estimated until they
-are routed and extracted again. R12 had no synthesis row, and its gaps were
+are routed and extracted again: in R15 the second round, then at 0.05 ns,
+repaired the worst path to +0.017 ns on its estimate and it came out at
+-0.035 ns once routed and extracted. The ECO locks every unchanged cell while
+it legalizes the new and resized ones, so that only their nets are routed
+again (R15's rounds let legalization move any cell). R12 had no synthesis row, and its gaps were
 measured after the fact. In R14 one ECO round left one rerouted net 0.4 ns
 short, so the global route's gap exceeded its margin. In R15, with two ECO
 rounds and a sign-off slack of -0.035 ns, every margin covers its gap.

@@ -96,3 +96,49 @@ proc report_clock_drivers {file} {
         puts $file $line
     }
 }
+
+# REGISTERS ON TRUNK NETS
+# A clock net that drives tree buffers or inverters is a trunk; the SRAMs' link buffers, which
+# hang on leaf nets by design, and clock gates do not count. The tree builder hangs a register
+# that it left out of every cluster on the trunk above, up to 800 um from the trunk buffer (61
+# registers in R15), where the register's clock pin takes the trunk's slew. Returns each such
+# register's clock pin with its trunk net.
+proc trunk_registers {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set buffers 0
+        set registers {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] && ![string match clkbuf_sram_* [[$term getInst] getName]]} {
+                incr buffers
+            } elseif {[string match sg13g2_*df* [$master getName]] && [[$term getMTerm] getName] eq "CLK"} {
+                lappend registers $term
+            }
+        }
+        if {$buffers} {
+            foreach term $registers {
+                lappend found [list $term $net]
+            }
+        }
+    }
+    return $found
+}
+
+# The root of a tree net: up through tree buffers to the net that a port or a clock gate drives.
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock tree deeper than 64 buffers above [$net getName]"
+}

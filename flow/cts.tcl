@@ -33,6 +33,80 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# REGISTERS OFF THE TRUNKS
+# Each register that the builder left on a trunk net (trunk_registers in clock_report.tcl) moves
+# to the nearest leaf net of the same root with fewer than 8 loads, if one is within 100 um, and
+# otherwise gets a leaf buffer of its own at its clock pin. Either way its clock pin gets a
+# leaf's slew and a leaf's latency. R15's tree left 61 registers on trunks, up to 800 um from
+# the trunk buffer; three of their clock pins read up to 262 ps at the typical corner against
+# the 150 ps clock slew limit. Leaves lie within 60 um, so that 100 um leaves a buf_4 a short
+# load; in a trial on R15's placement, 7 of the 61 had no free leaf that near.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 1
+    set registers 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set master [[[$term getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set leaf 0
+        } elseif {[string match sg13g2_*df* $master]} {
+            incr registers
+        }
+    }
+    if {$leaf && $registers} {
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $net [[tree_root $net] getName] $x $y]
+    }
+}
+set moved 0
+set buffered 0
+foreach found [trunk_registers] {
+    lassign $found term trunk
+    set register [$term getInst]
+    set root [[tree_root $trunk] getName]
+    lassign [$term getAvgXY] found x y
+    set best NULL
+    set best_distance [expr {100 * $dbu}]
+    foreach leaf $leaves {
+        lassign $leaf net leaf_root leaf_x leaf_y
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $best_distance} continue
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads >= 8} continue
+        set best $net
+        set best_distance $distance
+    }
+    $term disconnect
+    if {$best ne "NULL"} {
+        $term connect $best
+        incr moved
+        puts [format "register %s: %s to %s, %.0f um from its leaf buffer" [$register getName] \
+            [$trunk getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        continue
+    }
+    set suffix [incr buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkbuf_trunk_$suffix]
+    $buffer setLocation [lindex [$register getLocation] 0] [lindex [$register getLocation] 1]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_trunk_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $net
+    $term connect $net
+    puts "register [$register getName]: [$trunk getName] to a leaf buffer of its own, clkbuf_trunk_$suffix"
+}
+puts "registers off trunk nets: $moved to leaf nets, $buffered on leaf buffers of their own"
 estimate_parasitics -placement
 
 # SRAM TAPS
@@ -177,6 +251,10 @@ foreach term $sram_terms {
             error [format "SRAM %s is clocked %.3f ns ahead at the %s corner, outside 0 to 0.5 ns" [[$term getInst] getName] $lead $corner]
         }
     }
+}
+set trunk [trunk_registers]
+if {[llength $trunk]} {
+    error "[llength $trunk] registers are clocked from trunk nets, first [[[lindex $trunk 0 0] getInst] getName]"
 }
 set clock_nets 0
 foreach net [$block getNets] {
