@@ -269,12 +269,17 @@ model:
 	model/murphi/run.sh $(BUILD)/model
 
 # CI
-# The README names this target as the test command.
+# The README names this target as the test command. The sign-off's RTL checks and the flow to
+# placement run side by side: one after the other they took 25 minutes (6 and 19).
+.PHONY: ci ci-rtl
+
 ci:
 	python3 -m pytest -q model/test_model.py
+	$(MAKE) -j2 ci-rtl ci-flow
+
+ci-rtl:
 	signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 	checks/four_state.sh $(BUILD)/four_state
-	$(MAKE) ci-flow
 
 # LAYOUT PICTURE
 picture: $(BUILD)/place/place.odb
