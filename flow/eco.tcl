@@ -51,7 +51,7 @@ foreach net [$block getNets] {
 # REPAIR
 # Slew and load first, since in R10 a detoured net left one gate driving 0.3 pF at a 4.4 ns slew.
 # Then setup, then hold at both corners. The margins are small, because the parasitics are
-# already extracted at each corner's scale.
+# already extracted at each corner's scale; flow/margins.tcl gives the setup margin's reason.
 # The nets that the repair changes are estimated from placement, and the extracted parasitics,
 # read again over the estimate, stay on every other net. Estimates from the global route failed
 # on routed databases: a changed net's route reached only some of its pins (RSZ-0074, R14 and
@@ -67,9 +67,26 @@ foreach corner {slow fast} {
 report_wns
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(eco) -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no register
+# and no routed neighbour moves. R15's rounds let legalization move any cell.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_insts $name]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $before_insts $name] eq $now} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
