@@ -290,3 +290,36 @@ fixes changed the RTL after its freeze, each for the reason given here.
      - Obstructions are cut to the L and its outline is given on the
        ``OVERLAP`` layer.
      - ``checks/lef_notch.py``, which fails on R12's abstract
+
+Review of the release run
+-------------------------
+
+R15's sign-off missed two items. Each cause was read off R15's own databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R26
+     - medium
+     - The tree builder hung 61 registers that it left out of every cluster
+       on trunk nets, up to 800 um from the trunk buffer, and three of their
+       clock pins read up to 262 ps at the typical corner against 150 ps. The
+       registers sat on the same trunks in the routed database before the ECO,
+       so the ECO's legalization, first suspected, was not the cause.
+     - The tree stage moves each such register to the nearest leaf net of its
+       root with a free load within 100 um, or gives it a ``sg13g2_buf_4`` of
+       its own, and stops if any is left on a trunk.
+     - tree stage check; sign-off ``clocks``
+   * - R27
+     - medium
+     - The second ECO round repaired the SHA-384 round loop to +0.017 ns on
+       its estimate, and it came out at -0.035 ns once rerouted and extracted.
+     - The ECO repairs to 0.1 ns and locks every unchanged cell while it
+       legalizes, so that only the changed cells' nets are routed again.
+     - sign-off ``slack``
