@@ -175,7 +175,7 @@ OpenROAD, Verilator, Icarus Verilog 13, KLayout with its Python module
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (25.1 min from a fresh clone of c81a68c): model tests, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, then the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command (13.2 min on 7 cores from a fresh clone of b35fc16 with an empty HOME): model tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` with the four-state check, and the flow through placement with its checks and `signoff run --early` |
 | `make` | every stage to the hand-off views in build/views |
 | `make signoff` | the views, then `signoff run signoff/sse.toml` and the own checks; hours, outside CI |
 | `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to that stage |
