@@ -735,7 +735,10 @@ The trees are built by the tree builder from their loads, with no dummy loads:
   800 um from the trunk buffer, where three clock pins read up to 262 ps at
   the typical corner against the 150 ps limit. flow/cts.tcl moves each to the
   nearest leaf net of its root with a free load within 100 um, or else gives
-  it a ``sg13g2_buf_4`` leaf of its own, and stops if any remains.
+  it a ``sg13g2_buf_4`` leaf of its own, and stops if any remains. In R16
+  54 moved to leaf nets and 7 got their own buffer; the ``clk_core`` spread
+  at the slow corner fell from 0.640 to 0.412 ns and the worst clock-pin slew
+  at the typical corner from 262 to 80 ps.
 
 In R12 the builder, left to choose, took ``sg13g2_buf_16`` for 3,022 of the
 3,051 drivers. The sizes above halve the trees' area:
@@ -953,30 +956,35 @@ positive gap means that the stage was optimistic.
      - gap in R12 (ns)
      - gap in R14 (ns)
      - gap in R15 (ns)
+     - gap in R16 (ns)
    * - synthesis
      - 2.4
      - ABC's delay target, 8.5 - 2.4 = 6.1 ns
      - 1.440
      - 1.622
      - 1.033
+     - 0.951
    * - placement
      - 0.3
      - ``repair_timing -setup_margin`` after global placement
      - 0.235
      - -0.294
      - -0.019
+     - -0.101
    * - clock tree
      - 0.3
      - ``repair_timing -setup_margin`` after the tree
      - 0.233
      - -0.031
      - -0.195
+     - -0.231
    * - global route
      - 0.1
      - ``repair_timing -setup_margin`` on the routed estimate
      - -0.301
      - 0.407
      - 0.018
+     - -0.367
 
 The synthesis margin is what ABC keeps back from the period, because it maps
 without uncertainty, derates, flop timing or wires: 0.25 ns of uncertainty,
@@ -994,10 +1002,14 @@ are routed and extracted again: in R15 the second round, then at 0.05 ns,
 repaired the worst path to +0.017 ns on its estimate and it came out at
 -0.035 ns once routed and extracted. The ECO locks every unchanged cell while
 it legalizes the new and resized ones, so that only their nets are routed
-again (R15's rounds let legalization move any cell). R12 had no synthesis row, and its gaps were
-measured after the fact. In R14 one ECO round left one rerouted net 0.4 ns
+again; in R16 the first round changed 88 cells with 99,314 locked and routed
+169 nets again, and its worst path still came out 0.38 ns slower than its
+estimate, which the second round repaired. R12 had no synthesis row, and its
+gaps were measured after the fact. In R14 one ECO round left one rerouted net 0.4 ns
 short, so the global route's gap exceeded its margin. In R15, with two ECO
-rounds and a sign-off slack of -0.035 ns, every margin covers its gap.
+rounds and a sign-off slack of -0.035 ns, every margin covers its gap. In
+R16, signed off at +0.047 ns, every stage after synthesis read worse than
+sign-off.
 
 Sign-off extracts the slow corner with the maximum rules and the fast corner
 with the minimum rules of the flow's set, about 12% above and below nominal in

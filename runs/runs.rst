@@ -163,7 +163,7 @@ cell area before routing.
      - 1,530,330
      - r14_registered_ports.rst
    * - R15
-     - c92af20 (the release's build files)
+     - c92af20 (export restarted twice in the ECO)
      - sign-off
      - -0.035
      - -0.035
@@ -172,3 +172,13 @@ cell area before routing.
      - 0
      - 1,529,102
      - r15_release.rst
+   * - R16
+     - b35fc16, one uninterrupted ``make signoff`` of a clean export
+     - sign-off, SIGNOFF PASS
+     - +0.047
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,529,102
+     - r16_signoff.rst

@@ -9,55 +9,56 @@ Yosys and OpenROAD Tcl flow.
 
 ![Routed layout](runs/route.png)
 
-Routed layout of run R15 (commit c92af20): the receive and transmit banks in
+Routed layout of run R16 (commit b35fc16): the receive and transmit banks in
 the west column, the context store on the north edge, the key store in the
 south-east corner, and the empty notch in the north-east.
 
-The design is **not signed off**. `make signoff` of the build files of commit
-c92af20 (run R15, which release 1.0 carries unchanged) reached GDS and a whole
-sign-off in both modes. DRC, LVS, routing, antenna, IR drop, the RTL
-comparison, mutants and coverage pass. One setup endpoint of the SHA-384
-round loop is 35 ps short and three clock pins are over their slew limit at
-the typical corner, so the run read `SIGNOFF FAIL` (its open list also kept an
-electrical row that nothing failed under). Each miss stands in
-signoff/pending with its figure and cause. The RTL was frozen at 4878c92 and
-changed after the freeze for the faults found on R12's layout, each with its
-reason in doc/design_review.rst and in its commit.
+The block is **signed off**: one uninterrupted `make signoff` of a clean
+export of commit b35fc16 (run R16) read `SIGNOFF PASS` with the locked limits
+in both modes (setup +0.047 ns at 8.5 ns, hold +0.050 ns, DRC, LVS, the RTL
+comparison, clock slew and every other check). Every own check passes except
+one target of the project's own: utilization of the L-shaped core is 53.6%
+against 52%, listed in signoff/pending with its cause and attempts. The RTL
+was frozen at 4878c92 and changed after the freeze for the faults found on
+R12's layout, each with its reason in doc/design_review.rst and in its
+commit.
 
 ## Targets and results
 
-Figures are R15's (`make signoff` of the tree of commit c92af20, records in
-runs/) unless the last column says otherwise. R14 is the previous full run.
+Figures are R16's (`make signoff` of a clean export of commit b35fc16,
+records in runs/) unless the last column says otherwise. R15 is the previous
+full run.
 
-| target | limit | R15 | R14 |
+| target | limit | R16 | R15 |
 | --- | --- | --- | --- |
 | SHA-384 block on an idle engine | 84 cycles | 84 cycles | 84 |
 | GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | 70 |
 | bench runs | all pass | 12 of 12, also on the synthesized and final netlists | same |
 | RTL coverage, lines and branches | 90% | 99.0% and 98.7% | 99.0% and 98.7% |
 | mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
-| setup at 8.5 ns, slow corner, extracted, func | no miss | -0.035 ns on 1 endpoint, the SHA-384 round loop (open) | -0.401 ns, 1 endpoint |
-| setup in shift (25 MHz), slow corner | no miss | +1.157 ns | +0.422 ns |
-| hold, every corner and mode | no miss | +0.045 ns (fast corner) | +0.058 ns |
-| slew, capacitance and fanout | within limits | 0 pins over | 1 SRAM address pin 1.6% over its slew limit |
+| setup at 8.5 ns, slow corner, extracted, func | no miss | +0.047 ns (`u_hkdf.state_index[2]` into `sha_cs_wdata[20]`) | -0.035 ns on 1 endpoint |
+| setup in shift (25 MHz), slow corner | no miss | +1.015 ns | +1.157 ns |
+| hold, every corner and mode | no miss | +0.050 ns (fast corner) | +0.045 ns |
+| slew, capacitance and fanout | within limits | 0 pins over | 0 pins over |
+| clock-pin slew, typical corner | 150 ps | 79.7 ps | 261.7 ps, 3 pins over |
 | router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 |
 | antenna | none | 0 nets | 0 nets |
-| static IR drop | 3% per rail | 0.08% (0.96 mV on VDD) | 0.07% |
+| static IR drop | 3% per rail | 0.087% (1.04 mV on VSS) | 0.08% |
 | RTL against the final netlist (`rtl`) | every register shown equal | pass, every register paired | pass |
-| power, workload at the typical corner | (none set) | 75.1 mW, 25.2 mW in the trees | 75.8 mW, 25.6 mW in the trees (R12: 97.8 and 48.8) |
-| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 99,487 placed; 72,570 logic cells in synthesis | 100,009 |
+| power, workload at the typical corner | (none set) | 75.0 mW, 25.2 mW in the trees | 75.1 mW, 25.2 mW in the trees (R12: 97.8 and 48.8) |
+| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 99,449 placed; 72,570 logic cells in synthesis | 99,487 |
 | utilization over the L-shaped core | 52% | 53.6% at the finish (open); 51.5% after placement | 53.6% (open) |
 | die (bounding box 1.4:1, north-east notch) | at most 5,305,700 um2 | 2,725.44 x 1,946.70 um, 5,305,614 um2 | same |
-| layer RC, median estimated over extracted capacitance, Metal2 to Metal5 | within 8% | 0.935 (Metal4) to 1.001 (Metal5), pass | 0.92 to 0.97 |
-| layer RC, 100 worst path delays | within 5% | worst -2.9% under the placement estimate and +2.5% under the global route estimate, pass | placement +5.0%, global route +6.2% (open) |
-| stage margins against their gaps | each margin covers its gap | pass: synthesis 2.4 against 1.033, placement 0.3 against -0.019, tree 0.3 against -0.195, global route 0.1 against 0.018 ns | global route 0.1 against 0.407 (open) |
-| every sign-off check | SIGNOFF PASS | FAIL: slack and clocks open; the electrical row of the run's open list was stale (every item passed) | FAIL |
+| layer RC, median extracted over estimated capacitance, Metal2 to Metal5 | within 8% | 0.934 (Metal2, global route estimate) to 1.076 (Metal4), pass | pass |
+| layer RC, 100 worst path delays | within 5% | worst -2.5% under the placement estimate and +1.4% under the global route estimate, pass | -2.9% and +2.5%, pass |
+| stage margins against their gaps | each margin covers its gap | pass: synthesis 2.4 against 0.951, placement 0.3 against -0.101, tree 0.3 against -0.231, global route 0.1 against -0.367 ns | pass |
+| every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | FAIL: slack and clocks |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, review tables (R1 to R25) and integration notes
+* Specification, interface, review tables (R1 to R27) and integration notes
   in doc/. The RTL was frozen at 4878c92 and changed after the freeze only
   for the faults found on R12's layout (doc/design_review.rst, R17 to R25).
 * Reference model with its tests, the generated cases, and Murphi models of
@@ -66,8 +67,9 @@ Closed:
   testbench, whose twelve runs pass on the RTL and the netlists.
 * The flow from synthesis to GDS: floorplan, power grid, placement with scan
   stitching and registers held at their pins, clock trees sized to their
-  loads, global routing with repair, detailed routing, a two-round ECO on the
-  routed and extracted database, finish, GDS and the hand-off views
+  loads with no register on a trunk net, global routing with repair, detailed
+  routing, a two-round ECO on the routed and extracted database that moves
+  only the cells it changes, finish, GDS and the hand-off views
   (`make views`). Every stage writes a checkpoint and runs again only when the
   content of its inputs changes.
 * Stage margins in flow/margins.tcl, used as each stage's repair target and
@@ -77,25 +79,32 @@ Closed:
   leaves the notch free, and a stand-alone SDC per mode.
 * `make signoff`, which runs the sign-off command and the project's own
   checks (below), and coverage and mutants in CI.
+* Sign-off: R16 read `SIGNOFF PASS` (runs/r16_signoff.rst).
 
-Open, each with its figure and cause in signoff/pending:
+Open:
 
-* Setup at 8.5 ns in the functional mode: -0.035 ns on one bit of the
-  SHA-384 round loop (`u_hkdf.u_sha.e[32]` into `a[36]`), the path that
-  the plan names as the block's hardest. The second ECO round repaired it on
-  its estimate, and the rerouted nets came out slower once extracted. Shift
-  timing and hold are met.
-* Clock-pin slew: 3 of 12,256 register clock pins (the worst is
-  `u_msg_if.queue_data[0][19]`) see up to 262 ps at the typical corner
-  against 150 ps. R14's tree, built the same way,
-  passed, so the ECO's legalization is the first suspect (not checked).
-* Utilization: 53.6% of the L at the finish against 52%. The design holds
-  12,256 scan flops (0.78 mm2, 17% of the L), where the plan estimated
-  6,000; the port registers added 437. Three attempts (sized clock trees,
-  removal of unreachable and repeated registers, repair on the global route)
-  brought it from 54.1% in R12.
-* Not run for release 1.0: a third ECO round, and an ECO that keeps
-  unchanged cells in place while it legalizes.
+* Utilization, a target of the project's own: 53.6% of the L at the finish
+  against 52% (signoff/pending). The design holds 12,256 scan flops
+  (0.78 mm2, 17% of the L), where the plan estimated 6,000; the port
+  registers added 437. Three attempts (sized clock trees, removal of
+  unreachable and repeated registers, repair on the global route) brought it
+  from 54.1% in R12. Placement's repair adds about 15,700 buffers for the
+  kit's fanout limit of 8; the next step would be the plan's list of
+  removable unit state.
+* Mutant survivors, with the bar met (26 of 30, 18 of 20; the sign-off
+  proved 2 more equivalent): 21, `u_scan.u_scan_out_1` pin A stuck at 0
+  (rtl/sse_scan_ctrl.sv:25); 24, `u_hkdf.partial_length[0]` stuck at 0 in a
+  compare (rtl/sse_hkdf.sv:1610); 28, `u_hkdf.ks_lock` inverted
+  (rtl/sse_hkdf.sv:1175); 31, one propagate term of the length adder
+  inverted (rtl/sse_sha_adder.sv:37); 98, `u_pka.ks_skid_valid` inverted
+  (rtl/sse_pka_link.sv:432); 106, `u_aes.wipe` stuck at 0 in the keystream
+  gate's enable (rtl/sse_aes_gcm.sv:360). No bench run catches them yet, and
+  none has been shown equivalent.
+* Metal and active density: the sign-off notes that it did not check
+  density, and the flow draws no metal or active fill, only filler cells. The
+  chip's fill must cover the block (doc/integration.rst).
+* The accelerator request and key ports send one beat every second cycle
+  since they were registered at their pins (doc/interface.rst).
 
 ## Own checks
 
@@ -104,7 +113,7 @@ check the cells of the clock trees, read the abstract's outline or correlate
 the flow's estimates. These scripts do, and `make signoff` runs them after it.
 Each has been seen to fail, most of them on a damaged copy of their input.
 
-| script | checks | input seen to fail it | R15 |
+| script | checks | input seen to fail it | R16 |
 | --- | --- | --- | --- |
 | checks/scan_shift.sh | a Verilator simulation of the netlist shifts through all 8 chains, with capture, `scan_out` low while `scan_mode` is low, and the key FIFO cleared on entry to test | a broken link, two swapped links, a clock gate's test enable tied low, the storage reset cut | pass |
 | checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass |
@@ -122,9 +131,10 @@ is needed. The sign-off command judges clock-pin slew.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. Its RTL, testbench,
-constraints, flow, checks and sign-off configuration are those that run R15
-built (the build files of commit c92af20; only documents, run records and the
-open list changed after it). It hands to chip integration:
+constraints, flow, checks and sign-off configuration are those of commit
+b35fc16, which run R16 built and signed off; only documents, run records, the
+layout picture and runs/signoff.csv changed after it. It hands
+to chip integration:
 
 * the RTL and its testbench, the constraints of both modes, and the flow that
   rebuilds the block with `make`;
@@ -134,19 +144,20 @@ open list changed after it). It hands to chip integration:
 * doc/integration.rst, with pins, supply straps and feed points, the notch,
   clocks, resets, test entry, the scan chains and the SRAM ties.
 
-`signoff run signoff/sse.toml --release` on R15's database read:
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean export of b35fc16,
+run once without a stop (R16, 2 h 31 min), read:
 
-    SIGNOFF FAIL sse (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS sse: 29 passed; not applicable: lock, frozen, levels, faults, record
 
-`slack` and `clocks` are the open items above. `electrical` failed only on a
-row of the open list that nothing failed under, and `record` because
-runs/signoff.csv still held R12's figures when it ran; R15's `make signoff`
-renewed it (`--record`).
+and `signoff run signoff/sse.toml --release --out build/signoff-release` on the
+same database, after runs/signoff.csv was written, read:
 
-The block is **not signed off** in release 1.0. What stays open is the list
-above: one setup endpoint 35 ps short in the SHA-384 round loop, three clock
-pins over the slew limit at the typical corner, and utilization 1.6 points over
-52%.
+    SIGNOFF PASS sse: 30 passed; not applicable: lock, frozen, levels, faults
+
+`lock` does not apply in an export, which has no copy of the locked limits
+beside it; in this repository `signoff run signoff/sse.toml --only lock`
+passes. The project's own utilization target (53.6% against 52%) and the
+mutant survivors above stay open.
 
 ## Layout of the repository
 
