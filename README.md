@@ -138,11 +138,11 @@ is needed. The sign-off command judges clock-pin slew.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its RTL, testbench,
-constraints, flow, checks and sign-off configuration are those of commit
-b35fc16, which run R16 built and signed off; only documents, run records, the
-layout picture and runs/signoff.csv changed after it. It hands
-to chip integration:
+Release 1.0 is the commit tagged `v1.0`. Its RTL, testbench, constraints,
+flow, checks and sign-off configuration are those of commit b35fc16, which
+run R16 built and signed off; only documents, run records, the layout picture,
+runs/signoff.csv and the open list changed after it. It hands to chip
+integration:
 
 * the RTL and its testbench, the constraints of both modes, and the flow that
   rebuilds the block with `make`;
