@@ -128,7 +128,7 @@ record. The 29 checks that ran all passed:
   (``u_pka.ks_skid_addr[3]``) rests on 64 random runs of 20,000 cycles with
   no difference.
 * mutants: 26 of 30 over all modules, 18 of 20 on control logic; the
-  survivors and their reasons are in the README.
+  survivors and their reasons are below.
 * static IR drop 0.087% (VSS) and 0.082% (VDD); power 75.03 mW on the
   workload at the typical corner, 25.18 mW of it in the trees.
 
@@ -146,6 +146,59 @@ just written. Its DRC left out the kit's extra rules, as the sign-off does for
 a release of over 10,000 cells; ``make signoff``'s own DRC ran them (862
 rules, 0 markers). Neither run checked metal density, and both took the SRAMs
 as black boxes in DRC and LVS.
+
+Mutant survivors
+----------------
+
+The mutant draw caught 26 of 30 over all modules and 18 of 20 on control
+logic, and the sign-off proved 2 more equivalent. Of the six survivors, two
+are equivalent by construction, though the sign-off did not prove it:
+
+* 21, pin A of ``u_scan.u_scan_out_1`` stuck at 0 (rtl/sse_scan_ctrl.sv:25).
+  Pin B is tied low in the RTL until the chain stitcher connects it, so the
+  gate's output is 0 either way. On the stitched netlist the scan shift
+  check drives every chain through its output gate.
+* 24, bit 0 of ``u_hkdf.partial_length`` stuck at 0 in
+  ``partial_length <= 7'd111`` (rtl/sse_hkdf.sv:1610). 111 is odd, so clearing
+  bit 0 of a 7-bit value never changes the comparison.
+
+Four are not caught by any bench run, and all four survived R15 as well:
+
+* 28, ``u_hkdf.ks_lock`` inverted (rtl/sse_hkdf.sv:1175). The SHA lane's
+  key-store group write is then not held, and other lanes' accesses
+  interleave with it. The register file's busy bit still keeps them off
+  the group, so only timing changes: run with R16's mutated model and a
+  monitor on every core-clock output, eleven of the twelve runs were equal
+  cycle for cycle, and in ``test=reset_all +seed=8 +stall=20`` ``key_valid``
+  rose two core cycles later. The interface sets no latency for the key
+  store's other users, so no check from the specification catches it.
+* 31, the group-propagate term of bits 38 to 45 in the length adder
+  inverted where it feeds bit 53 (rtl/sse_sha_adder.sv:37). Bit 54 of the
+  sum flips only when the context length has bits 53 to 46 and 37 to 22
+  all ones and the addition carries out of bit 21, first at about 1.8e16
+  bytes in one context (about three years of updates). The block accepts
+  messages up to 2^61 - 1 bytes, so it is not equivalent, but no bench run
+  reaches it.
+* 98, ``u_pka.ks_skid_valid`` inverted (rtl/sse_pka_link.sv:432). When the
+  link's key-store request waits with no new staging word, the skid bit
+  flips instead of holding, and on the grant the link writes its skid
+  register once more: the command's last staged word, to the address that
+  already holds it. Only the timing of later requests changes, by a cycle
+  or more (in ``test=reset_all +seed=8 +stall=20`` a register poll saw the
+  old status once more), and no key-store value differs.
+* 106, ``u_aes.wipe`` stuck at 0 in the keystream gate's enable
+  (rtl/sse_aes_gcm.sv:360). The keystream register then keeps its value
+  after FINISH. It is read only while ``keystream_full`` is set, and every
+  ``move`` that sets the flag reloads the register, so by this reasoning no
+  port changes (all twelve runs gave equal port traces); no proof was run.
+  The clear is there so that the last keystream cannot be shifted out
+  through scan, which only the stitched netlist shows, and no check of
+  ours covers it.
+
+The findings for 28, 31, 98 and 106 come from probe runs of R16's mutated
+model with a monitor on every output, and from a model of the adder, all
+outside the repository. The interface sets no latency that a check could
+hold 28 and 98 to.
 
 Own checks
 ----------

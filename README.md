@@ -91,23 +91,12 @@ Open:
   from 54.1% in R12. Placement's repair adds about 15,700 buffers for the
   kit's fanout limit of 8; the next step would be the plan's list of
   removable unit state.
-* Mutant survivors, with the bar met (26 of 30, 18 of 20; the sign-off
-  proved 2 more equivalent). Two are equivalent by construction, though the
-  sign-off did not prove it:
-
-  * 21, pin A of `u_scan.u_scan_out_1` stuck at 0 (rtl/sse_scan_ctrl.sv:25).
-    Pin B is tied low in the RTL until the chain stitcher connects it, so the
-    gate's output is 0 either way. On the stitched netlist the scan shift
-    check drives every chain through its output gate.
-  * 24, bit 0 of `u_hkdf.partial_length` stuck at 0 in
-    `partial_length <= 7'd111` (rtl/sse_hkdf.sv:1610). 111 is odd, so clearing
-    bit 0 of a 7-bit value never changes the comparison.
-
-  Four are not caught by any bench run yet: 28, `u_hkdf.ks_lock` inverted
-  (rtl/sse_hkdf.sv:1175); 31, one group-propagate term of the length adder
-  inverted (rtl/sse_sha_adder.sv:37); 98, `u_pka.ks_skid_valid` inverted
-  (rtl/sse_pka_link.sv:432); 106, `u_aes.wipe` stuck at 0 in the keystream
-  gate's enable (rtl/sse_aes_gcm.sv:360). All four survived R15 as well.
+* Mutant survivors, with the bar met (26 of 30, 18 of 20): 21 and 24 are
+  equivalent by construction; 28 and 98 change only timing that the
+  interface leaves free; 31 changes a digest only past about 1.8e16 bytes in
+  one context; 106 by reasoning changes no port, and the scan exposure of
+  the keystream that its clear guards against is checked by nothing of ours.
+  None has a catching bench run. runs/r16_signoff.rst gives each case.
 * Metal and active density: the sign-off notes that it did not check
   density, and the flow draws no metal or active fill, only filler cells. The
   chip's fill must cover the block (doc/integration.rst).
