@@ -182,3 +182,13 @@ cell area before routing.
      - 0
      - 1,529,102
      - r16_signoff.rst
+   * - R17
+     - 707fbdc (tag ``v1.0``), one uninterrupted ``make signoff`` of a clean export
+     - sign-off, SIGNOFF PASS, equal to R16
+     - +0.047
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1,529,102
+     - r17_release_rebuild.rst

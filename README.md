@@ -151,6 +151,10 @@ same database, after runs/signoff.csv was written, read:
 
     SIGNOFF PASS sse: 30 passed; not applicable: lock, frozen, levels, faults
 
+The tagged commit itself was then rebuilt the same way (R17, `make signoff`
+without `--record`): `SIGNOFF PASS sse: 30 passed`, with every recorded
+figure equal to R16's and the GDS, netlist and abstract byte for byte equal.
+
 `lock` does not apply in an export, which has no copy of the locked limits
 beside it; in this repository `signoff run signoff/sse.toml --only lock`
 passes. The project's own utilization target (53.6% against 52%) and the
