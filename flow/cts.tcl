@@ -25,10 +25,12 @@ foreach term $sram_terms {
 # Buffers are sized for their loads. A leaf drives at most 8 flops within 60 um, which
 # sg13g2_buf_4 serves, and a trunk buffer 100 um of wire and up to 8 buffers, which sg13g2_buf_8
 # serves. Left to choose, the builder took sg13g2_buf_16 for 3,022 of R12's 3,051 drivers, at
-# 45 um2 each and 48.8 of the block's 97.8 mW.
+# 45 um2 each and 48.8 of the block's 97.8 mW. A root drives no more than a trunk buffer, so it
+# is sg13g2_buf_8 as well. R16's trees held 375 sg13g2_buf_16 roots, 288 of them driving four
+# registers each.
 repair_clock_inverters
 set tree_buffers [lsearch -all -inline $clock_cells sg13g2_buf_*]
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load

@@ -216,6 +216,77 @@ repair_design -max_wire_length 400 -slew_margin 20
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# SHARED TIE CELLS
+# repair_tie_fanout gives every load a tie cell of its own: 4,400 sg13g2_tiehi and 850
+# sg13g2_tielo in R16, 0.8 points of utilization. Ties in one 80 um square now merge until one
+# drives 8 inputs, the Liberty fanout limit. The registers without reset are spread thinly, so
+# on R16's placement 40 um squares would have kept 1,050 sg13g2_tiehi and 80 um squares 702.
+# A tie on a macro pin is kept, because the routing stage puts no antenna diode on a tie-driven
+# net.
+proc share_tie_cells {master_name} {
+    global block dbu
+    set bins [dict create]
+    set before 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        incr before
+        set net [output_net_of $inst]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term getInst] ne $inst} {
+                lappend loads $term
+            }
+        }
+        set to_macro 0
+        foreach term $loads {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                set to_macro 1
+            }
+        }
+        if {$to_macro || [llength [$net getBTerms]] || [llength $loads] == 0} continue
+        lassign [$inst getLocation] x y
+        set key [expr {$x / (80 * $dbu)}],[expr {$y / (80 * $dbu)}]
+        dict lappend bins $key [list $x $inst $net $loads]
+    }
+
+    set removed 0
+    dict for {key ties} $bins {
+        set groups {}
+        set group {}
+        set count 0
+        foreach tie [lsort -integer -index 0 $ties] {
+            set loads [llength [lindex $tie 3]]
+            if {$count + $loads > 8 && [llength $group]} {
+                lappend groups $group
+                set group {}
+                set count 0
+            }
+            lappend group $tie
+            incr count $loads
+        }
+        lappend groups $group
+        foreach group $groups {
+            set keeper [lindex $group [expr {[llength $group] / 2}]]
+            set keeper_net [lindex $keeper 2]
+            foreach tie $group {
+                lassign $tie x inst net loads
+                if {$inst eq [lindex $keeper 1]} continue
+                foreach term $loads {
+                    $term disconnect
+                    $term connect $keeper_net
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+            }
+        }
+    }
+    puts "$master_name: [expr {$before - $removed}] of $before tie cells kept"
+}
+share_tie_cells sg13g2_tielo
+share_tie_cells sg13g2_tiehi
+
 # DETAILED PLACEMENT
 detailed_placement
 
