@@ -57,7 +57,8 @@ foreach net [$block getNets] {
 # on routed databases: a changed net's route reached only some of its pins (RSZ-0074, R14 and
 # R15). The incremental route opened before the repair gives every net that it adds or changes
 # a global route; opened after it, in R15, the nets that the repair added had none and were
-# left without wires.
+# left without wires. Setup repair removes no buffers: in R18 its first move, taking out a
+# fanout buffer, stopped the stage with RSZ-0074 on the merged net's global route.
 remove_fillers
 global_route -congestion_iterations 30
 estimate_parasitics -placement
@@ -67,7 +68,7 @@ foreach corner {slow fast} {
 report_wns
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin(eco) -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin(eco) -max_passes 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that no register
