@@ -323,3 +323,45 @@ R15's sign-off missed two items. Each cause was read off R15's own databases.
      - The ECO repairs to 0.1 ns and locks every unchanged cell while it
        legalizes, so that only the changed cells' nets are routed again.
      - sign-off ``slack``
+
+Review of the utilization miss
+------------------------------
+
+R16 signed off, but its finished design filled 53.6% of the L against the
+52% that the core was sized for. The cells behind the excess were counted on
+R16's own databases, and the ECO fault below was met on the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R28
+     - medium
+     - Placement gave every tie-driven input a tie cell of its own: 4,400
+       ``sg13g2_tiehi``, most of them on the reset pins of registers without
+       reset, and 850 ``sg13g2_tielo`` on SRAM pins, 38,100 um2 or 0.85
+       points of utilization, where one tie can serve 8 inputs.
+     - Ties within one 80 um square merge until each drives 8 inputs, the
+       Liberty fanout limit. Ties on macro pins stay single, because the
+       routing stage puts no antenna diode on a tie-driven net.
+     - own floorplan check; sign-off ``electrical`` (fanout)
+   * - R29
+     - low
+     - The tree builder took ``sg13g2_buf_16``, its root buffer, for 375
+       drivers of R16's trees, 288 of them driving four registers, where
+       ``sg13g2_buf_8`` drives a whole trunk.
+     - The root buffer is ``sg13g2_buf_8``.
+     - sign-off ``clocks``; own floorplan check
+   * - R30
+     - high
+     - With R28 and R29, the first ECO round stopped on its first setup move
+       (RSZ-0074): taking out a fanout buffer, the resizer could not build
+       the merged net's tree from its global route.
+     - The ECO's setup repair removes no buffers. It sizes, swaps pins and
+       adds buffers.
+     - ``make signoff``; sign-off ``slack``

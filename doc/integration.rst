@@ -6,7 +6,7 @@ bounding box is 2,725.44 x 1,946.70 um with the origin at the lower left, and
 a north-east notch from (1,817.28, 1,168.02) to the top-right corner is left
 to the chip for its TRNG noise source. The block uses Metal1 to TopMetal1 and
 has no shape on TopMetal2, which is the chip's. These notes give what the chip
-must provide around it. Figures marked R16 were measured on run R16's finished
+must provide around it. Figures marked R19 were measured on run R19's finished
 database, the signed-off one.
 
 Outline and notch
@@ -108,8 +108,8 @@ width moves the feed points, and the analysis must then be run again with the
 chip's own points.
 
 The block's limit is a static drop of 3% of 1.2 V (36 mV) per rail from the
-feed points. R16 measured 0.082% (0.98 mV) on ``VDD`` and 0.087% (1.04 mV) on
-``VSS`` at 75.0 mW, so 2.918% (35.0 mV) and 2.913% (35.0 mV) of the 3% are left
+feed points. R19 measured 0.081% (0.97 mV) on ``VDD`` and 0.068% (0.81 mV) on
+``VSS`` at 74.6 mW, so 2.919% (35.0 mV) and 2.932% (35.2 mV) of the 3% are left
 for the chip's grid and package up to the feed points. These are estimates,
 because the analysis is static, takes its power at the typical corner from a
 zero-delay activity run, and sees the SRAMs only through their abstracts.
@@ -225,7 +225,7 @@ holds the key and context stores disabled.
 
    * - chain
      - clock
-     - flops (R16)
+     - flops (R19)
      - pins
    * - 0 to 5
      - ``clk_core``
@@ -240,7 +240,7 @@ holds the key and context stores disabled.
      - 63
      - south edge, by the key port
 
-All 12,256 scan flops of R16 are on a chain, and no chain inverts. A load of
+All 12,256 scan flops of R19 are on a chain, and no chain inverts. A load of
 the longest chains takes 2,018 shifts, 80.7 us at 40 ns.
 
 SRAM test
@@ -258,7 +258,7 @@ Fill
 ----
 
 The block's GDS holds filler cells in the rows and no metal or active fill.
-Density was not checked by the block's sign-off (R16), so the chip's fill
+Density was not checked by the block's sign-off (R19), so the chip's fill
 step must cover the block's area, the notch aside, and the chip's density
 check judges it.
 
@@ -275,8 +275,8 @@ Views
      - checked with
    * - ``sse_top.gds``
      - layout with the kit's cells and SRAMs merged in
-     - sign-off DRC and LVS (R16 pass, the SRAMs as black boxes), our
-       TopMetal2 check (R16 no shape)
+     - sign-off DRC and LVS (R19 pass, the SRAMs as black boxes), our
+       TopMetal2 check (R19 no shape)
    * - ``sse_top.lef``
      - abstract: signal pins, supply straps as pins, obstructions and
        ``OVERLAP`` outline over the L
@@ -301,8 +301,8 @@ Views
      - the constraints of each mode as sign-off reads them
      - sign-off constraint checks
 
-The timing models hide the block's internal paths, which R16 meets with
-0.047 ns of setup slack at the slow corner and 0.050 ns of hold slack at the
+The timing models hide the block's internal paths, which R19 meets with
+0.084 ns of setup slack at the slow corner and 0.048 ns of hold slack at the
 fast corner. In the functional models ``scan_mode`` is held low, so
 ``scan_out`` and ``scan_en`` have no arcs. In the shift models it is held high and has no arc
 either, so the chip must set it as a constant in each mode. The SRAMs' fast

@@ -724,7 +724,9 @@ The trees are built by the tree builder from their loads, with no dummy loads:
 * Leaves drive clusters of at most 8 flops within 60 um, the kit's fanout
   limit, which ``sg13g2_buf_4`` serves.
 * Trunk buffers sit every 100 um of wire and drive at most 8 loads, which
-  ``sg13g2_buf_8`` serves. The root of each clock is ``sg13g2_buf_16``.
+  ``sg13g2_buf_8`` serves. The builder's root buffer is ``sg13g2_buf_8`` as
+  well, since it drives no more. With ``sg13g2_buf_16`` there, R16's trees
+  held 375 of them, 288 driving four registers each.
 * Clock gates (``sg13g2_slgcp_1`` behind ``sse_clock_gate``) are placed with
   the logic by the placer, and each gated net gets a tree of its own.
 * The six SRAM clock pins come off the register tree through a buffer at the
@@ -817,6 +819,14 @@ The L was sized from the cell area at the floorplan, with 15% added for the
 tree, repair and scan, plus the macros, at 52%. The design as built holds
 about twice the planned logic, so the outline is larger than the first
 estimate.
+
+The finished design, fillers aside, is held to that 52% with one point of
+allowance (checks/floorplan.py). R16 finished at 53.6%. Two groups of its
+cells could be fewer: a tie cell for each of 5,250 tie-driven inputs, and
+375 ``sg13g2_buf_16`` drivers in the trees. Placement now merges ties within
+80 um squares up to 8 inputs each and leaves those on macro pins single, and
+the tree's root buffer is ``sg13g2_buf_8``. R19 kept 820 of 4,400
+``sg13g2_tiehi`` and finished at 52.8%, 50.9% after placement.
 
 The RTL was frozen at commit 4878c92 (the RTL of 0b7e4a2). Its netlist gave
 the outline below. Its area is a locked goal, so the floorplan script states
@@ -957,6 +967,7 @@ positive gap means that the stage was optimistic.
      - gap in R14 (ns)
      - gap in R15 (ns)
      - gap in R16 (ns)
+     - gap in R19 (ns)
    * - synthesis
      - 2.4
      - ABC's delay target, 8.5 - 2.4 = 6.1 ns
@@ -964,6 +975,7 @@ positive gap means that the stage was optimistic.
      - 1.622
      - 1.033
      - 0.951
+     - 0.914
    * - placement
      - 0.3
      - ``repair_timing -setup_margin`` after global placement
@@ -971,6 +983,7 @@ positive gap means that the stage was optimistic.
      - -0.294
      - -0.019
      - -0.101
+     - -0.138
    * - clock tree
      - 0.3
      - ``repair_timing -setup_margin`` after the tree
@@ -978,6 +991,7 @@ positive gap means that the stage was optimistic.
      - -0.031
      - -0.195
      - -0.231
+     - -0.179
    * - global route
      - 0.1
      - ``repair_timing -setup_margin`` on the routed estimate
@@ -985,6 +999,7 @@ positive gap means that the stage was optimistic.
      - 0.407
      - 0.018
      - -0.367
+     - -0.431
 
 The synthesis margin is what ABC keeps back from the period, because it maps
 without uncertainty, derates, flop timing or wires: 0.25 ns of uncertainty,
@@ -1008,8 +1023,10 @@ estimate, which the second round repaired. R12 had no synthesis row, and its
 gaps were measured after the fact. In R14 one ECO round left one rerouted net 0.4 ns
 short, so the global route's gap exceeded its margin. In R15, with two ECO
 rounds and a sign-off slack of -0.035 ns, every margin covers its gap. In
-R16, signed off at +0.047 ns, every stage after synthesis read worse than
-sign-off.
+R16, signed off at +0.047 ns, and in R19, signed off at +0.084 ns, every
+stage after synthesis read worse than sign-off. The ECO's setup repair
+removes no buffers, because in R18 taking out a fanout buffer stopped the
+first round with RSZ-0074 on the merged net's global route.
 
 Sign-off extracts the slow corner with the maximum rules and the fast corner
 with the minimum rules of the flow's set, about 12% above and below nominal in

@@ -192,3 +192,23 @@ cell area before routing.
      - 0
      - 1,529,102
      - r17_release_rebuild.rst
+   * - R18
+     - 87a7cbd, ECO stages again with the script of f97f4f2
+     - sign-off, FAIL on ``record`` only (the committed record was R16's)
+     - +0.084
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,503,120
+     - r18_shared_ties.rst
+   * - R19
+     - f97f4f2, one uninterrupted ``make signoff`` of a clean export
+     - sign-off, SIGNOFF PASS
+     - +0.084
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,503,120
+     - r19_signoff.rst
