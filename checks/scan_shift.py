@@ -4,6 +4,7 @@ import sys
 from collections import defaultdict
 
 CHAIN_DOMAINS = ["clk_core"] * 6 + ["clk_reg", "clk_key"]
+KEY_PORT = {"key_data", "key_stream", "key_slot", "key_last"}
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
@@ -267,12 +268,49 @@ def enable_reach(design):
     return nets
 
 
+# KEY REGISTERS
+# The register name of a flop, less its escape, bit and Yosys cell type.
+def register(name):
+    return re.sub(r"\[\d+\]$", "", name.lstrip("\\").split("$")[0])
+
+
+def key_register(name):
+    base = register(name)
+    port = base.removeprefix("u_ide.")
+    return base.startswith(("u_ide.storage_", "u_ide.key_skid_")) or port in KEY_PORT
+
+
+# A reference from the testbench to a net of the flat netlist.
+def reference(net):
+    bit = re.fullmatch(r"(\\\S+)(\[\d+\])", net)
+    if bit:
+        return f"dut.{bit.group(1)} {bit.group(2)}"
+    return f"dut.{net} " if net.startswith("\\") else f"dut.{net}"
+
+
+def reset_nets(design):
+    nets = set()
+    for name in design.flops:
+        for pin in ("RESET_B", "SET_B"):
+            net = design.single(name, pin) if pin in design.cells[name][1] else None
+            if net is not None and not re.match(r"\d+'", net):
+                nets.add(net)
+    return sorted(nets)
+
+
 # TESTBENCH PARAMETERS
 def vector(bits):
     return f"{len(bits)}'b" + "".join("1" if bit else "0" for bit in reversed(bits))
 
 
-def write_parameters(path, chains, storage):
+def write_places(file, name, places):
+    count = len(places)
+    file.write(f"localparam int {name}_COUNT = {count};\n")
+    file.write(f"localparam int {name}_CHAIN [{count}] = '{{" + ", ".join(str(chain) for chain, _ in places) + "};\n")
+    file.write(f"localparam int {name}_POSITION [{count}] = '{{" + ", ".join(str(position) for _, position in places) + "};\n")
+
+
+def write_parameters(path, chains, storage, keys, resets):
     lengths = [len(chain) - 1 for chain in chains]
     longest = max(lengths)
     prefix = []
@@ -291,10 +329,10 @@ def write_parameters(path, chains, storage):
         file.write("localparam bit INVERT [8] = '{" + ", ".join(str(int(bit)) for bit in totals) + "};\n")
         file.write("localparam bit [LONGEST-1:0] PREFIX [8] = '{\n")
         file.write(",\n".join("  " + vector(bits) for bits in prefix) + "\n};\n")
-        count = len(storage)
-        file.write(f"localparam int STORAGE_COUNT = {count};\n")
-        file.write(f"localparam int STORAGE_CHAIN [{count}] = '{{" + ", ".join(str(chain) for chain, _ in storage) + "};\n")
-        file.write(f"localparam int STORAGE_POSITION [{count}] = '{{" + ", ".join(str(position) for _, position in storage) + "};\n")
+        write_places(file, "STORAGE", storage)
+        write_places(file, "KEY", keys)
+        file.write(f"localparam int RESET_NETS = {len(resets)};\n")
+        file.write("`define RESET_PIN_NETS {" + ", ".join(reference(net) for net in resets) + "}\n")
 
 
 def main():
@@ -332,11 +370,28 @@ def main():
     if not storage:
         problems.append("no flop named u_ide ... storage is on a chain")
 
+    keys = []
+    found = defaultdict(int)
+    for index, chain in enumerate(chains):
+        for position, (name, _) in enumerate(chain[:-1]):
+            if key_register(name):
+                keys.append((index, position))
+                base = register(name).removeprefix("u_ide.")
+                found["storage" if base.startswith("storage_") else "skid" if base.startswith("key_skid_") else "port"] += 1
+    print(f"key registers on chains: {found['storage']} storage, {found['port']} port, {found['skid']} skid")
+    if not found["port"]:
+        problems.append("no flop of the key port register (key_data, key_stream, key_slot, key_last) is on a chain")
+
+    resets = reset_nets(design)
+    print(f"nets on flop reset and set pins: {len(resets)}")
+    if not resets:
+        problems.append("no flop has a reset or set pin")
+
     for problem in problems:
         print(problem)
     if problems:
         return 1
-    write_parameters(sys.argv[2], chains, storage)
+    write_parameters(sys.argv[2], chains, storage, keys, resets)
     with open(sys.argv[3], "w") as file:
         for index, chain in enumerate(chains):
             for position, (name, inverted) in enumerate(chain[:-1]):

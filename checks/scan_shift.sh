@@ -86,6 +86,6 @@ echo "simulation: $((SECONDS - run_start)) s, total: $((SECONDS - start)) s"
 # Every result line must pass as well as the last line, and a crash after the verdict fails.
 verdict=$(grep -v '^- ' "$out/sim.log" | tail -n 1)
 [[ $verdict == "SCAN SHIFT PASS" ]] || fail "the simulation did not pass, see $out/sim.log"
-passed=$(grep -c -E '^(chain [0-7]:|R12|R14) .*PASS' "$out/sim.log" || true)
-[[ $passed -eq 10 ]] || fail "$passed of 10 result lines pass in $out/sim.log"
+passed=$(grep -c -E '^(chain [0-7]:|R12|R14|reset pins|key registers) .*PASS' "$out/sim.log" || true)
+[[ $passed -eq 12 ]] || fail "$passed of 12 result lines pass in $out/sim.log"
 ! grep -q 'FAIL' "$out/sim.log" || fail "a result line fails in $out/sim.log"

@@ -62,6 +62,8 @@ module sse_scan_shift_tb;
 
   sse_top dut (.*);
 
+  wire [RESET_NETS-1:0] reset_pins = `RESET_PIN_NETS;
+
   // PATTERNS
   bit [31:0] random_state = 32'h1234_5679;
   bit stream [8][SHIFT_CYCLES];
@@ -115,10 +117,14 @@ module sse_scan_shift_tb;
     clk_key = 1'b0;
   endtask
 
+  bit shifting = 1'b0;
+
   task automatic shift(input int cycles);
+    shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       pulse(cycle, 1'b1);
     end
+    shifting = 1'b0;
   endtask
 
   task automatic capture(input int cycles);
@@ -156,19 +162,41 @@ module sse_scan_shift_tb;
     return -1;
   endfunction
 
-  // Counts storage flops that unloaded a one, after undoing the inversions between flop and pin.
+  // Whether a flop unloaded a one, after undoing the inversions between flop and pin.
+  function automatic bit unloaded_one(input int chain, input int position);
+    return observed[chain][LENGTH[chain] - 1 - position] ^ INVERT[chain] ^ PREFIX[chain][position];
+  endfunction
+
   function automatic int storage_ones();
     int count = 0;
     for (int index = 0; index < STORAGE_COUNT; index++) begin
-      int chain = STORAGE_CHAIN[index];
-      int position = STORAGE_POSITION[index];
-      int cycle = LENGTH[chain] - 1 - position;
-      if (observed[chain][cycle] ^ INVERT[chain] ^ PREFIX[chain][position]) begin
-        count++;
-      end
+      count += unloaded_one(STORAGE_CHAIN[index], STORAGE_POSITION[index]);
     end
     return count;
   endfunction
+
+  function automatic int key_ones();
+    int count = 0;
+    for (int index = 0; index < KEY_COUNT; index++) begin
+      count += unloaded_one(KEY_CHAIN[index], KEY_POSITION[index]);
+    end
+    return count;
+  endfunction
+
+  // RESET PINS DURING SHIFT
+  // In scan mode the reset ports reach the flops without a synchronizer, so no reset or set pin
+  // may move while a shift runs.
+  int reset_changes = 0;
+  realtime first_reset_change = 0;
+
+  always @(reset_pins) begin
+    assert (!(shifting && scan_en)) else begin
+      if (reset_changes == 0) begin
+        first_reset_change = $realtime;
+      end
+      reset_changes++;
+    end
+  end
 
   // SEQUENCE
   int shift_errors [8];
@@ -179,6 +207,8 @@ module sse_scan_shift_tb;
   int r12_ones = 0;
   int control_ones;
   int cleared_ones;
+  int key_loaded_ones;
+  int key_cleared_ones;
   bit pass;
   bit failed = 1'b0;
 
@@ -245,6 +275,32 @@ module sse_scan_shift_tb;
     shift(LONGEST);
     cleared_ones = storage_ones();
 
+    // Key registers after the test entry, with every flop loaded with a one and scan_mode
+    // lowered without a reset. The second load unloads the first, to see the ones.
+    fill_ones();
+    shift(LONGEST);
+    shift(LONGEST);
+    key_loaded_ones = key_ones();
+    scan_mode = 1'b0;
+    #5;
+    scan_en = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_key_n = 1'b0;
+    for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
+      pulse(0, 1'b0);
+    end
+    scan_mode = 1'b1;
+    #5;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rst_key_n = 1'b1;
+    #5;
+    scan_en = 1'b1;
+    #5;
+    shift(LONGEST);
+    key_cleared_ones = key_ones();
+
     // REPORT
     for (int chain = 0; chain < 8; chain++) begin
       pass = shift_errors[chain] == 0 && capture_errors[chain] == 0;
@@ -269,6 +325,22 @@ module sse_scan_shift_tb;
       failed = 1'b1;
       $display("R14 key FIFO storage cleared: FAIL (%0d of %0d flops unloaded a one, %0d without the reset)",
                cleared_ones, STORAGE_COUNT, control_ones);
+    end
+
+    if (reset_changes == 0) begin
+      $display("reset pins steady while shifting: PASS (%0d nets on reset and set pins)", RESET_NETS);
+    end else begin
+      failed = 1'b1;
+      $display("reset pins steady while shifting: FAIL (%0d changes, the first at %0.1f ns)",
+               reset_changes, first_reset_change);
+    end
+
+    if (key_cleared_ones == 0 && key_loaded_ones == KEY_COUNT) begin
+      $display("key registers cleared at test entry: PASS (%0d flops, all held a one before)", KEY_COUNT);
+    end else begin
+      failed = 1'b1;
+      $display("key registers cleared at test entry: FAIL (%0d of %0d flops unloaded a one, %0d held a one before)",
+               key_cleared_ones, KEY_COUNT, key_loaded_ones);
     end
 
     if (failed) begin

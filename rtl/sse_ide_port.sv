@@ -315,4 +315,27 @@ module sse_ide_port (
     end
   end
 
+  // HELD FRAME CHECKS
+  // A slot must hold from the edge that publishes its frame until the read pointer that frees it
+  // has come back through the core's synchronizer, so the core's count of queued frames covers it.
+  // Synthesis skips the checks, since elaborating them would change the mapped netlist.
+`ifndef SYNTHESIS
+  // words of queued frames
+  for (genvar i = 0; i < 2 * FRAME_WORDS; i++) begin : g_word_check
+    always_ff @(posedge clk)
+      assert (!rst_n || !storage_clear_n
+              || !$past(storage_clear_n && frames_queued > 2'((i / FRAME_WORDS) ^ read_bin_core[0]))
+              || storage_word[i] == $past(storage_word[i]))
+        else $error("key FIFO word %0d changed while its frame was queued", i);
+  end
+
+  // stream and slot of queued frames
+  for (genvar f = 0; f < 2; f++) begin : g_label_check
+    always_ff @(posedge clk)
+      assert (!rst_n || !storage_clear_n || !$past(storage_clear_n && frames_queued > 2'(f ^ read_bin_core[0]))
+              || {storage_stream[f], storage_slot[f]} == $past({storage_stream[f], storage_slot[f]}))
+        else $error("key FIFO stream and slot of frame %0d changed while it was queued", f);
+  end
+`endif
+
 endmodule

@@ -171,4 +171,34 @@ module sse_reg_if (
     end
   end
 
+  // HELD DATA CHECKS
+  // Each bus must hold from the edge that raises its level until the other side has copied it.
+  // The core copies the request fields while it is idle and either synchronizer stage shows the
+  // level, which a clk_reg reset can leave high for a few core cycles after the level falls.
+  // Synthesis skips the checks, because elaborating them renumbers the names that slang gives
+  // the rest of the design, and the mapped netlist then changes.
+`ifndef SYNTHESIS
+  // request fields while the request level is high
+  always_ff @(posedge clk_reg)
+    assert (!rst_reg_n || !$past(rst_reg_n && request_level)
+            || {hold_write, hold_addr, hold_wdata} == $past({hold_write, hold_addr, hold_wdata}))
+      else $error("request fields changed while the request level was high");
+
+  // request fields until the core copy
+  always_ff @(posedge clk)
+    assert (!rst_n || core_state != IDLE || !(u_request_sync.first_stage || request_sync)
+            || {hold_write, hold_addr, hold_wdata} == $past({hold_write, hold_addr, hold_wdata}))
+      else $error("request fields changed while the core could copy them");
+
+  // read data while the acknowledge level is high
+  always_ff @(posedge clk)
+    assert (!rst_n || !$past(rst_n && ack_level) || read_hold == $past(read_hold))
+      else $error("read data changed while the acknowledge level was high");
+
+  // read data until the clk_reg copy
+  always_ff @(posedge clk_reg)
+    assert (!ack_rst_n || reg_ack || !(u_ack_sync.first_stage || ack_sync) || read_hold == $past(read_hold))
+      else $error("read data changed while clk_reg could copy it");
+`endif
+
 endmodule
