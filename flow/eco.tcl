@@ -59,6 +59,9 @@ foreach net [$block getNets] {
 # a global route; opened after it, in R15, the nets that the repair added had none and were
 # left without wires. Setup repair removes no buffers: in R18 its first move, taking out a
 # fanout buffer, stopped the stage with RSZ-0074 on the merged net's global route.
+# Note that repair_timing takes the estimate from the incremental global route instead when
+# every net of the database is routed, as in the first round once repair_design has added no
+# buffer (RSZ-0075 in R18 and R19).
 remove_fillers
 global_route -congestion_iterations 30
 estimate_parasitics -placement
@@ -91,6 +94,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
+# On a routed database repair_timing switches the parasitics source to the detailed routes, and
+# each of its updates then reroutes the touched nets in the incremental global route and
+# destroys their wires. The nets that the setup and hold repair touched have none left here,
+# which the count below shows as 0 in R18 and R19's first rounds. A few nets whose moves were
+# tried and undone lose theirs too. Every net without a wire is routed again below.
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
