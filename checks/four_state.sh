@@ -29,9 +29,12 @@ models=(
 
 # SOURCES
 cd "$root"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the RTL list from design.json"
-[[ ${#rtl[@]} -gt 0 ]] || fail "design.json lists no RTL files"
+# DESIGN_JSON names another design file, such as the ECO's patched copy.
+design=${DESIGN_JSON:-design.json}
+[[ -f $design ]] || fail "missing $design"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the RTL list from $design"
+[[ ${#rtl[@]} -gt 0 ]] || fail "$design lists no RTL files"
 
 for file in "${models[@]}" "${rtl[@]}" tb/four_state_tb.sv; do
   [[ -f $file ]] || fail "missing $file"
