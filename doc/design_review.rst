@@ -365,3 +365,125 @@ R16's own databases, and the ECO fault below was met on the next run.
      - The ECO's setup repair removes no buffers. It sizes, swaps pins and
        adds buffers.
      - ``make signoff``; sign-off ``slack``
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds a second register to two port stages as a functional ECO on
+release 1.1's finished layout. The plan of the change was reviewed before its
+RTL (E1 to E5), and the change itself, specification and patch only, by one
+reviewer afterwards (E6 to E8). The same review read release 1.1's records for
+what the ECO builds on (E9 to E11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The pair's select and enable nets drive 65 (request) and 45 (key)
+       loads, and the new flops join the reset and scan-enable nets. Cones
+       copied from synthesis carry no repair buffers, so the routed ECO
+       fails the fanout limit of 8 and slew.
+     - The ECO repairs fanout, slew, setup and hold on the changed nets,
+       with every unchanged cell held. The ready path is budgeted at about
+       2.3 ns of 4.45.
+     - ``sse_eco1`` sign-off ``electrical`` and ``slack``; the ECO record's
+       repair counts
+   * - E2
+     - high
+     - A new clock leaf hung on the root is three buffer stages above the
+       port registers' leaves, about 0.3 ns early at the fast corner. A new
+       flop stitched ahead of an old one, or feeding the output select, then
+       fails hold by about 0.2 ns.
+     - New flops join the port registers' leaf nets, or a new leaf on the
+       same parent (or a copy of it), at the same depth.
+     - ``sse_eco1`` sign-off ``slack`` (hold, both modes) and ``clocks``; the
+       ECO record lists the new leaves and their depth
+   * - E3
+     - medium
+     - The finished database is filled, so a held database has no free
+       site, and a refill of the whole L counts every filler as moved in the
+       frozen placement comparison.
+     - Fillers are taken out only round each new cell, and the ECO lists
+       them with the new cells and the removed ones.
+     - ``sse_eco1`` sign-off ``frozen``
+   * - E4
+     - medium
+     - Two key frames back to back with ready held: the whole-frame FIFO
+       leaves idle key cycles between them, so a figure over the run reads
+       about 1.5 cycles a beat. The request port has the same gap between
+       requests.
+     - Each figure is taken within one frame or request, first beat to last
+       plus one, over its beats, as the worst of the run.
+     - bench: the held-ready phase of ``reset_core`` prints both figures
+   * - E5
+     - high (claimed)
+     - The key FIFO storage has no reset, so after a key frame and the test
+       entry a shift of its chain puts key words on ``scan_out``.
+     - Not a fault of release 1.1: its storage clears while ``scan_mode`` is
+       high and ``rst_core_n`` is low. The key port's second register takes
+       ``rst_key_n``, so the entry procedure clears it too.
+     - scan shift simulation on the ECO's netlist: ones shifted in, test mode
+       left, entry repeated, storage and both key-port registers unload zero
+   * - E6
+     - high
+     - The request figure cannot reach 1.0: with ``pka_req_ready`` held the
+       pair sends a beat in every cycle that one is queued, but the sources
+       deliver about one beat in three cycles (first operand 9 cycles after
+       the header, the receive bank two beats in six cycles, the digest one
+       context-store read a word). R20's bench reads 3.714 on both releases.
+     - None in the port stages. The goal stays at 1.0 and is a listed miss;
+       reaching it needs the request sources changed.
+     - ``sse_eco1`` sign-off ``goals``; signoff/pending
+   * - E7
+     - low
+     - The reset text said that a core reset clears both request registers,
+       but their data flops have no reset, as release 1.1's port data
+       register has none.
+     - The interface page and the plan now say that the request port is
+       emptied (valid low) and that only the key port's registers clear in
+       every bit.
+     - interface page, Resets
+   * - E8
+     - low
+     - The ECO checked a clock parent's load once for all the new leaves it
+       was given, so nine or more new flops beside a full leaf under a parent
+       of 7 loads would give that parent more than 8.
+     - The parent's load is checked before each new leaf, and the parent is
+       copied when it reaches 8.
+     - ``sse_eco1`` sign-off ``electrical`` (fanout, clocks too)
+   * - E9
+     - medium
+     - In R18 and R19 the first ECO round found no wire left on the nets it
+       changed. ``repair_timing`` on a routed database takes its estimate
+       from the incremental global route, and each of its updates destroys
+       the wires of the nets it touches (294 nets in R19's first round, six
+       of them with no change after a move that was undone).
+     - The cause is written in ``flow/eco.tcl``. The functional ECO's
+       repair runs with the new nets unrouted, so it estimates from
+       placement, and the ECO destroys the wires of exactly its changed nets.
+     - R20's ECO log (nets that lose their wires)
+   * - E10
+     - medium
+     - The crossing list's qualified buses (77 bits in the register bridge,
+       664 in the key FIFO) rely on data that holds until its qualifier has
+       crossed, and the shift mode relies on resets that hold while
+       shifting. Nothing checked either.
+     - Assertions in ``sse_reg_if`` and ``sse_ide_port`` on both sides of
+       each crossing, and a check in the scan shift simulation that no flop's
+       reset pin changes while ``scan_en`` is high.
+     - every bench run; scan shift simulation. Each was seen to fail on a
+       copy that loads late or pulses a reset in mid-shift.
+   * - E11
+     - low
+     - The README's picture was drawn from the GDS, where the power grid
+       covers the cells, so the units' places could not be seen.
+     - ``flow/unit_picture.py`` draws it from the finished database, cells
+       coloured by unit, with the macros and the notch.
+     - runs/route.png

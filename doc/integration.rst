@@ -308,3 +308,39 @@ fast corner. In the functional models ``scan_mode`` is held low, so
 either, so the chip must set it as a constant in each mode. The SRAMs' fast
 model is characterized at -55 C and the cells' at -40 C, and the fast views
 combine the two.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's finished layout. The
+outline, pins, supply straps, feed points, macros, clock trees and every cell
+of release 1.1 but the removed gates of two port stages are where release 1.1
+put them, which the ECO's sign-off checks (``frozen``). Its views are built by
+``make eco1-views`` into ``build/eco1/views`` and have the names and kinds of
+release 1.1's.
+
+At the ports only the beat rate changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.1
+     - release 1.2
+   * - ``key_valid``, ``key_data``, ``key_stream``, ``key_slot``, ``key_last``
+     - ``key_valid`` falls after each beat taken, at most one beat in two
+       ``clk_key`` cycles
+     - ``key_valid`` stays high while beats are queued, one beat a cycle while
+       ``key_ready`` is high
+   * - ``pka_req_valid``, ``pka_req_data``, ``pka_req_last``
+     - ``pka_req_valid`` falls after each beat taken
+     - a beat in every cycle that one is queued while ``pka_req_ready`` is
+       high; the request's sources still give about one beat in three cycles
+
+The port timing is unchanged in kind: every output leaves the register at its
+pin, and ``pka_req_ready`` and ``key_ready`` now also reach the second
+register's enable and the output select. The reset and test entry are as
+before. The key port's second register takes ``rst_key_n``, so the test entry
+clears it, and the ECO's flops are on the chains of their clocks, which
+lengthens the ``clk_core`` chains by 66 flops in all and the ``clk_key``
+chain by 46.

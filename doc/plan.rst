@@ -12,7 +12,8 @@ HMAC keys and HKDF input), the AES unit and the key port.
 
 The block is hardened flat on IHP SG13G2 at 117.6 MHz, with six SRAM macros.
 It was planned at about 31,000 placed cells, a size that the first synthesis
-corrected (see Size). There is one sign-off level, ``sse``. Ports,
+corrected (see Size). The sign-off level is ``sse``, and ``sse_eco1`` judges
+release 1.2, a functional ECO on two port stages (see Release 1.2). Ports,
 registers and commands are specified in the interface page.
 
 Units
@@ -793,6 +794,15 @@ all three resets to be held for their minimum length around every change of
 ``scan_mode``, so every register that holds a key is cleared before a shift
 can start.
 
+Release 1.2 adds a second register to the accelerator request port and to the
+key port. The key port's second register takes ``rst_key_n`` in every bit, as
+the key port register does, so the same procedure clears it. The request
+port's second register, like its port register, holds no key and resets only
+its valid and last flops. Each new flop joins a chain of its own clock where
+that chain passes nearest. The scan shift simulation shifts ones into
+every chain, leaves test mode, repeats the entry procedure and checks that the
+FIFO storage and both key-port registers unload zero.
+
 Floorplan
 ---------
 
@@ -1166,9 +1176,105 @@ The qualified buses (the bridge's held address, data and read data, 77 bits,
 and the key FIFO's 664 storage bits) depend on their data staying constant
 until the qualifying level or pointer has passed its synchronizer. The RTL
 loads them only while their side is idle or before the pointer that
-qualifies them is published, and the bench passes, but no
-testbench assertion or proof checks this stability. It is the open item for
-the exceptions.
+qualifies them is published. Assertions in ``sse_reg_if`` and ``sse_ide_port``
+check it in every bench run, on each side of each crossing:
+
+* The request fields may not change on a ``clk_reg`` edge while the request
+  level is high, nor on a core edge while the core is idle and either
+  synchronizer stage shows the request, until it copies them.
+* The read data may not change on a core edge while the acknowledge level is
+  high, nor on a ``clk_reg`` edge while either synchronizer stage shows the
+  acknowledge and ``reg_ack`` is still low.
+* A FIFO word, stream or slot may not change from the edge that publishes its
+  frame until the read pointer has come back through the core's synchronizer,
+  except while ``scan_mode`` clears the storage.
+
+Each assertion fails every run that reaches it on a copy of the RTL that loads
+its data one cycle late. They are kept out of synthesis (``ifndef
+SYNTHESIS``), because elaborating them renames slang's internal nets and
+changes release 1.1's netlist. In shift the resets must stay steady, and the
+scan shift simulation checks that no flop's reset or set pin changes while
+``scan_en`` is high. It fails on a copy of its testbench that pulses
+``rst_reg_n`` in mid-shift.
+
+Release 1.2: port stages
+------------------------
+
+Release 1.1 registers the accelerator request port and the key port at their
+pins, and the port register loads only while it is empty, so that the port's
+ready reaches nothing but that register. A beat then leaves at most every
+second cycle. Release 1.2 gives each of the two stages a second register of
+the same width, as a functional ECO on release 1.1's finished layout.
+
+* The output register stays at the pin and keeps its name. It loads from the
+  queue, or from the second register when that is full. The second register
+  (``req_skid_*`` in ``sse_pka_link``, ``key_skid_*`` in ``sse_ide_port``)
+  loads from the queue when a beat arrives while the output register holds
+  one that is not taken.
+* The queue pops, and the key FIFO moves a beat, only while the second
+  register is empty. The queue side therefore sees flops only, and the port's
+  ready lands in the pair's enables, its data select and its state.
+* Both registers take their domain's reset. The request pair's data flops
+  have none, as the release 1.1 port data register has none, and its valid
+  and last flops clear.
+* ``pka_req_ready`` keeps 8.5 - 3.8 - 0.25 = 4.45 ns to its flops and
+  ``key_ready`` 16 - 8 - 0.25 = 7.75 ns. With the ready net buffered to a
+  fanout of 8 the path is the input buffer, two buffer levels and the data
+  select, about 2.3 ns.
+* The key port then sends a beat in every cycle while ``key_ready`` is held.
+  The request port sends a beat in every cycle that one is queued, but its
+  sources deliver about one beat in three cycles, so a request still takes
+  about 3.7 cycles a beat (interface page).
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1's RTL, bench, constraints and scripts stay as they are, and
+``make`` still builds its database. The change is the patch
+``eco/sse_eco1.patch`` (the two modules, the bench and the unit benches),
+which make applies to a copy under ``build/eco1/source``. The ECO then runs
+on release 1.1's finished database:
+
+#. The copy is synthesized with release 1.1's script.
+#. ``flow/eco_patch.py`` matches the new netlist to the database by function.
+   Every net of both gets its values over 1,024 random patterns on the
+   registers, macros, clock gates and ports, which keep their names, so a net
+   of the new netlist with the values of a database net is taken as that net.
+   A second synthesis maps unchanged logic differently, so structure alone
+   does not match: in a trial, comparing cell by cell showed 5,374 changed
+   register pins, and comparing values showed only the changed ones. Nets whose
+   values are nearly constant are never shared.
+#. Every register, macro and clock-gate input whose values differ is a
+   changed pin. Its new cone is copied from the new netlist back to nets that
+   the database already carries, new registers keep their names, and the old
+   cone's gates that then drive nothing are removed with their diodes.
+#. New cells are placed where their neighbours are, each in the nearest run of
+   fillers half as wide again as itself, which is taken out. No other cell
+   moves.
+#. A new register joins the leaf net of the nearest register on its clock
+   while that leaf drives fewer than 8 pins. Otherwise a new leaf buffer of the
+   same cell hangs on that leaf's parent, or on a copy of the parent when the
+   parent already drives 8, so the new leaf sits at the depth of the port
+   registers' leaves.
+#. A new register takes the nearest copy of the scan enable and joins a chain
+   of its clock between the two flops where that adds the least wire.
+#. ``flow/eco_functional.tcl`` holds every cell and net that the patch did
+   not touch, repairs fanout, slew, setup and hold on the changed nets only,
+   fills the gaps again, destroys the wires of every changed net and routes
+   them in the incremental global and detailed routers, with antenna rounds.
+   Unchanged nets keep release 1.1's wires.
+#. Finish, GDS and the hand-off views are release 1.1's scripts on the ECO's
+   database.
+
+The sign-off level ``sse_eco1`` (``signoff/sse_eco1.toml``) includes the same
+locked limits and a ``[frozen]`` table whose start is release 1.1's finished
+database, keeping ports, pins, outline, placement and clock tree. Its except
+list is the cells that the ECO added and removed, written by the ECO stage
+(``signoff/sse_eco1.frozen.toml``, compared with the built copy). Its own
+goals are ``bench_pka_req_cycles_per_beat`` and ``bench_key_cycles_per_beat``,
+each at most 1.0, taken per request or frame with ready held high from the
+first beat to the last plus one cycle, over its beats, as the worst of the
+run.
 
 Models
 ------
