@@ -341,10 +341,11 @@ SIGNOFF_ARGS ?=
 CHECKPOINTS := $(BUILD)/place/place.odb $(BUILD)/cts/cts.odb $(BUILD)/global_route/global_route.odb \
 	$(BUILD)/route/route.odb $(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/finish/sse_top.odb
 
-# Release 1.1 and the ECO on it are judged side by side, each by its own configuration.
+# Release 1.1 and the ECO on it are judged side by side, each by its own configuration, and
+# release 1.1's sign-off starts while the ECO is still being built.
 .PHONY: signoff-sse signoff-eco1 own-checks-eco1
 
-signoff: views eco1-views
+signoff:
 	$(MAKE) -j2 signoff-sse signoff-eco1
 
 signoff-sse: views
