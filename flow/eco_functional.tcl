@@ -63,10 +63,13 @@ proc legalize {} {
 }
 
 if {$::env(ECO_STEP) eq "route"} {
-    # INCREMENTAL ROUTE
-    # The global router takes release 1.1's routes from the database and reroutes only the nets that
-    # change while it is open. The patch was made in another session, so each changed net is touched
+    # GLOBAL ROUTE
+    # A full global route gives every net a guide, the patch's new nets too, and keeps every
+    # existing wire. With the incremental route alone, the 954 nets that the patch created got no
+    # guide and stayed unrouted in R20. The incremental route then takes the nets that change
+    # while it is open. The patch was made in another session, so each changed net is touched
     # here, by one of its pins leaving and joining it again, to put it on the router's list.
+    global_route -congestion_iterations 30
     global_route -start_incremental
     foreach name [dict keys $changed_nets] {
         set net [$block findNet $name]
