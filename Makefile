@@ -258,7 +258,7 @@ $(ECO)/patch/inputs.sha256: flow/eco_patch.py $(ECO)/synth/sse_top.v $(BUILD)/fi
 	$(call stamp)
 
 $(ECO)/patch/patched.odb: $(ECO)/patch/inputs.sha256
-	openroad -no_init -no_splash -exit -python flow/eco_patch.py $(BUILD)/finish/sse_top.odb $(BUILD)/finish \
+	openroad -no_init -no_splash -exit -python flow/eco_patch.py $(BUILD)/finish/sse_top.odb \
 		$(STD_LIB_TYP) $(ECO)/synth/sse_top.v $(@D) > $(@D)/patch.log 2>&1 || { tail -n 20 $(@D)/patch.log; exit 1; }
 	@grep '^ECO patch' $(@D)/patch.log
 

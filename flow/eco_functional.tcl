@@ -83,14 +83,12 @@ if {$::env(ECO_STEP) eq "route"} {
     legalize
 
     # TIMING
-    # Release 1.1's extracted parasitics stay on its unchanged nets, and the changed nets, which the
-    # patch left out of them, are estimated from placement.
+    # Every net is estimated from placement, as at the placement stage, and the repair aims at
+    # the placement stage's margin. Release 1.1's extracted parasitics, read over the estimate,
+    # left every net that they do not name without parasitics: in R21 the ready path of the
+    # request port read about 0 ns here and -1.65 ns once routed and extracted.
     proc read_parasitics {} {
-        global patch_dir
         estimate_parasitics -placement
-        foreach corner {slow fast} {
-            read_spef -corner $corner $patch_dir/start_$corner.spef
-        }
     }
 
     set ::clock_tree_built 1
@@ -138,7 +136,7 @@ if {$::env(ECO_STEP) eq "route"} {
 
     repair_design -slew_margin 10 -cap_margin 10
     read_parasitics
-    repair_timing -setup -setup_margin $setup_margin(eco) -max_passes 10 -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin(place) -max_passes 10 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.03
 
     set resized 0

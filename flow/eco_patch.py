@@ -10,9 +10,9 @@ import odb
 
 sys.stdout.reconfigure(line_buffering=True)
 
-if len(sys.argv) != 6:
-    sys.exit("usage: eco_patch.py START_DB START_SPEF_DIR LIBERTY NEW_NETLIST OUTPUT_DIR")
-start_db, spef_dir, liberty_path, new_path, output_dir = sys.argv[1:]
+if len(sys.argv) != 5:
+    sys.exit("usage: eco_patch.py START_DB LIBERTY NEW_NETLIST OUTPUT_DIR")
+start_db, liberty_path, new_path, output_dir = sys.argv[1:]
 
 PREFIX = "eco1_"
 FANOUT = 8
@@ -746,7 +746,6 @@ for base in added_leaves:
 # Cells of the old cones that now drive nothing are removed, with their diodes, until none is
 # left. Registers and macros stay.
 removed = []
-removed_nets = []
 removed_at = []
 lost_nets = [(term, old_net.getName()) for term, old_net, _ in rewired if old_net is not None]
 work = [old_net for _, old_net, _ in rewired if old_net is not None]
@@ -772,7 +771,6 @@ while work:
     removed.append((inst.getName(), inst.getMaster().getName()))
     removed_at.append(location(inst))
     odb.dbInst_destroy(inst)
-    removed_nets.append(net.getName())
     odb.dbNet_destroy(net)
     work.extend(n for n in inputs if not n.isSpecial())
     lost_nets.extend((None, n.getName()) for n in inputs if not n.isSpecial())
@@ -798,41 +796,6 @@ for name in removed_fillers:
     odb.dbInst_destroy(block.findInst(name))
 print(f"ECO patch: {len(removed_fillers)} fillers removed round the new cells")
 
-
-# PARASITICS OF UNCHANGED NETS
-# Release 1.1's extracted parasitics are kept for every net that the patch leaves alone. Changed
-# nets are dropped from them, so that they are estimated from placement and not timed with the
-# wires that they had before.
-def filter_spef(source, target, dropped):
-    names = {}
-    keep = True
-    kept = 0
-    with open(source) as reader, open(target, "w") as writer:
-        section = None
-        for line in reader:
-            if line.startswith("*NAME_MAP"):
-                section = "map"
-            elif line.startswith("*D_NET"):
-                section = "net"
-                key = line.split()[1]
-                keep = names.get(key, key).replace("\\", "") not in dropped
-                kept += keep
-            elif section == "map" and line.startswith("*") and len(line.split()) == 2:
-                key, name = line.split()
-                names[key] = name
-            elif section == "map" and line.strip() and not line.startswith("*"):
-                section = None
-            if section != "net" or keep:
-                writer.write(line)
-    if kept == 0:
-        fail(f"{source} holds no net")
-    return kept
-
-
-dropped = {name.replace("\\", "") for name in changed_nets | set(removed_nets)}
-for corner in ("slow", "fast"):
-    kept = filter_spef(f"{spef_dir}/sse_top_{corner}.spef", f"{output_dir}/start_{corner}.spef", dropped)
-print(f"ECO patch: parasitics of {kept} unchanged nets kept")
 
 odb.write_db(db, f"{output_dir}/patched.odb")
 report = {
