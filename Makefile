@@ -276,7 +276,7 @@ $(ECO)/eco/eco.odb: $(ECO)/eco/inputs.sha256
 	$(STAGE_ENV) ECO_STEP=antenna INPUT_DB=$(abspath $(@D)/routed.odb) PATCH_DIR=$(abspath $(ECO)/patch) \
 		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/antenna.log flow/eco_functional.tcl
 
-$(ECO)/eco/sse_eco1.frozen.toml: $(ECO)/eco/eco.odb ;
+$(ECO)/patch/sse_eco1.frozen.toml: $(ECO)/patch/patched.odb ;
 
 $(ECO)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(ECO)/eco/eco.odb FORCE
 	$(call stamp)

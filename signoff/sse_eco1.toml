@@ -28,14 +28,14 @@ sdc = ["constraints/sse_shift.sdc"]
 
 # GENERATED FILES
 # The ECO leaves the grid alone, so its feed points equal release 1.1's. The frozen cells are
-# written by the ECO stage.
+# written by the ECO's patch step.
 [[rebuilt]]
 committed = "signoff/sse.power.toml"
 built = "build/eco1/finish/sse.power.toml"
 
 [[rebuilt]]
 committed = "signoff/sse_eco1.frozen.toml"
-built = "build/eco1/eco/sse_eco1.frozen.toml"
+built = "build/eco1/patch/sse_eco1.frozen.toml"
 
 # MACROS
 [[macro]]
