@@ -45,8 +45,10 @@ mkdir -p "$out"
 rm -f "$out/four_state.vvp" "$out/sim.log"
 
 # The kit models and the RTL give many "sorry" notes on constructs that Icarus
-# simulates conservatively, so only errors are shown.
-if ! iverilog -g2012 -DFUNCTIONAL -s sse_four_state_tb -o "$out/four_state.vvp" \
+# simulates conservatively, so only errors are shown. SYNTHESIS leaves out the
+# crossing assertions, which use $past, a function that Icarus lacks; the bench
+# runs them.
+if ! iverilog -g2012 -DFUNCTIONAL -DSYNTHESIS -s sse_four_state_tb -o "$out/four_state.vvp" \
     "${models[@]}" "${rtl[@]}" tb/four_state_tb.sv > "$out/compile.log" 2>&1; then
   grep -i 'error' "$out/compile.log" >&2 || tail -n 20 "$out/compile.log" >&2
   fail "compile failed, see $out/compile.log"
