@@ -1237,13 +1237,16 @@ on release 1.1's finished database:
 
 #. The copy is synthesized with release 1.1's script.
 #. ``flow/eco_patch.py`` matches the new netlist to the database by function.
-   Every net of both gets its values over 1,024 random patterns on the
+   Every net of both gets its values over 4,096 random patterns on the
    registers, macros, clock gates and ports, which keep their names, so a net
    of the new netlist with the values of a database net is taken as that net.
    A second synthesis maps unchanged logic differently, so structure alone
    does not match: in a trial, comparing cell by cell showed 5,374 changed
    register pins, and comparing values showed only the changed ones. Nets whose
-   values are nearly constant are never shared.
+   values are nearly constant are never shared. Random patterns can miss a
+   change that only a rare state shows (1,024 missed one in R21), so the
+   patched database is checked against the new netlist over a second,
+   independent set, and the sign-off's ``equiv`` proves it.
 #. Every register, macro and clock-gate input whose values differ is a
    changed pin. Its new cone is copied from the new netlist back to nets that
    the database already carries, new registers keep their names, and the old
@@ -1259,17 +1262,24 @@ on release 1.1's finished database:
 #. A new register takes the nearest copy of the scan enable and joins a chain
    of its clock between the two flops where that adds the least wire.
 #. ``flow/eco_functional.tcl`` holds every cell and net that the patch did
-   not touch, repairs fanout, slew, setup and hold on the changed nets only,
-   fills the gaps again, destroys the wires of every changed net and routes
-   them in the incremental global and detailed routers, with antenna rounds.
-   Unchanged nets keep release 1.1's wires.
+   not touch and repairs fanout, slew, setup and hold on the changed nets
+   only, on placement estimates with the placement stage's margin. It fills
+   the gaps again, runs a full global route (which gives the new nets their
+   guides and keeps every wire), destroys the wires of every changed net and
+   routes them in the incremental global and the detailed router. Unchanged
+   nets keep release 1.1's wires. In a session of its own it places a diode
+   beside each gate of a net that breaks the antenna rule and routes that
+   net again, because ``repair_antennas`` stopped with a segmentation fault
+   on this database.
 #. Finish, GDS and the hand-off views are release 1.1's scripts on the ECO's
    database.
 
 The sign-off level ``sse_eco1`` (``signoff/sse_eco1.toml``) includes the same
 locked limits and a ``[frozen]`` table whose start is release 1.1's finished
 database, keeping ports, pins, outline, placement and clock tree. Its except
-list is the cells that the ECO added and removed, written by the ECO stage
+list is the cells of release 1.1 that the ECO removes and the registers and
+clock buffers that it adds, which is what that comparison counts (fillers and
+diodes are left out of it). The patch step writes the list
 (``signoff/sse_eco1.frozen.toml``, compared with the built copy). Its own
 goals are ``bench_pka_req_cycles_per_beat`` and ``bench_key_cycles_per_beat``,
 each at most 1.0, taken per request or frame with ready held high from the

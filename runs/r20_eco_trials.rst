@@ -112,10 +112,15 @@ estimates on changed ones, at the slow corner:
 The repair inserted 122 buffers on 19 nets (19 fanout and 3 slew misses). The
 11 endpoints left are release 1.1's own round-loop paths
 (``u_hkdf.u_sha.g_state[7].value[57]``), which the held cells keep; R19's
-sign-off times the same path at +0.084 ns with its own extraction.
+sign-off times the same path at +0.084 ns with its own extraction. These
+figures proved wrong for the new nets: the SPEF read over the estimate left
+every net that it does not name without parasitics, and R21's extracted
+timing of the request ready path was -1.65 ns (runs/r21_rebuild_and_first_eco.rst).
 
 Not run in R20
 --------------
 
-The trials stopped at the routed database. Finish, GDS, views and sign-off of
-the ECO ran first in R21.
+The trials stopped at the routed database, apart from one finish stage, which
+stopped on 954 nets without a wire: the incremental global route alone gives
+no guide to nets that the patch created in another session. Finish, GDS,
+views and sign-off of the ECO ran first in R21.

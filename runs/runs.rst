@@ -212,3 +212,33 @@ cell area before routing.
      - 0
      - 1,503,120
      - r19_signoff.rst
+   * - R20
+     - 72b32b6 and trials before it, ECO stages only on R19's database
+     - ECO routed; finish stopped on 954 unrouted new nets
+     - -0.10 (ECO estimate)
+     - -0.11
+     - +0.01
+     - 0
+     - 0
+     -
+     - r20_eco_trials.rst
+   * - R21
+     - 9f6fe4f (views), then 0c43911 (``make signoff``)
+     - release 1.1 SIGNOFF PASS; ECO sign-off stopped on slack and gatesim
+     - +0.084 (release 1.1), -1.573 (ECO)
+     - 0 (release 1.1)
+     - +0.048
+     - 0
+     - 0
+     - 1,588,455 (release 1.1)
+     - r21_rebuild_and_first_eco.rst
+   * - R22
+     - 218bc77, ``make signoff-eco1`` in a copy of R21's build folder
+     - release 1.2 sign-off, SIGNOFF FAIL on slack, goal open
+     - -0.066
+     - -0.152
+     - +0.048
+     - 0
+     - 0
+     - 1,600,208
+     - r22_release12_eco.rst

@@ -7,60 +7,77 @@ signatures, and IDE key programming. It is a flat hardened block on IHP
 SG13G2 at 117.6 MHz, with six SRAM macros, taken from RTL to GDS by our own
 Yosys and OpenROAD Tcl flow.
 
-![Routed layout](runs/route.png)
+![Layout by unit](runs/route.png)
 
-Routed layout of run R19 (commit f97f4f2): the receive and transmit banks in
-the west column, the context store on the north edge, the key store in the
-south-east corner, and the empty notch in the north-east.
+Release 1.2's finished layout (run R22), drawn from its database by
+flow/unit_picture.py with each standard cell coloured by its top-level unit:
+the receive and transmit banks in the west column with the message
+interface, the SHA-384 and HKDF lane under the context store in the north,
+the buffer hub across the middle, AES-GCM in the south, the accelerator link
+on the east edge under the notch, and the key FIFO and port beside the key
+store in the south-east. The notch in the north-east is empty.
 
-The block is **signed off**: one uninterrupted `make signoff` of a clean
-export of commit f97f4f2 (run R19) read `SIGNOFF PASS` with the locked limits
-in both modes (setup +0.084 ns at 8.5 ns, hold +0.048 ns, DRC, LVS, the RTL
-comparison, clock slew and every other check), and every own check passes,
-utilization of the L-shaped core included (52.8% against 52%, within the
-floorplan check's one point). The RTL was frozen at 4878c92 and changed after
-the freeze for the faults found on R12's layout, each with its reason in
-doc/design_review.rst and in its commit.
+Release 1.1 is **signed off**: `make signoff` of a clean export (run R21, a
+rebuild of R19 with every figure equal) read `SIGNOFF PASS` for level `sse`
+with the locked limits in both modes, and every own check passes, the
+four-state check once its script left out the new assertions (commit
+8373ddc). Release 1.2, a functional ECO on release 1.1's layout that lets
+the key port send a beat in every cycle, is **not signed off**. Its level
+`sse_eco1` (run R22) passes every sign-off check but two: setup, at -0.066 ns
+on four endpoints of the new request ready path, and the request port's
+beat-rate goal, which the request's sources hold at 3.7 cycles a beat. Two
+own checks miss as well (utilization 53.1% with one long scan chain, and
+Metal4's capacitance correlation at 0.918). Each stands in signoff/pending
+with its cause. The RTL was frozen at 4878c92 and changed after the freeze
+for the faults found on R12's layout, each with its reason in
+doc/design_review.rst and in its commit; release 1.2's change is a patch in
+eco/, and rtl/ is release 1.1's.
 
 ## Targets and results
 
-Figures are R19's (`make signoff` of a clean export of commit f97f4f2,
-records in runs/). R16 is the previous signed-off run, the build of release
-1.0.
+Release 1.2's figures are R22's (`make signoff-eco1` of commit 218bc77 in a
+copy of R21's build folder). Release 1.1's are R21's (`make signoff` of
+commit 0c43911, whose release 1.1 build files equal 218bc77's), which equal
+R19's, the first signed-off build of release 1.1. Records are in runs/.
 
-| target | limit | R19 | R16 |
+| target | limit | R22, release 1.2 | R21, release 1.1 |
 | --- | --- | --- | --- |
-| SHA-384 block on an idle engine | 84 cycles | 84 cycles | 84 |
+| SHA-384 block on an idle engine | 84 cycles | 84 cycles | 84 cycles |
 | GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | 70 |
+| key port, cycles a beat with `key_ready` held (own goal of release 1.2) | at most 1.0 | 1.000 | 1.900 |
+| request port, cycles a beat with `pka_req_ready` held (own goal of release 1.2) | at most 1.0 | 3.714 (miss, listed) | 3.714 |
 | bench runs | all pass | 12 of 12, also on the synthesized and final netlists | same |
-| RTL coverage, lines and branches | 90% | 99.0% and 98.7% | 99.0% and 98.7% |
-| mutants, all modules and control logic | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
-| setup at 8.5 ns, slow corner, extracted, func | no miss | +0.084 ns (`u_hkdf.u_sha.feed_select[14]` into `g_state[7].value[57]`) | +0.047 ns |
-| setup in shift (25 MHz), slow corner | no miss | +0.986 ns | +1.015 ns |
-| hold, every corner and mode | no miss | +0.048 ns (fast corner, into an SRAM data pin) | +0.050 ns |
+| RTL coverage, lines and branches | 90% | 99.1% and 98.8% | 99.0% and 98.7% |
+| mutants, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
+| setup at 8.5 ns, slow corner, extracted, func | no miss | -0.066 ns on 4 endpoints, `pka_req_ready` into `u_pka.req_skid_data[33]` (miss, listed) | +0.084 ns (`u_hkdf.u_sha.feed_select[14]` into `g_state[7].value[57]`) |
+| setup in shift (25 MHz), slow corner | no miss | +0.986 ns | +0.986 ns |
+| hold, every corner and mode | no miss | +0.048 ns (fast corner, the same SRAM data pin) | +0.048 ns (fast corner, into an SRAM data pin) |
 | slew, capacitance and fanout | within limits | 0 pins over | 0 pins over |
-| clock-pin slew, typical corner | 150 ps | 76.9 ps | 79.7 ps |
-| port register skew, func, slow corner, `clk_core` | 0.5 ns | 0.341 ns | 0.276 ns |
+| clock-pin slew, typical corner | 150 ps | 92.5 ps (`u_ide.key_skid_data[15]`) | 76.9 ps |
+| port register skew | 2% of the period or 300 ps of the mean, 500 ps with macros | `clk_core` 0.339 ns of 0.5, `clk_key` 0.141 ns (`u_ide.key_skid_stream[4]`) | `clk_core` 0.341 ns of 0.5, `clk_key` 0.012 ns |
+| frozen against release 1.1 (ports, pins, outline, placement, clock tree) | only the listed cells change | pass: 658 cells listed (515 removed, 112 flops and 31 clock buffers added) | not applicable |
 | router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 |
 | antenna | none | 0 nets | 0 nets |
-| static IR drop | 3% per rail | 0.081% (0.97 mV on VDD) | 0.087% |
-| RTL against the final netlist (`rtl`) | every register shown equal | pass, every register paired | pass |
-| power, workload at the typical corner | (none set) | 74.6 mW, 24.7 mW in the trees | 75.0 mW, 25.2 mW in the trees |
-| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 95,871 placed; 72,570 logic cells in synthesis | 99,449 |
-| utilization over the L-shaped core | 52% | 52.8% at the finish; 50.9% after placement | 53.6% (over) |
+| static IR drop | 3% per rail | 0.081% (0.97 mV on VDD) | 0.081% (0.97 mV on VDD) |
+| RTL against the final netlist (`rtl`), final against synthesized (`equiv`) | every register shown equal | pass, pass | pass, pass |
+| power, workload at the typical corner | (none set) | 75.4 mW, 25.1 mW in the trees | 74.6 mW, 24.7 mW in the trees |
+| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 96,512 placed; 73,437 logic cells in synthesis | 95,871 placed; 72,570 logic cells in synthesis |
+| utilization over the L-shaped core | 52% | 53.1% at the finish (miss, listed: over the one-point allowance) | 52.8% at the finish; 50.9% after placement |
 | die (bounding box 1.4:1, north-east notch) | at most 5,305,700 um2 | 2,725.44 x 1,946.70 um, 5,305,614 um2 | same |
-| layer RC, median estimated over extracted capacitance, Metal2 to Metal5 | within 8% | 0.925 (Metal4) to 0.994 (Metal5), pass | 0.929 to 0.995, pass |
-| layer RC, 100 worst path delays | within 5% | worst -2.2% under the placement estimate and +2.8% under the global route estimate, pass | -2.5% and +1.4%, pass |
-| stage margins against their gaps | each margin covers its gap | pass: synthesis 2.4 against 0.914, placement 0.3 against -0.138, tree 0.3 against -0.179, global route 0.1 against -0.431 ns | pass |
-| every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| layer RC, median estimated over extracted capacitance, Metal2 to Metal5 | within 8% | 0.918 (Metal4, miss, listed) to 1.008 (Metal5) | 0.925 (Metal4) to 0.994 (Metal5), pass |
+| layer RC, 100 worst path delays | within 5% | worst -3.0% under the placement estimate and -4.0% under the global route estimate, pass | worst -2.2% and +2.8%, pass |
+| stage margins against their gaps | each margin covers its gap | release 1.1's stages (the ECO has none of its own) | pass: synthesis 2.4 against 0.914, placement 0.3 against -0.138, tree 0.3 against -0.179, global route 0.1 against -0.431 ns |
+| every sign-off check | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: slack; open: goals | SIGNOFF PASS, 29 checks |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, review tables (R1 to R30) and integration notes
-  in doc/. The RTL was frozen at 4878c92 and changed after the freeze only
-  for the faults found on R12's layout (doc/design_review.rst, R17 to R25).
+* Specification, interface, review tables (R1 to R30, and E1 to E11 for
+  release 1.2) and integration notes in doc/. The RTL was frozen at 4878c92
+  and changed after the freeze only for the faults found on R12's layout
+  (doc/design_review.rst, R17 to R25), and for assertions that synthesis
+  leaves out.
 * Reference model with its tests, the generated cases, and Murphi models of
   the secured-message protocol and the command pipeline (`make model`).
 * Full RTL of every unit, with unit benches in tb/unit, and the top-level
@@ -70,46 +87,71 @@ Closed:
   fanout limit, clock trees sized to their loads with no register on a trunk
   net, global routing with repair, detailed routing, a two-round ECO on the
   routed and extracted database that moves only the cells it changes and
-  removes no buffers, finish, GDS and the hand-off views
-  (`make views`). Every stage writes a checkpoint and runs again only when the
-  content of its inputs changes.
+  removes no buffers, finish, GDS and the hand-off views (`make views`).
+  Every stage writes a checkpoint and runs again only when the content of its
+  inputs changes.
+* The functional ECO flow (`make eco1`, `make eco1-views`): a patch in eco/
+  applied to a copy of the RTL and bench, the copy synthesized, its changed
+  cones found by simulated values and copied into release 1.1's finished
+  database, and only the changed nets repaired and routed again
+  (doc/plan.rst, Release 1.2).
 * Stage margins in flow/margins.tcl, used as each stage's repair target and
   checked against the measured gaps.
-* Hand-off views: GDS, netlist, SPEF and Liberty per corner (Liberty for both
-  modes, with the scan arcs in the shift models), an abstract of the L that
-  leaves the notch free, and a stand-alone SDC per mode.
+* Hand-off views of both releases: GDS, netlist, SPEF and Liberty per corner
+  (Liberty for both modes, with the scan arcs in the shift models), an
+  abstract of the L that leaves the notch free, and a stand-alone SDC per
+  mode.
 * `make signoff`, which runs the sign-off command and the project's own
-  checks (below), and coverage and mutants in CI.
-* Sign-off: R19 read `SIGNOFF PASS` (runs/r19_signoff.rst), and every own
-  check passes.
-* Utilization, a target of the project's own: 52.8% of the L at the finish
-  in R19, within the floorplan check's one point over 52% (R16: 53.6%). Tie
-  cells shared up to 8 inputs and `sg13g2_buf_8` tree roots took 0.8 points
-  (review items R28 and R29).
+  checks (below) on both releases, and coverage and mutants in CI.
+* Release 1.1 signed off (R19, rebuilt as R21 with every figure equal).
+* The cause of the first ECO round finding no wires in R18 and R19:
+  `repair_timing` on a routed database estimates from the incremental global
+  route and destroys the wires of the nets it touches (flow/eco.tcl, review
+  item E9).
+* The crossing list's qualified buses and the shift mode's steady resets are
+  checked, by assertions in every bench run and by the scan shift
+  simulation (review item E10).
 
 Open:
 
-* Mutant survivors, with the bar met (26 of 30, 18 of 20): 21 and 24 are
+* Release 1.2's setup: four paths from `pka_req_ready` into the request
+  port's data selects miss by up to 0.066 ns at the slow corner (R22). They
+  run through release 1.1's hold buffer on that input, which the ECO holds,
+  and a fanout tree that the ECO's repair built on placement estimates. A
+  second ECO round on the extracted database, with only the ECO's cells free,
+  is the next step; it is not built.
+* Release 1.2's floorplan check fails twice (signoff/pending): utilization
+  53.1% of the L, over the one point allowed above 52%, and the 66 new
+  request flops all joined `clk_core` chain 5, which now holds 2,084 flops
+  against 2,017 or 2,018.
+* Release 1.2's layer RC correlation misses on Metal4: the median of
+  estimated over extracted capacitance is 0.918 against at least 0.92
+  (release 1.1: 0.925); the path delays stay within 5%. The layer values
+  were fitted on release 1.1's routes and not fitted again.
+* Release 1.2's request beat rate: 3.714 cycles a beat against the goal of
+  1.0, the same as release 1.1's. The port pair sends a beat in every cycle
+  that one is queued, but the request's sources deliver about one beat in
+  three cycles. The key port reads 1.000 (release 1.1: 1.900).
+* The scan shift simulation fills the key registers by shifting ones into
+  every chain before the test entry, not by a key frame, because it does not
+  drive the command flow that pushes a key.
+* Mutant survivors. Release 1.1 (26 of 30, 18 of 20): 21 and 24 are
   equivalent by construction; 28 and 98 change only timing that the
   interface leaves free; 31 changes a digest only past about 1.8e16 bytes in
-  one context; 106 by reasoning changes no port, and the scan exposure of
-  the keystream that its clear guards against is checked by nothing of ours.
-  None has a catching bench run. R19 drew the same six survivors as R16,
-  whose record (runs/r16_signoff.rst) gives each case.
+  one context; 106 by reasoning changes no port. Release 1.2's copy draws
+  another set (27 of 30, 18 of 20): 21, 24 and 28 again, 99 (the accelerator
+  link's key-store skid flag inverted) and 107 (the keystream wipe stuck
+  off, the case of 106). None has a catching bench run.
 * Metal and active density: the sign-off notes that it did not check
   density, and the flow draws no metal or active fill, only filler cells. The
   chip's fill must cover the block (doc/integration.rst).
-* The accelerator request and key ports send one beat every second cycle
-  since they were registered at their pins (doc/interface.rst).
-* Since the ties were shared and the roots made smaller, the `clk_core`
-  spread at the slow corner after the tree stage is 0.553 ns (R16 0.412),
-  and the port register skew 0.341 ns (R16 0.276) against its 0.5 ns limit.
-  The latest registers are the receive port's, whose leaf is fed across
-  `u_rx1` (runs/r18_shared_ties.rst). Which of the two changes moved the
-  spread was not tried apart.
-* In the first ECO round of R18 and R19 the script found no wire left on
-  the changed cells' nets to remove. The router routed them and LVS passed,
-  but why the wires were already gone was not found.
+* The `clk_core` spread at the slow corner after the tree stage is 0.553 ns
+  (R16 0.412) since the ties were shared and the roots made smaller. Which of
+  the two changes moved it was not tried apart.
+* CI: a trial from a fresh clone of 8373ddc with an empty HOME passed in
+  25.9 min on 4 cores beside two sign-off runs; the ECO's bench and mutants
+  now run after release 1.1's in the same branch. It was not timed on a
+  quiet machine, so whether it keeps the 20-minute aim is not known.
 
 ## Own checks
 
@@ -118,20 +160,45 @@ check the cells of the clock trees, read the abstract's outline or correlate
 the flow's estimates. These scripts do, and `make signoff` runs them after it.
 Each has been seen to fail, most of them on a damaged copy of their input.
 
-| script | checks | input seen to fail it | R19 |
-| --- | --- | --- | --- |
-| checks/scan_shift.sh | a Verilator simulation of the netlist shifts through all 8 chains, with capture, `scan_out` low while `scan_mode` is low, and the key FIFO cleared on entry to test | a broken link, two swapped links, a clock gate's test enable tied low, the storage reset cut | pass |
-| checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass |
-| checks/floorplan.py | utilization, keep-outs, pin sides, macro orientation, chains through the scan output buffers, routing layers | R12's finished design, at 54.1%, and R16's at 53.6% | pass: 52.8% utilization |
-| checks/topmetal2.py | no shape on TopMetal2, and the kit's TM2.bR spacing if any | a pin in a child cell, two 6 um lines 3 um apart | pass, no shape |
-| checks/cell_use.py | no don't-use cell at any checkpoint, only listed clock cells in the trees | a `buf_1` and a `nand2_1` in a clock path, a don't-use clock gate | pass |
-| checks/lef_notch.py | no obstruction or pin of the abstract on the notch, `SIZE` equal to the die, the L on `OVERLAP` | R12's abstract, which blocked the notch on six layers | pass |
-| checks/liberty_arcs.py | `scan_in`, `scan_out` and `scan_en` arcs in each shift model | R12's functional slow model | pass |
-| checks/layer_rc.tcl, .py | estimated against extracted capacitance per layer within 8%, and the 100 worst path delays within 5%, at the slow corner | a damaged path table (+20% on one endpoint) | pass |
-| checks/stage_margins.py | each stage's margin in flow/margins.tcl against its gap to the sign-off slack | R12's reports with the old placement margin of 0.2 ns | pass |
+| script | checks | input seen to fail it | R21, release 1.1 | R22, release 1.2 |
+| --- | --- | --- | --- | --- |
+| checks/scan_shift.sh | a Verilator simulation of the netlist shifts through all 8 chains, with capture, `scan_out` low while `scan_mode` is low, the key FIFO cleared on entry to test, no reset pin changing while shifting, and every key register unloading zero after the entry | a broken link, two swapped links, a clock gate's test enable tied low, the storage reset cut, a reset pulsed in mid-shift, an entry with `rst_key_n` left high | pass | pass, 755 key flops cleared |
+| checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass once the script left out the assertions (commit 8373ddc); failed to compile in R21's run | pass, on the patched RTL |
+| checks/floorplan.py | utilization, keep-outs, pin sides, macro orientation, chains through the scan output buffers and their balance, routing layers | R12's finished design, at 54.1%, and R16's at 53.6% | pass: 52.8% utilization | fail: 53.1% utilization, `clk_core` chain 5 at 2,084 flops (listed) |
+| checks/topmetal2.py | no shape on TopMetal2, and the kit's TM2.bR spacing if any | a pin in a child cell, two 6 um lines 3 um apart | pass, no shape | pass |
+| checks/cell_use.py | no don't-use cell at any checkpoint, only listed clock cells in the trees | a `buf_1` and a `nand2_1` in a clock path, a don't-use clock gate | pass | pass |
+| checks/lef_notch.py | no obstruction or pin of the abstract on the notch, `SIZE` equal to the die, the L on `OVERLAP` | R12's abstract, which blocked the notch on six layers | pass | pass |
+| checks/liberty_arcs.py | `scan_in`, `scan_out` and `scan_en` arcs in each shift model | R12's functional slow model | pass | pass |
+| checks/layer_rc.tcl, .py | estimated against extracted capacitance per layer within 8%, and the 100 worst path delays within 5%, at the slow corner | a damaged path table (+20% on one endpoint) | pass | fail: Metal4 at 0.918 (listed); paths within 5% |
+| checks/stage_margins.py | each stage's margin in flow/margins.tcl against its gap to the sign-off slack | R12's reports with the old placement margin of 0.2 ns | pass | not run: the ECO has no stage of its own |
 
 The SDC sets no slew limit on clock paths, so no clock-slew script of our own
 is needed. The sign-off command judges clock-pin slew.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with a functional ECO on two port stages: the
+accelerator request port and the IDE key port each get a second register,
+so that the key port sends a beat in every cycle while `key_ready` is held
+(doc/interface.rst, doc/plan.rst "Release 1.2"). Release 1.1's RTL,
+testbench, constraints and scripts are unchanged, and `make` still builds
+and signs off its database. The change is the patch eco/sse_eco1.patch
+(the two modules, the bench and the unit benches), which make applies to a
+copy. `make eco1-views` runs the ECO on release 1.1's finished database and
+writes release 1.2's hand-off views into build/eco1/views, of the same kinds
+as release 1.1's; doc/integration.rst says what changed at the ports.
+
+The ECO changed 123 register pins and added 112 scan flops; it added 1,015
+cells and 121 repair buffers and removed 516 cells of the old cones, and it
+rerouted 737 nets, keeping every other wire of release 1.1
+(runs/r22_release12_eco.rst). `make signoff-eco1` of commit 218bc77, in a
+copy of R21's build folder where release 1.1's stages were up to date (R22),
+read:
+
+    SIGNOFF FAIL sse_eco1 (not signed off): 28 passed; failed: slack; open: goals; not applicable: lock, levels, faults, record
+
+Release 1.2 is therefore not tagged. The `--release` run was not made, since
+a level with open items cannot pass it.
 
 ## Release 1.1
 
@@ -143,7 +210,14 @@ release 1.0 the RTL, testbench and constraints are unchanged. Placement
 shares tie cells, the tree roots are `sg13g2_buf_8`, and the ECO's setup
 repair removes no buffers (review items R28 to R30), which brings
 utilization within the project's target. It hands to chip integration the
-same set as release 1.0 below, built from R19's finished database.
+same set as release 1.0 below, built from R19's finished database. R21
+rebuilt it from an empty build folder in this release's tree, whose RTL
+differs only by assertions that synthesis leaves out: the synthesized
+netlist and the finished database came out byte for byte equal to R19's,
+and `make signoff` read `SIGNOFF PASS sse: 29 passed` again with every
+figure equal. Its four-state check then failed to compile the new
+assertions in Icarus and passed once the script left them out (commit
+8373ddc); every other own check passed.
 
 `make signoff THREADS=4 SIGNOFF_ARGS=--record` in a clean export of f97f4f2,
 run once without a stop (R19, 2 h 37 min), read:
@@ -199,14 +273,15 @@ passes. At release 1.0 the project's own utilization target (53.6% against
 
 | folder | contents |
 | --- | --- |
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog of release 1.1, one module per file |
+| eco/ | the patch of release 1.2 (RTL and tests) |
 | tb/ | top-level testbench; tb/unit holds unit benches |
 | model/ | Python reference model, case generator, Murphi models |
 | tests/cases/ | generated bench scripts (by model/gen_cases.py) |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | technology set-up, margins and one script per stage |
 | checks/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, generated power sources and open items |
+| signoff/ | sign-off configurations of both levels, locked limits, generated power sources and frozen cells, open items |
 | runs/ | table of runs, a record of each run that decided something, the layout pictures, the sign-off figures |
 | doc/ | plan, interface, review table and integration notes |
 
@@ -222,12 +297,13 @@ OpenROAD, Verilator, Icarus Verilog 13, KLayout with its Python module
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (14.8 min on 7 cores from a fresh clone of 87a7cbd with an empty HOME, beside a full run on the other 8): model tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` with the four-state check, and the flow through placement with its checks and `signoff run --early` |
-| `make` | every stage to the hand-off views in build/views |
-| `make signoff` | the views, then `signoff run signoff/sse.toml` and the own checks; hours, outside CI |
-| `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views` | the flow up to that stage |
+| `make ci` | the test command: model tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` on release 1.1 and `--only lock,design,bench,mutants` on release 1.2's copy with the four-state check, and the flow through placement with its checks and `signoff run --early` (25.9 min on 4 cores in a trial from a fresh clone of 8373ddc with an empty HOME, beside two sign-off runs) |
+| `make` | every stage of release 1.1 to the hand-off views in build/views |
+| `make eco1`, `make eco1-views` | the functional ECO of release 1.2 on release 1.1's finished database, and its views in build/eco1/views |
+| `make signoff` | both releases side by side: `signoff run signoff/sse.toml` and the own checks (`signoff-sse`), and `signoff run signoff/sse_eco1.toml` and the own checks (`signoff-eco1`); hours, outside CI |
+| `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views` | release 1.1's flow up to that stage |
 | `make four-state` | the Icarus check alone |
-| `make route-picture` | runs/route.png from the finished GDS |
+| `make route-picture` | runs/route.png from release 1.1's finished database (release 1.2's picture is drawn by the same script from build/eco1/finish/sse_top.odb) |
 | `make model` | the Murphi models and their counterexamples |
 
 The detailed router and the ECO run on 8 threads, fixed in the Makefile,
