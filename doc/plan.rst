@@ -1220,7 +1220,10 @@ the same width, as a functional ECO on release 1.1's finished layout.
 * ``pka_req_ready`` keeps 8.5 - 3.8 - 0.25 = 4.45 ns to its flops and
   ``key_ready`` 16 - 8 - 0.25 = 7.75 ns. With the ready net buffered to a
   fanout of 8 the path is the input buffer, two buffer levels and the data
-  select, about 2.3 ns.
+  select, about 2.3 ns. R22's layout takes 3.67 ns from the pin, through
+  release 1.1's hold buffer on the input (0.61 ns), the input buffer, two
+  gates of the load enable, six repair buffers and the data select, and
+  misses by up to 0.066 ns (open).
 * The key port then sends a beat in every cycle while ``key_ready`` is held.
   The request port sends a beat in every cycle that one is queued, but its
   sources deliver about one beat in three cycles, so a request still takes
