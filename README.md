@@ -289,7 +289,7 @@ passes. At release 1.0 the project's own utilization target (53.6% against
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog 13, KLayout with its Python module
+OpenROAD, Verilator, Icarus Verilog 13, GNU patch, KLayout with its Python module
 (`PYTHON_EXE`), the IHP SG13G2 kit (`PDK_ROOT`), Python 3.11 with
 `cryptography` and `pytest`, and rumur for `make model`.
 
