@@ -50,7 +50,9 @@ Repair and routing
    * - timing on placement estimates, after repair
      - WNS 0.00 ns, TNS 0.00 ns, hold +0.04 ns
    * - nets whose wires were destroyed and routed again
-     - 737
+     - 737 (the frozen comparison later counted 2,888 nets whose wires
+       differ from release 1.1's, the router's repair having moved wires of
+       nets near them)
    * - detailed route
      - 0 violations after five iterations
    * - antenna round 1

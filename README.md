@@ -189,8 +189,10 @@ writes release 1.2's hand-off views into build/eco1/views, of the same kinds
 as release 1.1's; doc/integration.rst says what changed at the ports.
 
 The ECO changed 123 register pins and added 112 scan flops; it added 1,015
-cells and 121 repair buffers and removed 516 cells of the old cones, and it
-rerouted 737 nets, keeping every other wire of release 1.1
+cells and 121 repair buffers and removed 516 cells of the old cones. It
+destroyed the wires of the 737 nets that it changed and routed them again;
+the router's repair moved wires of other nets near them, and the frozen
+comparison counts 2,888 nets whose wires differ from release 1.1's
 (runs/r22_release12_eco.rst). `make signoff-eco1` of commit 218bc77, in a
 copy of R21's build folder where release 1.1's stages were up to date (R22),
 read:
