@@ -51,8 +51,7 @@ Repair and routing
      - WNS 0.00 ns, TNS 0.00 ns, hold +0.04 ns
    * - nets whose wires were destroyed and routed again
      - 737 (the frozen comparison later counted 2,888 nets whose wires
-       differ from release 1.1's, the router's repair having moved wires of
-       nets near them)
+       differ from release 1.1's; the others were not listed one by one)
    * - detailed route
      - 0 violations after five iterations
    * - antenna round 1

@@ -190,9 +190,10 @@ as release 1.1's; doc/integration.rst says what changed at the ports.
 
 The ECO changed 123 register pins and added 112 scan flops; it added 1,015
 cells and 121 repair buffers and removed 516 cells of the old cones. It
-destroyed the wires of the 737 nets that it changed and routed them again;
-the router's repair moved wires of other nets near them, and the frozen
-comparison counts 2,888 nets whose wires differ from release 1.1's
+destroyed the wires of the 737 nets that it changed and routed them again,
+and the frozen comparison counts 2,888 nets whose wires differ from release
+1.1's; the others were not listed one by one, and the router's search and
+repair, which changed 197 untouched nets in R19's ECO, is the likely cause
 (runs/r22_release12_eco.rst). `make signoff-eco1` of commit 218bc77, in a
 copy of R21's build folder where release 1.1's stages were up to date (R22),
 read:
