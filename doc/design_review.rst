@@ -371,9 +371,9 @@ Review of release 1.2
 
 Release 1.2 adds a second register to two port stages as a functional ECO on
 release 1.1's finished layout. The plan of the change was reviewed before its
-RTL (E1 to E5), and the change itself, specification and patch only, by one
-reviewer afterwards (E6 to E8). The same review read release 1.1's records for
-what the ECO builds on (E9 to E11).
+RTL (E1 to E5), and the change itself was reviewed afterwards from the
+specification and the patch alone (E6 to E8). Release 1.1's records were read
+for what the ECO builds on (E9 to E11).
 
 .. list-table::
    :header-rows: 1
