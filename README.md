@@ -200,8 +200,13 @@ read:
 
     SIGNOFF FAIL sse_eco1 (not signed off): 28 passed; failed: slack; open: goals; not applicable: lock, levels, faults, record
 
-Release 1.2 is therefore not tagged. The `--release` run was not made, since
-a level with open items cannot pass it.
+The open list had only the goal's row when the run read it; with the slack
+row of this commit, `signoff run signoff/sse_eco1.toml --only slack` on the
+same database reports slack as open. Release 1.2 is therefore not tagged,
+and the `--release` run was not made, since a level with open items cannot
+pass it. No single `make signoff` from an empty build folder has yet run both
+releases with the final scripts: R21 built release 1.1 that way, and R22 ran
+the ECO with the fixed scripts on a copy of R21's folder.
 
 ## Release 1.1
 
