@@ -264,7 +264,7 @@ $(ECO)/patch/patched.odb: $(ECO)/patch/inputs.sha256
 
 $(ECO)/patch/patch.json: $(ECO)/patch/patched.odb ;
 
-eco1: $(ECO)/eco/eco.odb
+eco1: $(ECO)/timing/eco.odb
 
 $(ECO)/eco/inputs.sha256: flow/eco_functional.tcl flow/clock_report.tcl $(COMMON) $(ECO)/patch/patched.odb FORCE
 	$(call stamp)
@@ -278,11 +278,28 @@ $(ECO)/eco/eco.odb: $(ECO)/eco/inputs.sha256
 
 $(ECO)/patch/sse_eco1.frozen.toml: $(ECO)/patch/patched.odb ;
 
-$(ECO)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(ECO)/eco/eco.odb FORCE
+# A second round on the routed ECO, extracted, with only the ECO's cells free, then its own
+# antenna rounds.
+$(ECO)/timing/inputs.sha256: flow/eco_functional.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(ECO)/eco/eco.odb FORCE
+	$(call stamp)
+
+$(ECO)/timing/route_fast.spef: $(ECO)/timing/inputs.sha256
+	$(STAGE_ENV) INPUT_DB=$(abspath $(ECO)/eco/eco.odb) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+
+$(ECO)/timing/route_slow.spef: $(ECO)/timing/route_fast.spef ;
+
+$(ECO)/timing/eco.odb: $(ECO)/timing/route_fast.spef
+	$(STAGE_ENV) ECO_STEP=timing INPUT_DB=$(abspath $(ECO)/eco/eco.odb) PATCH_DIR=$(abspath $(ECO)/patch) \
+		CELLS_FILE=$(abspath $(ECO)/eco/patched_cells.txt) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/timing.log flow/eco_functional.tcl
+	$(STAGE_ENV) ECO_STEP=antenna INPUT_DB=$(abspath $(@D)/timed.odb) PATCH_DIR=$(abspath $(ECO)/patch) \
+		openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(@D)/antenna.log flow/eco_functional.tcl
+
+$(ECO)/finish/inputs.sha256: flow/finish.tcl $(COMMON) $(ECO)/timing/eco.odb FORCE
 	$(call stamp)
 
 $(ECO)/finish/sse_top.odb: $(ECO)/finish/inputs.sha256
-	$(STAGE_ENV) INPUT_DB=$(abspath $(ECO)/eco/eco.odb) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
+	$(STAGE_ENV) INPUT_DB=$(abspath $(ECO)/timing/eco.odb) $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
 $(ECO)/finish/sse_top.def $(ECO)/finish/sse_top.v: $(ECO)/finish/sse_top.odb ;
 
@@ -381,7 +398,7 @@ own-checks: views
 
 # The ECO has no placement, tree or global-route stage of its own, so the stage margins are
 # release 1.1's. The four-state simulation runs on the patched RTL.
-ECO_CHECKPOINTS := $(ECO)/patch/patched.odb $(ECO)/eco/eco.odb $(ECO)/finish/sse_top.odb
+ECO_CHECKPOINTS := $(ECO)/patch/patched.odb $(ECO)/eco/eco.odb $(ECO)/timing/eco.odb $(ECO)/finish/sse_top.odb
 
 own-checks-eco1: eco1-views
 	@status=0; \
@@ -416,7 +433,7 @@ ci-flow: place
 
 clean:
 	rm -rf $(TECH) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/route \
-		$(BUILD)/eco $(BUILD)/eco2 $(BUILD)/finish $(BUILD)/views $(BUILD)/signoff
+		$(BUILD)/eco $(BUILD)/eco2 $(BUILD)/finish $(BUILD)/views $(BUILD)/signoff $(ECO)
 
 # MODELS
 # The Murphi models run outside CI, with rumur from the distribution.

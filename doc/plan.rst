@@ -799,7 +799,8 @@ key port. The key port's second register takes ``rst_key_n`` in every bit, as
 the key port register does, so the same procedure clears it. The request
 port's second register, like its port register, holds no key and resets only
 its valid and last flops. Each new flop joins a chain of its own clock where
-that chain passes nearest. The scan shift simulation shifts ones into
+that chain passes nearest, and takes the scan enable from a buffer of its
+group. The scan shift simulation shifts ones into
 every chain, leaves test mode, repeats the entry procedure and checks that the
 FIFO storage and both key-port registers unload zero.
 
@@ -1262,8 +1263,10 @@ on release 1.1's finished database:
    same cell hangs on that leaf's parent, or on a copy of the parent when the
    parent already drives 8, so the new leaf sits at the depth of the port
    registers' leaves.
-#. A new register takes the nearest copy of the scan enable and joins a chain
-   of its clock between the two flops where that adds the least wire.
+#. The new registers take the scan enable in groups of up to 8 neighbours,
+   each group from a new ``sg13g2_buf_2`` on the nearest copy of the enable.
+   Each new register joins a chain of its clock between the two flops where
+   that adds the least wire.
 #. ``flow/eco_functional.tcl`` holds every cell and net that the patch did
    not touch and repairs fanout, slew, setup and hold on the changed nets
    only, on placement estimates with the placement stage's margin. It fills
@@ -1274,8 +1277,27 @@ on release 1.1's finished database:
    beside each gate of a net that breaks the antenna rule and routes that
    net again, because ``repair_antennas`` stopped with a segmentation fault
    on this database.
+#. A second round times the routed ECO on its extracted parasitics, as
+   release 1.1's own ECO rounds do, and repairs setup and hold with only the
+   ECO's cells free (the patch's cells, the first round's buffers and
+   diodes). A held cell on a net that the repair may buffer is left free, and
+   any size that the repair gives it is taken back before a last pass with
+   it held. The round aims 0.2 ns above the period, since on R22's database
+   the request ready paths lost 0.11 ns from its estimate to extraction. New
+   and resized cells take the gaps of fillers taken out round them, the nets
+   they touch are routed again, and the antenna session follows. Either
+   round fails if the router leaves a violation.
 #. Finish, GDS and the hand-off views are release 1.1's scripts on the ECO's
    database.
+
+The 66 new ``clk_core`` registers all join chain 5, the chain of the strip
+that holds the request port, which then has 66 flops more than the other five
+(2,084 against 2,017 or 2,018). Moving flops across the chain boundaries
+balanced them in a trial (R23), but the first boundary move left chain 4
+ending in a 560 um net from its new last flop across the key store to its
+``scan_out`` buffer, and the router left two shorts of it with the Metal5
+straps over the macro, where no vertical layer is free. The chains stay
+unbalanced, which costs 3% more shift cycles in the longest chain.
 
 The sign-off level ``sse_eco1`` (``signoff/sse_eco1.toml``) includes the same
 locked limits and a ``[frozen]`` table whose start is release 1.1's finished

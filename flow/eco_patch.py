@@ -708,21 +708,50 @@ print(f"ECO patch: {len(added_leaves) - sum(len(f) for f in new_leaves_at.values
       f"leaves, {len(clock_buffers)} new clock buffers")
 
 
-# SCAN
-# Each new register takes the scan enable copy nearest to it, and goes into its clock's chain
-# between the two registers where that adds the least wire. Links from a scan input or through
-# hold buffers are left alone, so no port net changes.
-scan_links = []
+# SCAN ENABLE
+# New registers take the scan enable in groups of up to 8 neighbours, each group from a buffer of
+# its own on the nearest copy of the enable. In R22 each new register joined the nearest copy
+# itself, which put four more loads on some of release 1.1's sg13g2_buf_1 and buf_2 leaves of the
+# enable tree and slowed their other loads by 0.49 ns.
+enable_buffers = []
+enable_groups = collections.defaultdict(list)
 for base in added_leaves:
     inst = leaf_created[base]
     if inst.findITerm("SCD") is None:
         fail(f"{base} is not a scan register")
+    neighbours = domain_flops[clock_source(base)]
+    nearest = min(neighbours, key=lambda other: distance(location(inst), location(other)))
+    enable_groups[old.value(nearest.findITerm("SCE").getNet().getName())].append(inst)
+for value, flops in sorted(enable_groups.items()):
+    flops = sorted(flops, key=lambda f: location(f))
+    for start in range(0, len(flops), FANOUT):
+        group = flops[start:start + FANOUT]
+        x = sum(location(f)[0] for f in group) / len(group)
+        y = sum(location(f)[1] for f in group) / len(group)
+        source = nearest_copy(value, (x, y))
+        if source is None:
+            fail(f"no copy of the scan enable near {group[0].getName()}")
+        buffer = new_instance("sg13g2_buf_2", f"{PREFIX}scan_enable_{len(enable_buffers)}")
+        enable_buffers.append(buffer)
+        buffer.findITerm("A").connect(source)
+        net = new_net()
+        buffer.findITerm("X").connect(net)
+        for flop in group:
+            flop.findITerm("SCE").connect(net)
+        buffer.setLocation(int(x), int(y))
+        buffer.setPlacementStatus("PLACED")
+make_room(enable_buffers)
+print(f"ECO patch: {len(enable_buffers)} scan enable buffers for the new registers")
+
+# SCAN
+# Each new register goes into its clock's chain between the two registers where that adds the
+# least wire. Links from a scan input or through hold buffers are left alone, so no port net
+# changes.
+scan_links = []
+for base in added_leaves:
+    inst = leaf_created[base]
     here = location(inst)
     neighbours = domain_flops[clock_source(base)]
-    nearest = min(neighbours, key=lambda other: distance(here, location(other)))
-    enable = nearest.findITerm("SCE").getNet()
-    target = nearest_copy(old.value(enable.getName()), here) or enable
-    inst.findITerm("SCE").connect(target)
 
     best = None
     for other in neighbours:
