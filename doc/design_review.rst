@@ -373,7 +373,8 @@ Release 1.2 adds a second register to two port stages as a functional ECO on
 release 1.1's finished layout. The plan of the change was reviewed before its
 RTL (E1 to E5), and the change itself was reviewed afterwards from the
 specification and the patch alone (E6 to E8). Release 1.1's records were read
-for what the ECO builds on (E9 to E11).
+for what the ECO builds on (E9 to E11). E12 to E14 were found on the ECO's own
+runs (R22 and R23).
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +488,35 @@ for what the ECO builds on (E9 to E11).
      - ``flow/unit_picture.py`` draws it from the finished database, cells
        coloured by unit, with the macros and the notch.
      - runs/route.png
+   * - E12
+     - high
+     - The ECO's repair read the request ready path at 0.00 ns on placement
+       estimates, and the routed and extracted ECO missed by 0.066 ns on four
+       endpoints (R22). The repair's fanout tree on the ready's load enable
+       had three ``sg13g2_buf_1`` in series, and an ``sg13g2_o21ai_1`` drove
+       a 42 fF wire into the data pin.
+     - A second round times the routed ECO on its extracted parasitics and
+       repairs with only the ECO's cells free, 0.2 ns above the period, then
+       routes only the nets it touched.
+     - ``sse_eco1`` sign-off ``slack``
+   * - E13
+     - low
+     - Each new flop took the nearest copy of the scan enable, which put up
+       to four more loads on release 1.1's ``sg13g2_buf_1`` and ``buf_2``
+       leaves of the enable tree. Their other loads' enable arrived 0.49 ns
+       later, and ``u_aes.cipher_key[214]`` went from +0.23 to -0.25 ns in
+       the flow's timing, which times the enable at the core period. The
+       sign-off holds ``scan_en`` constant in both modes and does not time it.
+     - The new flops take the enable in groups of up to 8 from new
+       ``sg13g2_buf_2`` buffers, one load on the tree for each group.
+     - the ECO's finish report (worst path back to release 1.1's -0.103 ns)
+   * - E14
+     - low
+     - All 66 new ``clk_core`` flops join chain 5, which then holds 2,084
+       flops against 2,017 or 2,018. Balancing by moving flops across chain
+       boundaries (R23) made chain 4 end in a 560 um net across the key
+       store to its ``scan_out`` buffer, which the router could not route
+       over the macro (two shorts with the Metal5 straps).
+     - Not fixed. The chains stay as the nearest insertion leaves them, and
+       the floorplan check's balance item is a listed miss.
+     - checks/floorplan.py; signoff/pending

@@ -336,25 +336,26 @@ if {$::env(ECO_STEP) eq "timing"} {
     # The margin covers the loss from this round's estimate to extraction. On R22's database the
     # round repaired the request ready paths to +0.12 ns and they read +0.01 ns once routed and
     # extracted, so release 1.1's ECO margin of 0.1 ns was too small.
+    # A held cell that a pass resizes is set back and held for the next pass. In R23 a cell that
+    # only the second pass resized kept its new size and moved in legalization, which the frozen
+    # comparison counted.
     set margin 0.2
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $margin -max_passes 10 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.03
-
-    set resized {}
-    foreach name [dict keys $start_masters] {
-        set inst [$block findInst $name]
-        if {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $start_masters $name]]
-            $inst setDoNotTouch 1
-            lappend resized $name
-        }
-    }
-    puts "ECO timing round: [llength $resized] held cells resized by the repair and set back: [lrange $resized 0 9]"
-    if {[llength $resized]} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
         repair_timing -setup -setup_margin $margin -max_passes 10 -repair_tns 100 -skip_buffer_removal
         repair_timing -hold -hold_margin 0.03
+        set resized {}
+        foreach name [dict keys $start_masters] {
+            set inst [$block findInst $name]
+            if {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $start_masters $name]]
+                $inst setDoNotTouch 1
+                lappend resized $name
+            }
+        }
+        puts "ECO timing round, pass $pass: [llength $resized] held cells resized by the repair and set back: [lrange $resized 0 9]"
+        if {![llength $resized]} break
     }
     puts "ECO timing round, after repair (changed nets on the global route):"
     report_wns
@@ -372,6 +373,15 @@ if {$::env(ECO_STEP) eq "timing"} {
         if {![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] ne [lindex $now 0]} {
             dict set new_cells $name 1
         }
+    }
+    set changed_held {}
+    foreach name [dict keys $new_cells] {
+        if {[dict exists $held_cells $name]} {
+            lappend changed_held $name
+        }
+    }
+    if {[llength $changed_held]} {
+        error "held cells of release 1.1 changed size: [lrange $changed_held 0 9]"
     }
     set dbu [$block getDbUnitsPerMicron]
     puts "ECO timing round: [dict size $new_cells] cells new or resized, [free_round [dict keys $new_cells] $dbu 10 4] fillers taken out round them"
