@@ -461,10 +461,11 @@ picture: $(BUILD)/place/place.odb
 		$(OPENROAD) flow/write_def.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(TECH) $(BUILD)/picture/place.def runs/place.png
 
-# The routed picture colours every standard cell by its top-level unit, with no power grid.
+# The routed picture, of the latest release, colours every standard cell by its top-level unit,
+# with no power grid.
 .PHONY: route-picture
 
-route-picture: $(BUILD)/finish/sse_top.odb
+route-picture: $(ECO)/finish/sse_top.odb
 	$(OPENROAD) -python flow/unit_picture.py $< runs/route.png
 
 # FOUR-STATE CHECK

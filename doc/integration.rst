@@ -339,11 +339,13 @@ At the ports only the beat rate changes:
 
 The port timing is unchanged in kind: every output leaves the register at its
 pin, and ``pka_req_ready`` and ``key_ready`` now also reach the second
-register's enable and the output select. Release 1.2 is not signed off: with
-the 3.8 ns input budget of ``pka_req_ready``, four of its paths miss setup by
-up to 0.066 ns at the slow corner (R22). Until a second ECO round closes
-them, the chip must give that input 3.73 ns or less after the clock. The reset and test entry are as
-before. The key port's second register takes ``rst_key_n``, so the test entry
-clears it, and the ECO's flops are on the chains of their clocks, which
-lengthens the ``clk_core`` chains by 66 flops in all and the ``clk_key``
-chain by 46.
+register's enable and the output select. Both inputs keep their budgets
+(``pka_req_ready`` 3.8 ns after the clock, ``key_ready`` 8 ns), and R24's
+worst ``pka_req_ready`` path meets setup with 0.21 ns to spare at the slow
+corner. Release 1.2 is not signed off, since its request beat-rate goal is
+open (the request's sources, not the port, set the rate). The reset and test
+entry are as before. The key port's second register takes ``rst_key_n``, so the test entry
+clears it, and the ECO's flops are on the chains of their clocks. All 66 new
+``clk_core`` flops are on chain 5, which then holds 2,084 flops against
+2,017 or 2,018 in the other five, so a full shift takes 2,084 cycles. The
+``clk_key`` chain grows by 46 to 109.

@@ -1221,10 +1221,12 @@ the same width, as a functional ECO on release 1.1's finished layout.
 * ``pka_req_ready`` keeps 8.5 - 3.8 - 0.25 = 4.45 ns to its flops and
   ``key_ready`` 16 - 8 - 0.25 = 7.75 ns. With the ready net buffered to a
   fanout of 8 the path is the input buffer, two buffer levels and the data
-  select, about 2.3 ns. R22's layout takes 3.67 ns from the pin, through
-  release 1.1's hold buffer on the input (0.61 ns), the input buffer, two
-  gates of the load enable, six repair buffers and the data select, and
-  misses by up to 0.066 ns (open).
+  select, about 2.3 ns. Release 1.1's hold buffer on the input (0.61 ns)
+  stays, since the ECO holds every release 1.1 cell. After the first ECO
+  round R22's layout took 3.67 ns from the pin and missed by up to 0.066 ns.
+  After the second round R24's worst ready path takes 3.37 ns (the hold
+  buffer, the input buffer, four gates of the load enable, three fanout
+  buffers and the data select) and meets setup with 0.21 ns to spare.
 * The key port then sends a beat in every cycle while ``key_ready`` is held.
   The request port sends a beat in every cycle that one is queued, but its
   sources deliver about one beat in three cycles, so a request still takes

@@ -242,3 +242,23 @@ cell area before routing.
      - 0
      - 1,600,208
      - r22_release12_eco.rst
+   * - R23
+     - scripts before 9c1e8d3 and a21bb52, ECO stages only, in copies of R22's build folder
+     - trials: second round, scan enable buffers, chain balance (not routed); frozen and slack pass on the last
+     - +0.084
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,600,353
+     - r23_eco_second_round.rst
+   * - R24
+     - 4f7afd6 (``make views`` from an empty folder), then a21bb52 (``make signoff``)
+     - release 1.1 SIGNOFF PASS; release 1.2 SIGNOFF OPEN (request beat-rate goal)
+     - +0.084 (both)
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 1,600,353 (release 1.2)
+     - r24_both_releases.rst
