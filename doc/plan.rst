@@ -1226,7 +1226,8 @@ the same width, as a functional ECO on release 1.1's finished layout.
   round R22's layout took 3.67 ns from the pin and missed by up to 0.066 ns.
   After the second round R24's worst ready path takes 3.37 ns (the hold
   buffer, the input buffer, four gates of the load enable, three fanout
-  buffers and the data select) and meets setup with 0.21 ns to spare.
+  buffers and the data select) and meets setup with 0.21 ns to spare, in
+  an OpenSTA session on the sign-off's slow-corner parasitics.
 * The key port then sends a beat in every cycle while ``key_ready`` is held.
   The request port sends a beat in every cycle that one is queued, but its
   sources deliver about one beat in three cycles, so a request still takes
@@ -1282,9 +1283,9 @@ on release 1.1's finished database:
 #. A second round times the routed ECO on its extracted parasitics, as
    release 1.1's own ECO rounds do, and repairs setup and hold with only the
    ECO's cells free (the patch's cells, the first round's buffers and
-   diodes). A held cell on a net that the repair may buffer is left free, and
-   any size that the repair gives it is taken back before a last pass with
-   it held. The round aims 0.2 ns above the period, since on R22's database
+   diodes). A held cell on a net that the repair may buffer is left free.
+   After each of up to three passes, any size that the repair gave such a
+   cell is taken back and the cell is held for the next pass. The round aims 0.2 ns above the period, since on R22's database
    the request ready paths lost 0.11 ns from its estimate to extraction. New
    and resized cells take the gaps of fillers taken out round them, the nets
    they touch are routed again, and the antenna session follows. Either
@@ -1295,7 +1296,7 @@ on release 1.1's finished database:
 The 66 new ``clk_core`` registers all join chain 5, the chain of the strip
 that holds the request port, which then has 66 flops more than the other five
 (2,084 against 2,017 or 2,018). Moving flops across the chain boundaries
-balanced them in a trial (R23), but the first boundary move left chain 4
+balanced them in a trial (R23), but the move between chains 4 and 5 left chain 4
 ending in a 560 um net from its new last flop across the key store to its
 ``scan_out`` buffer, and the router left two shorts of it with the Metal5
 straps over the macro, where no vertical layer is free. The chains stay

@@ -161,6 +161,22 @@ The ECO adds 11,898 um2 of cells to release 1.1's, 0.3 points of the L. The
 Metal4 median was 0.918 in R22, and the 100 worst path delays stay within 5%
 (-2.3% under the placement estimate, +2.7% under the global route's).
 
+Release run
+-----------
+
+``signoff run signoff/sse_eco1.toml --release``, with an output folder of its own,
+on the same database, after runs/signoff.csv was written, from 11:58 to
+12:21 UTC::
+
+    SIGNOFF FAIL sse_eco1 (not signed off): 30 passed; failed: goals; not applicable: lock, levels, faults
+
+A release run allows no open item, so the request beat-rate goal fails it,
+and release 1.2 is not tagged. Every other check passed, ``record`` among
+them.
+
+A CI trial from a fresh clone of commit 6254b8d with an empty HOME, on 4
+cores beside that run, passed in 26.7 min.
+
 What was not run
 ----------------
 
@@ -169,4 +185,3 @@ What was not run
 * The scan shift simulation loads the key registers by shifting ones into
   every chain, not by a key frame sent before test entry, because the
   simulation does not drive the command flow that pushes a key.
-* CI was not run on these commits before they landed.

@@ -9,7 +9,7 @@ Yosys and OpenROAD Tcl flow.
 
 ![Layout by unit](runs/route.png)
 
-Release 1.2's finished layout (run R22), drawn from its database by
+Release 1.2's finished layout (run R24), drawn from its database by
 flow/unit_picture.py with each standard cell coloured by its top-level unit:
 the receive and transmit banks in the west column with the message
 interface, the SHA-384 and HKDF lane under the context store in the north,
@@ -17,30 +17,30 @@ the buffer hub across the middle, AES-GCM in the south, the accelerator link
 on the east edge under the notch, and the key FIFO and port beside the key
 store in the south-east. The notch in the north-east is empty.
 
-Release 1.1 is **signed off**: `make signoff` of a clean export (run R21, a
-rebuild of R19 with every figure equal) read `SIGNOFF PASS` for level `sse`
-with the locked limits in both modes, and every own check passes, the
-four-state check once its script left out the new assertions (commit
-8373ddc). Release 1.2, a functional ECO on release 1.1's layout that lets
-the key port send a beat in every cycle, is **not signed off**. Its level
-`sse_eco1` (run R22) passes every sign-off check but two: setup, at -0.066 ns
-on four endpoints of the new request ready path, and the request port's
-beat-rate goal, which the request's sources hold at 3.7 cycles a beat. Two
-own checks miss as well (utilization 53.1% with one long scan chain, and
-Metal4's capacitance correlation at 0.918). Each stands in signoff/pending
-with its cause. The RTL was frozen at 4878c92 and changed after the freeze
-for the faults found on R12's layout, each with its reason in
-doc/design_review.rst and in its commit; release 1.2's change is a patch in
-eco/, and rtl/ is release 1.1's.
+Release 1.1 is **signed off**. Run R24 rebuilt it from an empty build folder,
+byte for byte equal to R19, the first signed-off build, and its `make
+signoff` read `SIGNOFF PASS` for level `sse` with the locked limits in both
+modes, with every own check passing. Release 1.2, a functional ECO on
+release 1.1's layout that lets the key port send a beat in every cycle, is
+**not signed off**. In the same `make signoff` its level `sse_eco1` read
+`SIGNOFF OPEN`: every sign-off check passes, setup and the frozen comparison
+included, and the one open item is the request port's beat-rate goal, which
+the request's sources hold at 3.7 cycles a beat. Two own checks miss on it
+(utilization 53.1% with one long scan chain, and Metal4's capacitance
+correlation at 0.916). Each stands in signoff/pending with its cause. The
+RTL was frozen at 4878c92 and changed after the freeze for the faults found
+on R12's layout, each with its reason in doc/design_review.rst and in its
+commit. Release 1.2's change is a patch in eco/, and rtl/ is release 1.1's.
 
 ## Targets and results
 
-Release 1.2's figures are R22's (`make signoff-eco1` of commit 218bc77 in a
-copy of R21's build folder). Release 1.1's are R21's (`make signoff` of
-commit 0c43911, whose release 1.1 build files equal 218bc77's), which equal
-R19's, the first signed-off build of release 1.1. Records are in runs/.
+Both columns are R24's: `make views` of commit 4f7afd6 from an empty build
+folder, then `make signoff` of commit a21bb52 in that folder, whose release
+1.1 build files equal 4f7afd6's. Release 1.1's figures equal R19's and R21's.
+The README's figures come from that run.
+Records are in runs/.
 
-| target | limit | R22, release 1.2 | R21, release 1.1 |
+| target | limit | R24, release 1.2 | R24, release 1.1 |
 | --- | --- | --- | --- |
 | SHA-384 block on an idle engine | 84 cycles | 84 cycles | 84 cycles |
 | GCM block | 36 cycles planned at 8 S-boxes | 70 cycles at NSBOX 4 | 70 |
@@ -49,31 +49,31 @@ R19's, the first signed-off build of release 1.1. Records are in runs/.
 | bench runs | all pass | 12 of 12, also on the synthesized and final netlists | same |
 | RTL coverage, lines and branches | 90% | 99.1% and 98.8% | 99.0% and 98.7% |
 | mutants, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
-| setup at 8.5 ns, slow corner, extracted, func | no miss | -0.066 ns on 4 endpoints, `pka_req_ready` into `u_pka.req_skid_data[33]` (miss, listed) | +0.084 ns (`u_hkdf.u_sha.feed_select[14]` into `g_state[7].value[57]`) |
+| setup at 8.5 ns, slow corner, extracted, func | no miss | +0.084 ns, release 1.1's path; the worst `pka_req_ready` path +0.21 ns (OpenSTA on the sign-off's slow-corner parasitics) | +0.084 ns (`u_hkdf.u_sha.feed_select[14]` into `g_state[7].value[57]`) |
 | setup in shift (25 MHz), slow corner | no miss | +0.986 ns | +0.986 ns |
 | hold, every corner and mode | no miss | +0.048 ns (fast corner, the same SRAM data pin) | +0.048 ns (fast corner, into an SRAM data pin) |
 | slew, capacitance and fanout | within limits | 0 pins over | 0 pins over |
-| clock-pin slew, typical corner | 150 ps | 92.5 ps (`u_ide.key_skid_data[15]`) | 76.9 ps |
-| port register skew | 2% of the period or 300 ps of the mean, 500 ps with macros | `clk_core` 0.339 ns of 0.5, `clk_key` 0.141 ns (`u_ide.key_skid_stream[4]`) | `clk_core` 0.341 ns of 0.5, `clk_key` 0.012 ns |
-| frozen against release 1.1 (ports, pins, outline, placement, clock tree) | only the listed cells change | pass: 658 cells listed (515 removed, 112 flops and 31 clock buffers added) | not applicable |
+| clock-pin slew, typical corner | 150 ps | 95.6 ps (`u_ide.key_skid_data[15]`) | 76.9 ps |
+| port register skew | 2% of the period or 300 ps of the mean, 500 ps with macros | `clk_core` 0.339 ns of 0.5, `clk_key` 0.139 ns (`u_ide.key_skid_stream[4]`) | `clk_core` 0.341 ns of 0.5, `clk_key` 0.012 ns |
+| frozen against release 1.1 (ports, pins, outline, placement, clock tree) | only the listed cells change | pass: 658 cells listed (515 removed, 112 flops and 31 clock buffers added); 0 resized, 0 moved | not applicable |
 | router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 |
 | antenna | none | 0 nets | 0 nets |
 | static IR drop | 3% per rail | 0.081% (0.97 mV on VDD) | 0.081% (0.97 mV on VDD) |
 | RTL against the final netlist (`rtl`), final against synthesized (`equiv`) | every register shown equal | pass, pass | pass, pass |
 | power, workload at the typical corner | (none set) | 75.4 mW, 25.1 mW in the trees | 74.6 mW, 24.7 mW in the trees |
-| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 96,512 placed; 73,437 logic cells in synthesis | 95,871 placed; 72,570 logic cells in synthesis |
+| placed cells | planned 66,513 logic cells at R01; 31,000 was the first estimate | 96,516 placed; 73,437 logic cells in synthesis | 95,871 placed; 72,570 logic cells in synthesis |
 | utilization over the L-shaped core | 52% | 53.1% at the finish (miss, listed: over the one-point allowance) | 52.8% at the finish; 50.9% after placement |
 | die (bounding box 1.4:1, north-east notch) | at most 5,305,700 um2 | 2,725.44 x 1,946.70 um, 5,305,614 um2 | same |
-| layer RC, median estimated over extracted capacitance, Metal2 to Metal5 | within 8% | 0.918 (Metal4, miss, listed) to 1.008 (Metal5) | 0.925 (Metal4) to 0.994 (Metal5), pass |
-| layer RC, 100 worst path delays | within 5% | worst -3.0% under the placement estimate and -4.0% under the global route estimate, pass | worst -2.2% and +2.8%, pass |
-| stage margins against their gaps | each margin covers its gap | release 1.1's stages (the ECO has none of its own) | pass: synthesis 2.4 against 0.914, placement 0.3 against -0.138, tree 0.3 against -0.179, global route 0.1 against -0.431 ns |
-| every sign-off check | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: slack; open: goals | SIGNOFF PASS, 29 checks |
+| layer RC, median estimated over extracted capacitance, Metal2 to Metal5 | within 8% | 0.916 (Metal4, miss, listed) to 0.991 (Metal5) | 0.925 (Metal4) to 0.994 (Metal5), pass |
+| layer RC, 100 worst path delays | within 5% | worst -2.3% under the placement estimate and +2.7% under the global route estimate, pass | worst -2.2% and +2.8%, pass |
+| stage margins against their gaps | each margin covers its gap | release 1.1's stages (the ECO's rounds have no check of their own) | pass: synthesis 2.4 against 0.914, placement 0.3 against -0.138, tree 0.3 against -0.179, global route 0.1 against -0.431 ns |
+| every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: goals | SIGNOFF PASS, 29 checks |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, review tables (R1 to R30, and E1 to E11 for
+* Specification, interface, review tables (R1 to R30, and E1 to E14 for
   release 1.2) and integration notes in doc/. The RTL was frozen at 4878c92
   and changed after the freeze only for the faults found on R12's layout
   (doc/design_review.rst, R17 to R25), and for assertions that synthesis
@@ -93,8 +93,15 @@ Closed:
 * The functional ECO flow (`make eco1`, `make eco1-views`): a patch in eco/
   applied to a copy of the RTL and bench, the copy synthesized, its changed
   cones found by simulated values and copied into release 1.1's finished
-  database, and only the changed nets repaired and routed again
+  database, and only the changed nets repaired and routed again, then a
+  second round on the extracted ECO with only the ECO's cells free
   (doc/plan.rst, Release 1.2).
+* Release 1.2's setup: the second round took the request ready paths from
+  -0.066 ns (R22) to +0.21 ns, and the level's worst path is release 1.1's
+  own at +0.084 ns (R24). The frozen comparison passes with no release 1.1
+  cell resized or moved.
+* One `make signoff` run of both releases in one build folder that began
+  empty (R24, with release 1.1 built by `make views` of the commit before).
 * Stage margins in flow/margins.tcl, used as each stage's repair target and
   checked against the measured gaps.
 * Hand-off views of both releases: GDS, netlist, SPEF and Liberty per corner
@@ -103,7 +110,7 @@ Closed:
   mode.
 * `make signoff`, which runs the sign-off command and the project's own
   checks (below) on both releases, and coverage and mutants in CI.
-* Release 1.1 signed off (R19, rebuilt as R21 with every figure equal).
+* Release 1.1 signed off (R19, rebuilt as R21 and R24 byte for byte).
 * The cause of the first ECO round finding no wires in R18 and R19:
   `repair_timing` on a routed database estimates from the incremental global
   route and destroys the wires of the nets it touches (flow/eco.tcl, review
@@ -114,20 +121,19 @@ Closed:
 
 Open:
 
-* Release 1.2's setup: four paths from `pka_req_ready` into the request
-  port's data selects miss by up to 0.066 ns at the slow corner (R22). They
-  run through release 1.1's hold buffer on that input, which the ECO holds,
-  and a fanout tree that the ECO's repair built on placement estimates. A
-  second ECO round on the extracted database, with only the ECO's cells free,
-  is the next step; it is not built.
 * Release 1.2's floorplan check fails twice (signoff/pending): utilization
   53.1% of the L, over the one point allowed above 52%, and the 66 new
   request flops all joined `clk_core` chain 5, which now holds 2,084 flops
-  against 2,017 or 2,018.
+  against 2,017 or 2,018. Balancing the chains across their boundaries left
+  a 560 um scan net across the key store that the router could not route
+  (R23), so it was dropped.
 * Release 1.2's layer RC correlation misses on Metal4: the median of
-  estimated over extracted capacitance is 0.918 against at least 0.92
+  estimated over extracted capacitance is 0.916 against at least 0.92
   (release 1.1: 0.925); the path delays stay within 5%. The layer values
   were fitted on release 1.1's routes and not fitted again.
+* Release 1.2 is not signed off and not tagged: its level reads `SIGNOFF
+  OPEN` with the request beat-rate goal open (below), and its `--release`
+  run fails on that item.
 * Release 1.2's request beat rate: 3.714 cycles a beat against the goal of
   1.0, the same as release 1.1's. The port pair sends a beat in every cycle
   that one is queued, but the request's sources deliver about one beat in
@@ -141,17 +147,24 @@ Open:
   one context; 106 by reasoning changes no port. Release 1.2's copy draws
   another set (27 of 30, 18 of 20): 21, 24 and 28 again, 99 (the accelerator
   link's key-store skid flag inverted) and 107 (the keystream wipe stuck
-  off, the case of 106). None has a catching bench run.
+  off, the case of 106). None has a catching bench run. All twelve runs on
+  the sign-off's mutated model, with every output compared cycle by cycle
+  against the unmutated one, showed no value change for any of the five:
+  21 drives a gate whose other input the RTL ties low, 24 is equivalent
+  (111 is odd), 28 moves one key frame by one `clk_key` cycle, and 99 and
+  107 change no output. A check at the ports would need a latency bound
+  that the interface does not give.
 * Metal and active density: the sign-off notes that it did not check
   density, and the flow draws no metal or active fill, only filler cells. The
   chip's fill must cover the block (doc/integration.rst).
 * The `clk_core` spread at the slow corner after the tree stage is 0.553 ns
   (R16 0.412) since the ties were shared and the roots made smaller. Which of
   the two changes moved it was not tried apart.
-* CI: a trial from a fresh clone of 8373ddc with an empty HOME passed in
-  25.9 min on 4 cores beside two sign-off runs; the ECO's bench and mutants
-  now run after release 1.1's in the same branch. It was not timed on a
-  quiet machine, so whether it keeps the 20-minute aim is not known.
+* CI: a trial from a fresh clone of 6254b8d with an empty HOME passed in
+  26.7 min on 4 cores beside a sign-off run (25.9 min for 8373ddc); the
+  ECO's bench and mutants run after release 1.1's in the same branch. It
+  was not timed on a quiet machine, so whether it keeps the 20-minute aim is
+  not known.
 
 ## Own checks
 
@@ -160,17 +173,17 @@ check the cells of the clock trees, read the abstract's outline or correlate
 the flow's estimates. These scripts do, and `make signoff` runs them after it.
 Each has been seen to fail, most of them on a damaged copy of their input.
 
-| script | checks | input seen to fail it | R21, release 1.1 | R22, release 1.2 |
+| script | checks | input seen to fail it | R24, release 1.1 | R24, release 1.2 |
 | --- | --- | --- | --- | --- |
 | checks/scan_shift.sh | a Verilator simulation of the netlist shifts through all 8 chains, with capture, `scan_out` low while `scan_mode` is low, the key FIFO cleared on entry to test, no reset pin changing while shifting, and every key register unloading zero after the entry | a broken link, two swapped links, a clock gate's test enable tied low, the storage reset cut, a reset pulsed in mid-shift, an entry with `rst_key_n` left high | pass | pass, 755 key flops cleared |
-| checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass once the script left out the assertions (commit 8373ddc); failed to compile in R21's run | pass, on the patched RTL |
+| checks/four_state.sh | no control output is unknown after reset, in Icarus | copies without the reset of `rx_full` or `rx_ready` | pass (it failed to compile in R21's run, before commit 8373ddc left the assertions out) | pass, on the patched RTL |
 | checks/floorplan.py | utilization, keep-outs, pin sides, macro orientation, chains through the scan output buffers and their balance, routing layers | R12's finished design, at 54.1%, and R16's at 53.6% | pass: 52.8% utilization | fail: 53.1% utilization, `clk_core` chain 5 at 2,084 flops (listed) |
 | checks/topmetal2.py | no shape on TopMetal2, and the kit's TM2.bR spacing if any | a pin in a child cell, two 6 um lines 3 um apart | pass, no shape | pass |
 | checks/cell_use.py | no don't-use cell at any checkpoint, only listed clock cells in the trees | a `buf_1` and a `nand2_1` in a clock path, a don't-use clock gate | pass | pass |
 | checks/lef_notch.py | no obstruction or pin of the abstract on the notch, `SIZE` equal to the die, the L on `OVERLAP` | R12's abstract, which blocked the notch on six layers | pass | pass |
 | checks/liberty_arcs.py | `scan_in`, `scan_out` and `scan_en` arcs in each shift model | R12's functional slow model | pass | pass |
-| checks/layer_rc.tcl, .py | estimated against extracted capacitance per layer within 8%, and the 100 worst path delays within 5%, at the slow corner | a damaged path table (+20% on one endpoint) | pass | fail: Metal4 at 0.918 (listed); paths within 5% |
-| checks/stage_margins.py | each stage's margin in flow/margins.tcl against its gap to the sign-off slack | R12's reports with the old placement margin of 0.2 ns | pass | not run: the ECO has no stage of its own |
+| checks/layer_rc.tcl, .py | estimated against extracted capacitance per layer within 8%, and the 100 worst path delays within 5%, at the slow corner | a damaged path table (+20% on one endpoint) | pass | fail: Metal4 at 0.916 (listed); paths within 5% |
+| checks/stage_margins.py | each stage's margin in flow/margins.tcl against its gap to the sign-off slack | R12's reports with the old placement margin of 0.2 ns | pass | not run: the ECO's rounds have no stage report for it |
 
 The SDC sets no slew limit on clock paths, so no clock-slew script of our own
 is needed. The sign-off command judges clock-pin slew.
@@ -188,25 +201,38 @@ copy. `make eco1-views` runs the ECO on release 1.1's finished database and
 writes release 1.2's hand-off views into build/eco1/views, of the same kinds
 as release 1.1's; doc/integration.rst says what changed at the ports.
 
-The ECO changed 123 register pins and added 112 scan flops; it added 1,015
-cells and 121 repair buffers and removed 516 cells of the old cones. It
-destroyed the wires of the 737 nets that it changed and routed them again,
-and the frozen comparison counts 2,888 nets whose wires differ from release
-1.1's; the others were not listed one by one, and the router's search and
-repair, which changed 197 untouched nets in R19's ECO, is the likely cause
-(runs/r22_release12_eco.rst). `make signoff-eco1` of commit 218bc77, in a
-copy of R21's build folder where release 1.1's stages were up to date (R22),
-read:
+The ECO changes 123 register pins and adds 112 scan flops, 31 clock buffers
+and 14 scan enable buffers. It copies the new cones (1,029 cells in all),
+removes 516 cells of the old cones and adds 121 repair buffers. Its first
+round, on placement estimates, routes the 691 nets that it changed again; its
+second round, on the routed and extracted database, resizes 21 of the ECO's
+own cells and routes 52 nets again. The frozen comparison counts 2,882 nets
+whose wires differ from release 1.1's; the others were not listed one by one,
+and the router's search and repair, which changed 197 untouched nets in
+R19's ECO, is the likely cause (runs/r24_both_releases.rst).
 
-    SIGNOFF FAIL sse_eco1 (not signed off): 28 passed; failed: slack; open: goals; not applicable: lock, levels, faults, record
+R24 ran `make signoff THREADS=4 SIGNOFF_ARGS=--record` of commit a21bb52 in
+the build folder where `make views` of 4f7afd6 had just built release 1.1
+from nothing. Release 1.1's stages were up to date, so the run built the
+ECO and signed off both levels, 2 h 4 min in all. It read:
 
-The open list had only the goal's row when the run read it; with the slack
-row of this commit, `signoff run signoff/sse_eco1.toml --only slack` on the
-same database reports slack as open. Release 1.2 is therefore not tagged,
-and the `--release` run was not made, since a level with open items cannot
-pass it. No single `make signoff` from an empty build folder has yet run both
-releases with the final scripts: R21 built release 1.1 that way, and R22 ran
-the ECO with the fixed scripts on a copy of R21's folder.
+    SIGNOFF PASS sse: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF OPEN sse_eco1 (not signed off): 29 passed; open: goals; not applicable: lock, levels, faults, record
+
+`make signoff` itself ends with an error, since two own checks of release
+1.2 fail (floorplan and layer RC, both listed). `signoff run
+signoff/sse_eco1.toml --release`, with an output folder of its own, on the same
+database, after runs/signoff.csv was written, read:
+
+    SIGNOFF FAIL sse_eco1 (not signed off): 30 passed; failed: goals; not applicable: lock, levels, faults
+
+since a release run allows no open item, and the request beat-rate goal is
+one.
+
+Release 1.2 is therefore not tagged. R22 (commit 218bc77, the first round
+alone) had failed setup by 0.066 ns, and R23's trials found the second
+round's margin, the scan enable loading and the chain balance's routing
+fault (runs/r23_eco_second_round.rst).
 
 ## Release 1.1
 
@@ -225,7 +251,10 @@ netlist and the finished database came out byte for byte equal to R19's,
 and `make signoff` read `SIGNOFF PASS sse: 29 passed` again with every
 figure equal. Its four-state check then failed to compile the new
 assertions in Icarus and passed once the script left them out (commit
-8373ddc); every other own check passed.
+8373ddc); every other own check passed. R24 rebuilt it once more from an
+empty build folder (`make views` of 4f7afd6), again byte for byte equal, and
+its `make signoff` read `SIGNOFF PASS sse: 29 passed` with every own check
+passing.
 
 `make signoff THREADS=4 SIGNOFF_ARGS=--record` in a clean export of f97f4f2,
 run once without a stop (R19, 2 h 37 min), read:
@@ -305,13 +334,13 @@ OpenROAD, Verilator, Icarus Verilog 13, GNU patch, KLayout with its Python modul
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` on release 1.1 and `--only lock,design,bench,mutants` on release 1.2's copy with the four-state check, and the flow through placement with its checks and `signoff run --early` (25.9 min on 4 cores in a trial from a fresh clone of 8373ddc with an empty HOME, beside two sign-off runs) |
+| `make ci` | the test command: model tests, then side by side `signoff run --only lock,design,bench,mutants,coverage` on release 1.1 and `--only lock,design,bench,mutants` on release 1.2's copy with the four-state check, and the flow through placement with its checks and `signoff run --early` (26.7 min on 4 cores in a trial from a fresh clone of 6254b8d with an empty HOME, beside a sign-off run) |
 | `make` | every stage of release 1.1 to the hand-off views in build/views |
 | `make eco1`, `make eco1-views` | the functional ECO of release 1.2 on release 1.1's finished database, and its views in build/eco1/views |
 | `make signoff` | both releases side by side: `signoff run signoff/sse.toml` and the own checks (`signoff-sse`), and `signoff run signoff/sse_eco1.toml` and the own checks (`signoff-eco1`); hours, outside CI |
 | `make place`, `cts`, `global_route`, `route`, `eco`, `finish`, `gds`, `views` | release 1.1's flow up to that stage |
 | `make four-state` | the Icarus check alone |
-| `make route-picture` | runs/route.png from release 1.1's finished database (release 1.2's picture is drawn by the same script from build/eco1/finish/sse_top.odb) |
+| `make route-picture` | runs/route.png from release 1.2's finished database |
 | `make model` | the Murphi models and their counterexamples |
 
 The detailed router and the ECO run on 8 threads, fixed in the Makefile,
