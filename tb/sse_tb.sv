@@ -243,15 +243,28 @@ module sse_tb;
         error("pka_req_valid high during core reset");
     end
 
-  always @(posedge clk_reg)
+  // A core reset does not cut a handshake that the core has answered: reg_ack keeps to the four-phase
+  // order and to clk_reg edges. It rises during a core reset only from an answer already on its way
+  // through the synchronizer, so never once the reset has been low for three clk_reg edges.
+  int core_reset_edges = 0;
+  bit reg_ack_before = 1'b0;
+
+  always @(posedge clk_reg) begin
     if (checks_on) begin
       if (reg_ack && !rst_reg_n)
         error("reg_ack high during register reset");
-      if (reg_ack && !rst_core_n)
-        error("reg_ack high during core reset");
+      if (reg_ack && !reg_ack_before && core_reset_edges > 3)
+        error("reg_ack rose during core reset");
       if (reg_irq && !rst_reg_n)
         error("reg_irq high during register reset");
     end
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    reg_ack_before = reg_ack;
+  end
+
+  always @(negedge reg_ack)
+    if (checks_on && rst_reg_n && reg_req)
+      error("reg_ack fell while reg_req was high");
 
   always @(posedge clk_key)
     if (checks_on && !rst_key_n && key_valid)
@@ -1745,14 +1758,16 @@ module sse_tb;
 
   // KEY UPDATE CUT BY A CORE RESET
   // The reset falls at each clk_core cycle of a window after the command write, which covers the copy of the
-  // current key into the previous one. The first command after the sweep is another key update, so nothing
-  // of the cut one may survive into it.
+  // current key into the previous one. The direction is keyed again before each cut. After the sweep nothing
+  // of the cut key update may survive: no key or previous key is valid, so the next key update is NO_KEY.
   task automatic sweep_key_update(int first, int last, string what);
     logic [31:0] command;
+    logic [3:0] code;
 
     command = command_word(OP_KEY_UPDATE, 1'b0, 1'b0, 2'd0, 4'd0);
     for (int position = first; position <= last; position++) begin
       phase = $sformatf("%s, reset at core cycle %0d", what, position);
+      load_slot(0);
       fork
         write_register(ADDR_CMD, command);
         begin
@@ -1763,7 +1778,10 @@ module sse_tb;
         end
       join
       wait_engine_ready(phase);
-      run_command(command, ADDR_SHA_RESULT, {phase, ", first key update after the reset"});
+      expect_register(ADDR_SLOTS, 32'h0, 32'hFF, {phase, ", SLOTS after the reset"});
+      issue(command, code);
+      if (code != STATUS_NO_KEY)
+        error($sformatf("key update of a direction without a key gave ISSUE %0d, expected NO_KEY", code));
     end
     slot_loaded = 1'b0;
     $display("%s: %0d resets", what, last - first + 1);
