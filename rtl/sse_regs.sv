@@ -452,26 +452,27 @@ module sse_regs (
         && (sha_key_both || sha_key_direction == cmd_direction)) begin
       conflict_busy = 1'b1;
     end
-    if (aes_slot_enable && push_active && push_slot == cmd_slot) begin
+    if (aes_slot_enable && push_active && {2'b0, push_slot} == cmd_index) begin
       conflict_busy = 1'b1;
     end
-    if (op_push && aes_active && aes_slot_active && aes_slot == cmd_slot) begin
+    if (op_push && aes_active && aes_slot_active && {2'b0, aes_slot} == cmd_index) begin
       conflict_busy = 1'b1;
     end
   end
 
-  assign key_missing = (op_aes && !key_valid[session_direction])
+  assign key_missing = ((op_aes || cmd_opcode == OP_KEY_UPDATE) && !key_valid[session_direction])
                     || (op_push && !slot_valid[cmd_slot]);
 
   // Outcome in order of precedence
-  // Conflicts are judged before the arguments, and the sweep after them, so
-  // a command with a held bank is BUSY even if its range is also wrong.
+  // An index beyond its table is judged with the opcode, ahead of the
+  // conflicts. A held bank is judged before the range, so a command with a
+  // held bank is BUSY even if its range is also wrong.
   always_comb begin
-    if (!op_known) begin
+    if (!op_known || index_bad) begin
       check_status = STATUS_BAD_ARG;
     end else if (lane_busy || conflict_busy) begin
       check_status = STATUS_BUSY;
-    end else if (index_bad || length_bad || bank_bad || bank2_bad || slot_range_bad) begin
+    end else if (length_bad || bank_bad || bank2_bad || slot_range_bad) begin
       check_status = STATUS_BAD_ARG;
     end else if (!sweep_done) begin
       check_status = STATUS_NOT_READY;

@@ -316,6 +316,7 @@ module sse_regs_tb;
 
   // SEQUENCE
   logic [31:0] value;
+  int          sha_starts;
 
   initial begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -515,7 +516,7 @@ module sse_regs_tb;
     issue(8'h20, 0, 1, 2'd2, 4'd0, OK, "ENCRYPT");
     issue(8'h12, 0, 1, 0, 4'd0, BUSY, "KEY_UPDATE on the encrypting direction");
     issue(8'h11, 0, 0, 0, 4'd0, BUSY, "DERIVE_DATA on the encrypting session");
-    issue(8'h12, 1, 1, 0, 4'd0, OK, "KEY_UPDATE needs no key flag");
+    issue(8'h12, 1, 1, 0, 4'd0, NO_KEY, "KEY_UPDATE of a direction without a key");
     wait_lane(0);
     lane_hold[0] = 1'b1;
     issue(8'h12, 0, 0, 0, 4'd0, OK, "KEY_UPDATE on the other direction");
@@ -664,6 +665,49 @@ module sse_regs_tb;
     expect_reg(ISSUE, OK, "command in the first full cycle");
     wait_lane(0);
 
+    // Index beyond its table on a busy lane
+    set_args(12'd0, 13'd4096, 12'd0, 13'd0, 14'd0);
+    lane_hold[0] = 1'b1;
+    issue(8'h02, 0, 0, 2'd3, 4'd0, OK, "HASH_UPDATE of all of tx1");
+    issue(8'h13, 0, 0, 0, 4'd3, BAD_ARG, "SIGN_DIGEST context 3 on a busy lane");
+    issue(8'h13, 0, 0, 0, 4'd15, BAD_ARG, "SIGN_DIGEST context 15 on a busy lane");
+    issue(8'h01, 0, 0, 0, 4'd4, BAD_ARG, "HASH_INIT context 4 on a busy lane");
+    issue(8'h02, 0, 0, 2'd3, 4'd9, BAD_ARG, "HASH_UPDATE context 9 on a busy lane");
+    issue(8'h03, 0, 0, 0, 4'd5, BAD_ARG, "HASH_FINAL context 5 on a busy lane");
+    issue(8'h01, 0, 0, 0, 4'd1, BUSY, "HASH_INIT on a busy lane");
+    lane_hold[0] = 1'b0;
+    wait_lane(0);
+
+    set_args(12'd0, 13'd4000, 12'd0, 13'd0, 14'd0);
+    lane_hold[1] = 1'b1;
+    issue(8'h20, 0, 0, 2'd2, 4'd0, OK, "ENCRYPT of 4000 bytes");
+    set_args(12'd0, 13'd4000, 12'd0, 13'd40, 14'd0);
+    issue(8'h21, 0, 0, 2'd0, 4'd7, BAD_ARG, "DECRYPT into slot 7 on a busy lane");
+    lane_hold[1] = 1'b0;
+    wait_lane(1);
+
+    lane_hold[3] = 1'b1;
+    issue(8'h40, 0, 0, 0, 4'd2, OK, "KEY_PUSH of slot 2");
+    issue(8'h40, 0, 0, 0, 4'd4, BAD_ARG, "KEY_PUSH of slot 4 on a busy lane");
+    lane_hold[3] = 1'b0;
+    wait_lane(3);
+
+    // Slot conflict compares the whole index
+    set_args(12'd8, 13'd40, 12'd8, 13'd40, 14'd0);
+    lane_hold[1] = 1'b1;
+    issue(8'h21, 0, 0, 2'd0, 4'd3, OK, "DECRYPT into slot 3");
+    pulse(PULSE_SLOT_CLEAR);
+    pulse(PULSE_SLOT_SET);
+    lane_hold[1] = 1'b0;
+    wait_lane(1);
+    expect_reg(SLOTS, 32'hC, "slots 2 and 3 valid");
+    lane_hold[3] = 1'b1;
+    issue(8'h40, 0, 0, 0, 4'd3, OK, "KEY_PUSH of slot 3");
+    issue(8'h21, 0, 0, 2'd0, 4'd7, BAD_ARG, "DECRYPT into slot 7 beside a push of slot 3");
+    issue(8'h21, 0, 0, 2'd0, 4'd3, BUSY, "DECRYPT into slot 3 beside its push");
+    lane_hold[3] = 1'b0;
+    wait_lane(3);
+
     // Core reset clears the register file
     rst_n = 1'b0;
     #20;
@@ -672,6 +716,32 @@ module sse_regs_tb;
     expect_reg(SLOTS, 32'h0, "SLOTS after reset");
     expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
     expect_reg(SHA_RESULT, 32'h0, "SHA_RESULT after reset");
+
+    // Key update of a direction without a key
+    sha_starts = start_count[0];
+    issue(8'h12, 1, 0, 0, 4'd0, NO_KEY, "KEY_UPDATE after reset");
+    expect_reg(SLOTS, 32'h0, "SLOTS after a refused KEY_UPDATE");
+    checks++;
+    if (start_count[0] != sha_starts) begin
+      $display("ERROR: SHA lane started by a refused KEY_UPDATE");
+      errors++;
+    end
+    checks++;
+    if (aes_prev_valid) begin
+      $display("ERROR: aes_prev_valid high after a refused KEY_UPDATE");
+      errors++;
+    end
+    set_args(12'd8, 13'd40, 12'd0, 13'd0, 14'd0);
+    issue(8'h20, 1, 0, 2'd2, 4'd0, NO_KEY, "ENCRYPT after a refused KEY_UPDATE");
+    issue(8'h21, 1, 0, 2'd0, 4'd0, NO_KEY, "DECRYPT after a refused KEY_UPDATE");
+
+    key_written(1, 0, 1'b1, 1'b0);
+    lane_hold[0] = 1'b1;
+    issue(8'h12, 1, 0, 0, 4'd0, OK, "KEY_UPDATE of a keyed direction");
+    key_written(1, 0, 1'b0, 1'b1);
+    lane_hold[0] = 1'b0;
+    wait_lane(0);
+    expect_reg(SLOTS, 32'h40, "previous key after KEY_UPDATE of a keyed direction");
 
     $display("checks %0d errors %0d", checks, errors);
     if (errors == 0) begin
