@@ -299,6 +299,7 @@ module sse_pka_link (
   logic       header_match;
   logic       payload_beat;
   logic       beat_wanted;
+  logic       response_good;
   logic       stage_ctx;
   logic       stage_key;
   logic       stage_missed;
@@ -315,7 +316,10 @@ module sse_pka_link (
     endcase
   end
 
-  assign header_match = outstanding
+  // A header matches only once the last request beat has left the port.
+  // outstanding falls with the last beat of a good answer, so an answer right
+  // behind it is discarded and cannot overwrite the staging words being copied.
+  assign header_match = outstanding && !pka_req_valid && queue_count == 2'd0
                         && rsp_data_q[7:0] == {6'd0, op}
                         && rsp_data_q[31:16] == request_number;
   assign payload_beat = rsp_valid_q && rsp_active;
@@ -324,6 +328,8 @@ module sse_pka_link (
   assign stage_ctx = beat_wanted && op != OP_VERIFY && beat_number <= 5'd12;
   assign stage_key = beat_wanted && op == OP_ECDHE && beat_number > 5'd12;
   assign stage_missed = (stage_ctx && !cs_free && cs_skid_valid) || (stage_key && !ks_free && ks_skid_valid);
+  assign response_good = payload_beat && rsp_last_q && rsp_match && !rsp_long && !rsp_lost && !stage_missed
+                         && beat_number == rsp_expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,8 +368,7 @@ module sse_pka_link (
           verify_good <= rsp_data_q[0];
         if (rsp_last_q) begin
           rsp_active <= 1'b0;
-          if (rsp_match && !rsp_long && !rsp_lost && !stage_missed
-              && beat_number == rsp_expected)
+          if (response_good)
             response_accept <= 1'b1;
           else
             discard <= 1'b1;
@@ -597,7 +602,6 @@ module sse_pka_link (
 
         WAIT_RSP: begin
           if (response_accept) begin
-            outstanding <= 1'b0;
             copy_index <= '0;
             copy_phase <= WORD_READ;
             case (op)
@@ -679,6 +683,9 @@ module sse_pka_link (
           state <= IDLE;
         end
       endcase
+
+      if (response_good)
+        outstanding <= 1'b0;
     end
   end
 

@@ -778,6 +778,136 @@ module sse_pka_link_tb;
     background = 1'b1;
   endtask
 
+  // RESPONSE PAIRS
+  int answer_gaps [4] = '{0, 1, 6, 30};   // during the accept, the secret copy, the transmit copy
+
+  task automatic drive_beat(logic [63:0] data, logic last);
+    @(negedge clk);
+    pka_rsp_valid = 1'b1;
+    pka_rsp_data = data;
+    pka_rsp_last = last;
+    do @(posedge clk); while (!pka_rsp_ready);
+  endtask
+
+  // the second answer starts gap idle cycles after the good last beat
+  task automatic send_two_answers(logic [63:0] good [$], logic [63:0] second [$], int gap);
+    foreach (good[i]) drive_beat(good[i], i == good.size() - 1);
+    if (gap > 0) begin
+      @(negedge clk);
+      pka_rsp_valid = 1'b0;
+      repeat (gap - 1) @(negedge clk);
+    end
+    foreach (second[i]) drive_beat(second[i], i == second.size() - 1);
+    @(negedge clk);
+    pka_rsp_valid = 1'b0;
+    pka_rsp_last = 1'b0;
+  endtask
+
+  // second answer behind the good one with the same header, one beat longer or
+  // with another body: it must be discarded whole
+  task automatic run_second_answer(int op, bit longer, int gap);
+    logic [63:0] beats [$];
+    logic [63:0] good [$];
+    logic [63:0] second [$];
+    logic [63:0] digest [6];
+    logic [63:0] word;
+    logic [15:0] number;
+    int          payload;
+    int          discards_start;
+    string       name;
+    string       label;
+
+    payload = op == 1 ? 18 : 12;
+    name = op == 1 ? "ECDHE" : "SIGN";
+    label = $sformatf("%s second answer of %0d beats, gap %0d", name, payload + int'(longer), gap);
+    if (op == 1) for (int i = 0; i < 96; i++) bank[0][i] = 8'($urandom);
+    else write_digest(digest);
+    take_snapshot();
+    start(op == 1 ? 8'h30 : 8'h31, 1'b0, 2'd0, 12'd0, 2'd2, 12'd0);
+    wait_request(beats);
+    number = beats[0][31:16];
+
+    good.push_back(header(op, number));
+    second.push_back(header(op, number));
+    for (int i = 0; i < payload; i++) good.push_back({$urandom, $urandom});
+    for (int i = 0; i < payload + int'(longer); i++) second.push_back({$urandom, $urandom});
+
+    discards_start = discards;
+    fork
+      send_two_answers(good, second, gap);
+      wait_done(4'd0);
+    join
+    expect_discards(discards_start, 1, label);
+    if (outstanding) fail($sformatf("%s: still outstanding", label));
+
+    for (int i = 0; i < 12; i++) begin
+      word = bank_word(2, 8 * i);
+      if (word !== good[i + 1]) fail($sformatf("%s: tx0 word %0d %h expected %h", label, i, word, good[i + 1]));
+    end
+    for (int i = 0; i < 96; i++) tx_snapshot[0][i] = bank[2][i];
+    if (op == 1)
+      for (int i = 0; i < 6; i++) begin
+        key_read(8'(i), word);
+        if (word !== good[i + 13]) fail($sformatf("%s: secret word %0d %h expected %h", label, i, word, good[i + 13]));
+        slot_snapshot[0][i] = word;
+      end
+    check_snapshot(label);
+  endtask
+
+  // an answer with the right header while the last request beats wait in the
+  // port: the request has not left, so the answer is discarded
+  task automatic run_early_answer;
+    logic [63:0] beats [$];
+    logic [63:0] early [$];
+    logic [63:0] good [$];
+    logic [63:0] digest [6];
+    logic [15:0] number;
+    int          discards_start;
+    int          timeout;
+
+    write_digest(digest);
+    take_snapshot();
+    start(8'h31, 1'b0, 2'd0, 12'd0, 2'd3, 12'd256);
+    timeout = 0;
+    while (request_beats.size() < 3 && timeout < 500) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (request_beats.size() < 3) fail("early answer: request did not start");
+    ready_blocked = 1'b1;
+    timeout = 0;
+    while (!outstanding && timeout < 500) begin
+      @(posedge clk);
+      timeout++;
+    end
+    repeat (4) @(posedge clk);
+    if (request_complete) fail("early answer: request left while ready was low");
+    if (!outstanding) fail("early answer: last request beat not queued");
+    number = request_beats[0][31:16];
+
+    early.push_back(header(2, number));
+    for (int i = 0; i < 12; i++) early.push_back({$urandom, $urandom});
+    discards_start = discards;
+    send_response(early, 12);
+    expect_discards(discards_start, 1, "early answer");
+    repeat (100) @(posedge clk);
+    if (!cmd_busy) fail("early answer: command ended");
+    check_snapshot("early answer");
+
+    ready_blocked = 1'b0;
+    wait_request(beats);
+    if (beats.size() != 7) fail($sformatf("early answer: SIGN request has %0d beats", beats.size()));
+    if (!outstanding) fail("early answer: not outstanding after the request");
+    good.push_back(header(2, number));
+    for (int i = 0; i < 12; i++) good.push_back({$urandom, $urandom});
+    send_response(good, 12);
+    wait_done(4'd0);
+    for (int i = 0; i < 12; i++)
+      if (bank_word(3, 256 + 8 * i) !== good[i + 1]) fail($sformatf("early answer: signature word %0d", i));
+    for (int i = 0; i < 96; i++) tx_snapshot[1][256 + i] = bank[3][256 + i];
+    check_snapshot("early answer, good one after");
+  endtask
+
   // SEQUENCE
   initial begin
     for (int b = 0; b < 4; b++)
@@ -804,6 +934,13 @@ module sse_pka_link_tb;
     run_stale();
     run_key_stall(1'b0);
     run_key_stall(1'b1);
+
+    foreach (answer_gaps[i])
+      for (int op = 1; op <= 2; op++) begin
+        run_second_answer(op, 1'b1, answer_gaps[i]);
+        run_second_answer(op, 1'b0, answer_gaps[i]);
+      end
+    run_early_answer();
 
     for (int round = 0; round < 12; round++) begin
       stall_percent = $urandom_range(0, 70);
