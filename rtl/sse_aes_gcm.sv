@@ -72,13 +72,10 @@ module sse_aes_gcm #(
     localparam int CHECK = 7;
     localparam int TAG_WRITE = 8;
     localparam int DRAIN = 9;
-    localparam int SLOT_READ = 10;
-    localparam int SLOT_ZERO = 11;
-    localparam int SLOT_DRAIN = 12;
-    localparam int SLOT_WRITE = 13;
-    localparam int SEQ_WRITE = 14;
-    localparam int FINISH = 15;
-    localparam int PHASES = 16;
+    localparam int SLOT_WRITE = 10;
+    localparam int SEQ_WRITE = 11;
+    localparam int FINISH = 12;
+    localparam int PHASES = 13;
 
     function automatic logic [PHASES-1:0] only(int index);
         return PHASES'(1) << index;
@@ -95,6 +92,13 @@ module sse_aes_gcm #(
         logic [127:0] mask;
         for (int i = 0; i < 16; i++)
             mask[8*i +: 8] = (5'(i) < count) ? 8'hff : 8'h00;
+        return mask;
+    endfunction
+
+    function automatic logic [127:0] spread(logic [15:0] bytes);
+        logic [127:0] mask;
+        for (int i = 0; i < 16; i++)
+            mask[8*i +: 8] = {8{bytes[i]}};
         return mask;
     endfunction
 
@@ -122,7 +126,7 @@ module sse_aes_gcm #(
     logic [3:0]  status;
     logic [2:0]  request_count;
     logic [2:0]  response_count;
-    logic [2:0]  write_count;    // slot beats, slot words or increment steps
+    logic [2:0]  write_count;    // slot words or increment steps
     logic        seq_carry;
     logic [11:0] tag_offset;
     logic [12:0] stream_blocks;
@@ -132,7 +136,7 @@ module sse_aes_gcm #(
     logic        hash_wipe;
     logic        hash_clear;     // the cycle after the hash key load
     logic        block_clear;    // CHECK or FINISH
-    logic        write_clear;    // CHECK, SLOT_READ or FINISH
+    logic        write_clear;    // CHECK or FINISH
     logic        cipher_zero;    // HASH_KEY, for the block of zeros
     logic        hash_length;    // LENGTH, for the hash input select
     logic        hash_combined;  // TEXT of an encryption
@@ -235,13 +239,13 @@ module sse_aes_gcm #(
     // loads the buffer.
     logic [63:0] beat;
     logic        beat_valid;
-    logic        beat_take;
+    logic        block_take;
     logic        beat_clk;
     logic        rd_fire;
     logic        read_phase;
 
     assign rd_fire = rd_valid && rd_ready;
-    assign read_phase = phase[AAD] || phase[TEXT] || phase[TAG_READ] || phase[SLOT_READ];
+    assign read_phase = phase[AAD] || phase[TEXT] || phase[TAG_READ];
 
     sse_clock_gate u_beat_gate (
         .clk         (clk),
@@ -264,8 +268,8 @@ module sse_aes_gcm #(
             beat_valid <= 1'b0;
             rd_ready <= 1'b0;
         end else begin
-            beat_valid <= rd_fire || (beat_valid && !beat_take);
-            rd_ready <= read_phase && !rd_fire && !(beat_valid && !beat_take);
+            beat_valid <= rd_fire || (beat_valid && !block_take);
+            rd_ready <= read_phase && !rd_fire && !(beat_valid && !block_take);
         end
     end
 
@@ -277,15 +281,11 @@ module sse_aes_gcm #(
     logic [4:0]   block_valid;
     logic         block_need_two;
     logic         reading;
-    logic         block_take;
-    logic         slot_take;
     logic         block_clk;
     logic         block_enable;
 
     assign reading = (phase[AAD] || phase[TEXT] || phase[TAG_READ]) && launched;
     assign block_take = beat_valid && reading && !block_full && !writing && (region_left != 13'd0);
-    assign slot_take = beat_valid && phase[SLOT_READ];
-    assign beat_take = block_take || slot_take;
 
     // A block keeps the size it had when its first beat was taken.
     logic [4:0] next_valid;
@@ -311,20 +311,34 @@ module sse_aes_gcm #(
     logic         consume;
     logic         consume_late;     // the block takes the keystream in this cycle
     logic [127:0] combined;
+    logic [127:0] written;
     logic         tag_equal;
+
+    // SLOT CAPTURE
+    // Slot bytes are taken into the capture one a cycle while their block waits to be written,
+    // and the block goes to the bank with zeros in their place. The key therefore never reaches
+    // the bank, and only a decrypt with a slot waits for the steps. The register file keeps the
+    // slot range inside the text.
+    logic [319:0] capture;
+    logic         capture_clk;
+    logic [11:0]  slot_ahead;    // text bytes before the next slot byte
+    logic [5:0]   slot_left;     // slot bytes still to capture, zero without a slot
+    logic [15:0]  slot_mask;     // bytes of the waiting block taken into the capture
+    logic         slot_pending;
+    logic         slot_step;
+    logic [7:0]   slot_byte;
+
+    assign slot_pending = (slot_left != 6'd0) && (slot_ahead[11:4] == 8'd0);
+    assign slot_step = phase[TEXT] && slot_pending && keystream_full && block_full && !writing;
+    assign slot_byte = combined[8*slot_ahead[3:0] +: 8];
 
     // The decision and the wide loads are a cycle apart. In between, the block and the
     // keystream register stay as they are, because writing holds off the next block and a move
     // lands a cycle later.
     assign consume = phase[TEXT] && writing_pass && keystream_full && block_full && !writing
-                  && (second_pass || ghash_ready_next);
+                  && (second_pass || ghash_ready_next) && !slot_pending;
     assign combined = text_block ^ (keystream & byte_mask(block_valid));
-
-    // SLOT CAPTURE
-    // The slot bytes are read back from the bank after the plaintext is written, so the read
-    // stream aligns them. The bank is held by the command until it ends.
-    logic [319:0] capture;
-    logic         capture_clk;
+    assign written = combined & ~spread(slot_mask);
 
     // CLOCK GATES
     sse_clock_gate u_key_gate (
@@ -350,7 +364,7 @@ module sse_aes_gcm #(
 
     sse_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (slot_take || wipe),
+        .enable      (slot_step || wipe),
         .test_enable (scan_enable),
         .gclk        (capture_clk)
     );
@@ -570,19 +584,7 @@ module sse_aes_gcm #(
                 end
                 phase[DRAIN]: begin
                     phase_change = !wr_busy;
-                    phase_target = slot_enable ? only(SLOT_READ) : only(SEQ_WRITE);
-                end
-                phase[SLOT_READ]: begin
-                    phase_change = slot_take && write_count == 3'd4;
-                    phase_target = only(SLOT_ZERO);
-                end
-                phase[SLOT_ZERO]: begin
-                    phase_change = launched && write_count == 3'd5;
-                    phase_target = only(SLOT_DRAIN);
-                end
-                phase[SLOT_DRAIN]: begin
-                    phase_change = !wr_busy;
-                    phase_target = only(SLOT_WRITE);
+                    phase_target = slot_enable ? only(SLOT_WRITE) : only(SEQ_WRITE);
                 end
                 phase[SLOT_WRITE]: begin
                     phase_change = (write_count == 3'd5);
@@ -610,7 +612,7 @@ module sse_aes_gcm #(
     assign select_next = {phase_next[TEXT] && !decrypt,
                           phase_next[LENGTH],
                           phase_next[HASH_KEY],
-                          phase_next[FINISH] || phase_next[CHECK] || phase_next[SLOT_READ],
+                          phase_next[FINISH] || phase_next[CHECK],
                           phase_next[FINISH] || phase_next[CHECK],
                           ghash_key_load,
                           {3{phase_next[FINISH]}}};
@@ -694,11 +696,10 @@ module sse_aes_gcm #(
                 end
             end
 
-            // slot beats, zero beats, slot words, then the increment steps
+            // slot words, then the increment steps
             if (phase_change)
                 write_count <= '0;
-            else if (slot_take || (phase[SLOT_ZERO] && wr_fire) || (phase[SLOT_WRITE] && ks_req && ks_gnt)
-                     || (phase[SEQ_WRITE] && write_count != 3'd2))
+            else if ((phase[SLOT_WRITE] && ks_req && ks_gnt) || (phase[SEQ_WRITE] && write_count != 3'd2))
                 write_count <= write_count + 1'b1;
 
             if (phase[SEQ_WRITE] && write_count == 3'd0)
@@ -734,9 +735,9 @@ module sse_aes_gcm #(
     logic write_start_next;
 
     assign read_start_next = !rd_start && !launched && !rd_busy
-                          && (phase[AAD] || phase[TAG_READ] || phase[SLOT_READ]
+                          && (phase[AAD] || phase[TAG_READ]
                               || (phase[TEXT] && text_length != 13'd0 && !(writing_pass && wr_busy)));
-    assign write_start_next = (!wr_start && !launched && !wr_busy && (phase[TAG_WRITE] || phase[SLOT_ZERO]))
+    assign write_start_next = (!wr_start && !launched && !wr_busy && phase[TAG_WRITE])
                            || (phase[TEXT] && read_start_next && writing_pass);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -757,9 +758,6 @@ module sse_aes_gcm #(
             end else if (phase[TAG_READ]) begin
                 rd_offset <= tag_offset;
                 rd_length <= 13'd16;
-            end else if (phase[SLOT_READ]) begin
-                rd_offset <= slot_offset;
-                rd_length <= 13'd40;
             end else begin
                 rd_offset <= 12'h0;
                 rd_length <= {1'b0, aad_length};
@@ -768,9 +766,6 @@ module sse_aes_gcm #(
             if (phase[TAG_WRITE]) begin
                 wr_offset <= tag_offset;
                 wr_length <= 13'd16;
-            end else if (phase[SLOT_ZERO]) begin
-                wr_offset <= slot_offset;
-                wr_length <= 13'd40;
             end else begin
                 wr_offset <= aad_length;
                 wr_length <= text_length;
@@ -969,8 +964,7 @@ module sse_aes_gcm #(
     end
 
     // WRITE REGISTERS
-    // wr_ready only moves the second beat down or drops wr_valid. The slot zeroing finds both
-    // beat registers cleared.
+    // wr_ready only moves the second beat down or drops wr_valid.
     logic [63:0] write_high;
     logic        write_low_load;
     logic        write_low_clk;
@@ -990,7 +984,7 @@ module sse_aes_gcm #(
         else if (write_clear)
             wr_data <= '0;
         else if (consume_late)
-            wr_data <= combined[63:0];
+            wr_data <= written[63:0];
         else if (tag_load)
             wr_data <= expected_tag[63:0];
         else
@@ -1003,7 +997,7 @@ module sse_aes_gcm #(
         else if (write_clear)
             write_high <= '0;
         else if (consume_late)
-            write_high <= combined[127:64];
+            write_high <= written[127:64];
         else if (tag_load)
             write_high <= expected_tag[127:64];
     end
@@ -1030,11 +1024,6 @@ module sse_aes_gcm #(
             writing <= 1'b1;
             write_second <= 1'b0;
             write_need_two <= 1'b1;
-        end else if (phase[SLOT_ZERO]) begin
-            if (wr_start)
-                wr_valid <= 1'b1;
-            else if (wr_fire && write_count == 3'd4)
-                wr_valid <= 1'b0;
         end else if (wr_fire) begin
             if (write_second || !write_need_two) begin
                 wr_valid <= 1'b0;
@@ -1051,7 +1040,34 @@ module sse_aes_gcm #(
         else if (wipe)
             capture <= '0;
         else
-            capture <= {beat, capture[319:64]};
+            capture <= {slot_byte, capture[319:8]};
+    end
+
+    // The count starts again from the slot offset at every tag check, and a block passes 16
+    // text bytes when it is written.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_ahead <= '0;
+            slot_left <= '0;
+            slot_mask <= '0;
+        end else begin
+            if (!active && cmd_start) begin
+                slot_left <= '0;
+            end else if (phase[CHECK]) begin
+                slot_ahead <= slot_offset - aad_length;
+                slot_left <= (tag_equal && slot_enable) ? 6'd40 : 6'd0;
+            end else if (slot_step) begin
+                slot_ahead <= slot_ahead + 1'b1;
+                slot_left <= slot_left - 1'b1;
+            end else if (consume && slot_ahead[11:4] != 8'd0) begin
+                slot_ahead <= slot_ahead - 12'd16;
+            end
+
+            if (slot_step)
+                slot_mask[slot_ahead[3:0]] <= 1'b1;
+            else if (consume_late)
+                slot_mask <= '0;
+        end
     end
 
 endmodule

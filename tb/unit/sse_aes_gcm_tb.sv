@@ -2,7 +2,24 @@
 module sse_aes_gcm_tb;
 
     parameter int NSBOX = 8;
-    localparam int BLOCK_CYCLES = (276 + NSBOX - 1) / NSBOX + 1;
+
+    // Block cycles of the core's lookup schedule. The lookups of a round wait for the round
+    // before, so at 7, 9 and 11 to 16 S-boxes these exceed ceil(276 / NSBOX) + 1.
+    function automatic int schedule_cycles(int sboxes);
+        case (sboxes)
+            4: return 70;
+            5: return 57;
+            6: return 47;
+            7: return 43;
+            8: return 36;
+            9: return 33;
+            10, 11, 12, 13, 14, 15: return 29;
+            16: return 22;
+            default: return 0;
+        endcase
+    endfunction
+
+    localparam int BLOCK_CYCLES = schedule_cycles(NSBOX);
     localparam int MAX_CASES = 64;
 
     logic clk = 1'b0;
@@ -145,7 +162,9 @@ module sse_aes_gcm_tb;
     end
 
     always @(posedge clk) begin
-        if (rd_start) begin
+        if (!rst_n) begin
+            read_active <= 1'b0;
+        end else if (rd_start) begin
             if (read_active)
                 fail("rd_start while the read stream is busy");
             if (rd_length == 0 || rd_offset + rd_length > 4096)
@@ -170,10 +189,30 @@ module sse_aes_gcm_tb;
     assign wr_ready = write_active && !write_stall;
     assign wr_busy = write_active || (write_tail != 0);
 
+    // SLOT WRITE GUARD
+    // Every bank write into the slot range of a decrypt with a slot must carry zeros.
+    logic       guard_on = 1'b0;
+    logic [1:0] guard_bank;
+    int         guard_start;
+
+    always @(posedge clk) begin
+        if (guard_on && wr_valid && wr_ready && write_bank == guard_bank)
+            for (int i = 0; i < 8; i++)
+                if (write_position + i < write_end && write_position + i >= guard_start
+                    && write_position + i < guard_start + 40 && wr_data[8*i +: 8] != 8'h00) begin
+                    fail($sformatf("slot byte %0d written to the bank as %02x", write_position + i - guard_start,
+                                   wr_data[8*i +: 8]));
+                    break;
+                end
+    end
+
     always @(posedge clk) begin
         if (write_tail != 0)
             write_tail <= write_tail - 1;
-        if (wr_start) begin
+        if (!rst_n) begin
+            write_active <= 1'b0;
+            write_tail <= 0;
+        end else if (wr_start) begin
             if (wr_busy)
                 fail("wr_start while the write stream is busy");
             if (wr_length == 0 || wr_offset + wr_length > 4096)
@@ -215,8 +254,8 @@ module sse_aes_gcm_tb;
     assign ks_rdata = read_pipe_data[1];
 
     always @(posedge clk) begin
-        locked <= ks_req && ks_gnt && ks_lock;
-        read_pipe_valid <= {read_pipe_valid[0], ks_req && ks_gnt && !ks_write};
+        locked <= rst_n && ks_req && ks_gnt && ks_lock;
+        read_pipe_valid <= rst_n ? {read_pipe_valid[0], ks_req && ks_gnt && !ks_write} : 2'b00;
         read_pipe_data[0] <= store_mem[ks_addr];
         read_pipe_data[1] <= read_pipe_data[0];
         if (ks_req && ks_gnt && ks_write) begin
@@ -290,6 +329,8 @@ module sse_aes_gcm_tb;
                 keystream_idle = 1'b0;
             end
         end
+        if (!rst_n)
+            keystream_loaded = 1'b0;
         if (cmd_busy && dut.keystream != '0)
             keystream_loaded = 1'b1;
         if (cmd_done) begin
@@ -309,15 +350,12 @@ module sse_aes_gcm_tb;
     logic [63:0]  expected_bank [512];
     string        directory;
     longint       timed_cycles [4];
+    longint       case_cycles;
 
-    task automatic run_case(int index);
+    task automatic load_case(int index);
         logic [127:0] descriptor;
         logic [1:0]   bank;
-        longint       start_cycle;
-        int           case_errors;
-        logic [3:0]   expected_status;
         descriptor = cases[index];
-        case_errors = errors;
         bank = descriptor[57:56];
 
         $readmemh($sformatf("%s/bank_in_%0d.hex", directory, index), image);
@@ -332,7 +370,12 @@ module sse_aes_gcm_tb;
         slot_set_count = 0;
         discard_count = 0;
         stall = descriptor[60];
+        guard_on = descriptor[58] && descriptor[52];
+        guard_bank = bank;
+        guard_start = int'(descriptor[43:32]);
+    endtask
 
+    task automatic start_command(logic [127:0] descriptor);
         @(negedge clk);
         cmd_start = 1'b1;
         cmd_aad_length = descriptor[11:0];
@@ -342,12 +385,26 @@ module sse_aes_gcm_tb;
         cmd_decrypt = descriptor[52];
         cmd_session = descriptor[53];
         cmd_direction = descriptor[54];
-        cmd_bank = bank;
+        cmd_bank = descriptor[57:56];
         cmd_slot_enable = descriptor[58];
         prev_valid = descriptor[59];
-        start_cycle = cycle;
         @(negedge clk);
         cmd_start = 1'b0;
+    endtask
+
+    task automatic run_case(int index);
+        logic [127:0] descriptor;
+        logic [1:0]   bank;
+        longint       start_cycle;
+        int           case_errors;
+        logic [3:0]   expected_status;
+        descriptor = cases[index];
+        case_errors = errors;
+        bank = descriptor[57:56];
+
+        load_case(index);
+        start_cycle = cycle + 1;
+        start_command(descriptor);
 
         while (!cmd_done) begin
             @(negedge clk);
@@ -394,7 +451,51 @@ module sse_aes_gcm_tb;
                 fail($sformatf("store word %02x is %016x expected %016x", w, store_mem[w], expected_store[w]));
                 break;
             end
-        $display("%s case %0d (%0d cycles)", (errors == case_errors) ? "PASS" : "FAIL", index, cycle - start_cycle);
+        case_cycles = cycle - start_cycle;
+        $display("%s case %0d (%0d cycles)", (errors == case_errors) ? "PASS" : "FAIL", index, case_cycles);
+    endtask
+
+    // RESET SWEEP
+    // The command runs again with the core reset asserted at points spread over its length. After
+    // the reset every byte of the slot range must still hold its ciphertext or zero.
+    task automatic run_reset_sweep(int index, longint length);
+        logic [127:0] descriptor;
+        logic [1:0]   bank;
+        int           slot_start;
+        longint       position;
+        int           case_errors;
+        logic [7:0]   cipher_byte;
+        descriptor = cases[index];
+        bank = descriptor[57:56];
+        slot_start = int'(descriptor[43:32]);
+
+        for (int step = 1; step <= 13; step++) begin
+            case_errors = errors;
+            position = (step == 13) ? length - 2 : length * step / 13;
+            load_case(index);
+            start_command(descriptor);
+            for (longint c = 1; c < position && !cmd_done; c++)
+                @(negedge clk);
+
+            rst_n = 1'b0;
+            repeat (3) @(negedge clk);
+            rst_n = 1'b1;
+            repeat (2) @(negedge clk);
+
+            if (cmd_busy)
+                fail("busy after the reset");
+            check_wiped($sformatf("case %0d reset at %0d", index, position));
+            for (int j = 0; j < 40; j++) begin
+                cipher_byte = image[(slot_start + j) / 8][8*((slot_start + j) % 8) +: 8];
+                if (bank_mem[bank][slot_start + j] != cipher_byte && bank_mem[bank][slot_start + j] != 8'h00) begin
+                    fail($sformatf("slot byte %0d is %02x after the reset, not the ciphertext %02x or zero", j,
+                                   bank_mem[bank][slot_start + j], cipher_byte));
+                    break;
+                end
+            end
+            $display("%s case %0d reset at cycle %0d of %0d", (errors == case_errors) ? "PASS" : "FAIL", index,
+                     position, length);
+        end
     endtask
 
     initial begin
@@ -409,8 +510,11 @@ module sse_aes_gcm_tb;
         rst_n = 1'b1;
         repeat (2) @(negedge clk);
 
-        for (int index = 0; index < MAX_CASES && cases[index][127]; index++)
+        for (int index = 0; index < MAX_CASES && cases[index][127]; index++) begin
             run_case(index);
+            if (cases[index][75])
+                run_reset_sweep(index, case_cycles);
+        end
 
         $display("cipher period %0d cycles expected: %0d blocks on time, %0d late", BLOCK_CYCLES, period_good,
                  period_bad);

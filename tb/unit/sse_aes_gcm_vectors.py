@@ -42,7 +42,7 @@ def write_words(path, words):
 class Case:
     def __init__(self, rng, name, decrypt, aad_length, text_length, session=0, direction=0, bank=None,
                  slot_offset=None, slot=0, prev_valid=False, use_prev=False, corrupt=None, stall=True,
-                 timed=0):
+                 timed=0, reset_sweep=False):
         self.name = name
         self.decrypt = decrypt
         self.aad_length = aad_length
@@ -56,6 +56,7 @@ class Case:
         self.prev_valid = prev_valid
         self.stall = stall
         self.timed = timed
+        self.reset_sweep = reset_sweep
 
         store = [rng.getrandbits(64) for _ in range(STORE_WORDS)]
         keys = {}
@@ -132,6 +133,7 @@ class Case:
         value |= int(self.prev_discard) << 69
         value |= int(self.slot_events) << 70
         value |= self.timed << 72
+        value |= int(self.reset_sweep) << 75
         value |= 1 << 127
         return value
 
@@ -160,6 +162,10 @@ def build(rng):
     cases.append(Case(rng, "timed_short", False, 14, 160, stall=False, timed=1))
     cases.append(Case(rng, "timed_long", False, 14, 4000, stall=False, timed=2))
     cases.append(Case(rng, "timed_decrypt", True, 14, 4000, stall=False, timed=3))
+    cases.append(Case(rng, "slot_reset_frame", True, 0, 2400, slot_offset=1600, slot=1, bank=0,
+                      reset_sweep=True))
+    cases.append(Case(rng, "slot_reset_unaligned", True, 6, 200, slot_offset=6 + 143, slot=3, session=1,
+                      direction=1, prev_valid=True, use_prev=True, reset_sweep=True))
     return cases
 
 
