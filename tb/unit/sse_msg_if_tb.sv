@@ -51,8 +51,8 @@ module sse_msg_if_tb;
   logic        win_write;
   logic [1:0]  win_bank;
   logic [8:0]  win_addr;
-  logic [63:0] win_wdata;
-  logic [7:0]  win_wmask;
+  logic [31:0] win_wdata;
+  logic        win_half;
   logic        win_gnt;
   logic        win_rvalid;
   logic [63:0] win_rdata;
@@ -151,7 +151,7 @@ module sse_msg_if_tb;
     .win_bank     (win_bank),
     .win_addr     (win_addr),
     .win_wdata    (win_wdata),
-    .win_wmask    (win_wmask),
+    .win_half     (win_half),
     .win_gnt      (win_gnt),
     .win_rvalid   (win_rvalid),
     .win_rdata    (win_rdata),
@@ -184,20 +184,22 @@ module sse_msg_if_tb;
 
   // WINDOW DRIVER
   task automatic window_write(int bank, int word, logic [63:0] data);
-    @(negedge clk);
-    win_req = 1'b1;
-    win_write = 1'b1;
-    win_bank = 2'(bank);
-    win_addr = 9'(word);
-    win_wdata = data;
-    win_wmask = 8'hff;
-    #1;
-    while (!win_gnt) begin
+    for (int half = 0; half < 2; half++) begin
       @(negedge clk);
+      win_req = 1'b1;
+      win_write = 1'b1;
+      win_bank = 2'(bank);
+      win_addr = 9'(word);
+      win_wdata = data[32*half +: 32];
+      win_half = 1'(half);
       #1;
+      while (!win_gnt) begin
+        @(negedge clk);
+        #1;
+      end
+      @(negedge clk);
+      win_req = 1'b0;
     end
-    @(negedge clk);
-    win_req = 1'b0;
   endtask
 
   task automatic window_read(int bank, int word, output logic [63:0] data);
@@ -675,8 +677,8 @@ module sse_msg_if_tb;
     win_write = 1'b0;
     win_bank = 2'd0;
     win_addr = 9'd0;
-    win_wdata = 64'd0;
-    win_wmask = 8'd0;
+    win_wdata = 32'd0;
+    win_half = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
