@@ -289,6 +289,13 @@ ci:
 ci-rtl:
 	signoff run signoff/sse.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 	checks/four_state.sh $(BUILD)/four_state
+	tb/unit/run.sh $(BUILD)/unit
+
+# UNIT BENCHES
+.PHONY: unit
+
+unit:
+	tb/unit/run.sh $(BUILD)/unit
 
 # LAYOUT PICTURE
 picture: $(BUILD)/place/place.odb
