@@ -79,18 +79,10 @@ set_false_path -hold -from [get_ports rst_key_n]
 # Register bridge request level and held address and data: the core samples them through a
 # synchronizer, and the held fields must settle within one core period of the level.
 set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
-# The two clocks are asynchronous, so a hold check between them means nothing.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Bridge acknowledge level, held read data and the interrupt level, each taken into clk_reg
 # through a synchronizer or after one.
 set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
-# The two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Key FIFO write pointer in Gray code and the FIFO words it qualifies.
 set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_key]
-# The two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_key]
 # Key FIFO read pointer in Gray code and the key-side reset request.
 set_max_delay 8.5 -ignore_clock_latency -from [all_registers -clock clk_key] -to [get_clocks clk_core]
-# The two clocks are asynchronous.
-set_false_path -hold -from [get_clocks clk_key] -to [get_clocks clk_core]

@@ -51,6 +51,13 @@ proc read_flow_sdc {} {
     unset_case_analysis [get_ports scan_mode]
     set_false_path -from [get_ports scan_mode]
 
+    # Hold between the clocks is cut in the functional SDC but timed in shift, where the three
+    # clocks are one. Their edges all meet at time zero here too, so with the cuts taken off the
+    # hold checks across the domains are those of shift, and hold repair covers them.
+    foreach {launch capture} {clk_reg clk_core clk_core clk_reg clk_core clk_key clk_key clk_core} {
+        unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+
     # At the functional periods the three clocks' edges come within 0.5 ns of each other, so each
     # budget of scan_en is timed here only to its own domain's registers. Sign-off times the
     # other paths in shift, where all three clocks run at 40 ns.

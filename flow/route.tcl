@@ -108,11 +108,33 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # none, so an overflowed result is routed again from scratch. That route allows no
     # congestion, so it stops the stage if any is left. It still writes the report of its first
     # pass, before the extra iterations that clear it, so the report goes once it has ended.
-    if {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0} {
+    proc overflowed {} {
+        global stage_dir
+        return [expr {[file exists $stage_dir/congestion.rpt] && [file size $stage_dir/congestion.rpt] > 0}]
+    }
+
+    proc route_again {} {
+        global stage_dir
         file delete $stage_dir/congestion.rpt
         global_route -congestion_iterations 30 -verbose
         file delete $stage_dir/congestion.rpt
         estimate_parasitics -global_routing
+    }
+
+    # A route from scratch lays some nets on new detours, and in R28 one such net left five pins
+    # over the slew limit at sign-off, so slew and load are repaired again on it. If that
+    # repair's incremental route overflows too, the stage routes from scratch once more and
+    # leaves what remains to the ECO.
+    if {[overflowed]} {
+        route_again
+        repair_design -slew_margin 20 -cap_margin 10
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+        estimate_parasitics -global_routing
+        if {[overflowed]} {
+            route_again
+        }
     }
 
     # ANTENNAS
