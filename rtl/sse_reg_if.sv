@@ -4,8 +4,6 @@ module sse_reg_if (
   input  logic        rst_reg_n,
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_core_raw_n,
-  input  logic        scan_mode,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -35,21 +33,36 @@ module sse_reg_if (
   logic        hold_write;
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
-  logic        ack_rst_n;
   logic        ack_sync;
   logic        irq_sync;
+  logic        access_start;
+  logic        access_answered;
 
   logic        request_sync;                 // clk
   core_state_t core_state;
   logic        ack_level;
   logic [31:0] read_hold;
 
-  // REQUEST LEVEL
+  // REGISTER SIDE HANDSHAKE
+  // The request level falls with the rising reg_ack, so an access that a core reset cuts before
+  // its acknowledge is taken again after the reset, and one already acknowledged is not. The core
+  // reset clears ack_level at once, so only an answer already in the synchronizer can raise reg_ack.
+  assign access_start = reg_req && !request_level && !reg_ack && !ack_sync;
+  assign access_answered = request_level && ack_sync;
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request_level <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
-      request_level <= reg_req;
+      if (access_start) begin
+        request_level <= 1'b1;
+      end else if (access_answered) begin
+        request_level <= 1'b0;
+        reg_ack <= 1'b1;
+      end else if (reg_ack && !reg_req && !ack_sync) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
@@ -58,7 +71,7 @@ module sse_reg_if (
   // stay put after a clk_reg reset cuts the level, while the core may still
   // copy them for up to three core cycles.
   always_ff @(posedge clk_reg) begin
-    if (reg_req && !request_level) begin
+    if (access_start) begin
       hold_write <= reg_write;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;
@@ -124,33 +137,15 @@ module sse_reg_if (
   end
 
   // ACKNOWLEDGE INTO CLK_REG
-  // The acknowledge synchronizer is also cleared by the core reset pin,
-  // released through a clk_reg reset synchronizer. That keeps reg_ack low
-  // from the moment the core reset is asserted until it has been released.
-  sse_reset_sync u_ack_reset (
-    .clk       (clk_reg),
-    .rst_n_in  (rst_core_raw_n & rst_reg_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ack_rst_n)
-  );
-
   sse_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (ack_rst_n),
+    .rst_n (rst_reg_n),
     .d     (ack_level),
     .q     (ack_sync)
   );
 
-  always_ff @(posedge clk_reg or negedge ack_rst_n) begin
-    if (!ack_rst_n) begin
-      reg_ack <= 1'b0;
-    end else begin
-      reg_ack <= ack_sync;
-    end
-  end
-
   always_ff @(posedge clk_reg) begin
-    if (ack_sync && !reg_ack) begin
+    if (access_answered && !hold_write) begin
       reg_rdata <= read_hold;
     end
   end
@@ -197,7 +192,7 @@ module sse_reg_if (
 
   // read data until the clk_reg copy
   always_ff @(posedge clk_reg)
-    assert (!ack_rst_n || reg_ack || !(u_ack_sync.first_stage || ack_sync) || read_hold == $past(read_hold))
+    assert (!rst_reg_n || !request_level || !(u_ack_sync.first_stage || ack_sync) || read_hold == $past(read_hold))
       else $error("read data changed while clk_reg could copy it");
 `endif
 
