@@ -203,6 +203,11 @@ is ready again within four cycles of its own clock after its reset rises. The
 effect of each reset on the other interfaces is given in *Interface of
 sse_top*, section Resets.
 
+The mailbox must be reset with ``rst_core_n``, because the remaining beats of a
+receive frame that it started before the reset would otherwise arrive as a new
+frame. The accelerator and the IDE key consumer need not share it, since a late
+answer is discarded and a key frame already started is finished.
+
 Test
 ----
 

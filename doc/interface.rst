@@ -16,9 +16,10 @@ Conventions
   where both are high. A source keeps valid and its data stable until ready.
   The register port is the exception, a four-phase handshake: ``reg_req``
   rises with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, ``reg_ack``
-  rises when the access is done, and each falls after the other. ``reg_rdata``
-  changes only on the edge where ``reg_ack`` rises and holds the last read's
-  data otherwise, through a reset too.
+  rises when the access is done, ``reg_req`` falls, and then ``reg_ack``
+  falls. ``reg_rdata`` changes only on the edge where ``reg_ack`` rises for a
+  read and holds the last read's data otherwise, through a write's
+  acknowledge and a reset too.
 * Every input lands in a flip-flop and every output is driven by one. A ready
   input acts only on the enables of its port register and on the flip-flops
   that record a beat taken, so the engine learns of a transfer a cycle after
@@ -33,7 +34,8 @@ Conventions
   (a SHA-384 digest starts with the most significant byte of its first state
   word). They are carried in that byte order.
 * Register addresses are word addresses on ``reg_addr``. Unlisted addresses
-  read zero and ignore writes.
+  read zero and ignore writes. Reserved bits and write-only registers read
+  zero.
 
 Ports
 -----
@@ -127,14 +129,19 @@ time.
    * - ``rst_core_n``
      - Clears every core register: bank ownership (all banks empty and free),
        command lanes, results, interrupt status and enables, the register file.
+       The banks keep their contents, and a command cut by the reset may have
+       written part of its result.
        A started receive frame is lost. A transmit frame stops at once.
        The key store and context store are swept to zero (256 cycles after
        release) and every command is refused with ``NOT_READY`` until the sweep
        ends. An accelerator request in flight is abandoned, the request
        port is emptied (``pka_req_valid`` low, its data left as it was), and
-       its response is discarded when it arrives. A register access in flight is completed
-       after the reset with its true data, or not at all. A key frame already
-       started on the key port is finished.
+       its response is discarded when it arrives. Every register access in
+       flight is acknowledged exactly once. An access whose acknowledge reached
+       the port before the reset is not done again, and one whose acknowledge
+       had not is done after the reset. Key frames queued in the key FIFO and
+       not yet started are discarded, and a key frame already started on the
+       key port is finished.
    * - ``rst_reg_n``
      - Clears ``reg_ack`` and ``reg_irq``. An access that the core has accepted
        is completed in the core, and its acknowledge is dropped. Core state is
@@ -142,18 +149,24 @@ time.
    * - ``rst_key_n``
      - Clears the key port, both of its registers from release 1.2 on. A frame in
        flight on ``key_*`` is dropped, and frames queued in the key FIFO are
-       discarded. The push that was running
-       completes in the core. Core state is kept.
+       discarded. A push that has begun reading its slot when the reset
+       reaches the core ends with ``PUSH_DONE``, and its frame is discarded
+       with the queued ones. Any other push, including one issued during the
+       reset, waits until the FIFO pointers are realigned after the release,
+       and its frame is sent. Core state is kept.
 
-No interface accepts a transfer while the logic behind it is in reset:
+No interface accepts a transfer while the logic behind it is in reset.
 ``rx_ready``, ``pka_rsp_ready``, ``tx_valid`` and ``pka_req_valid`` are low
-while the core is in reset, ``reg_ack`` stays low while either the register or
-the core domain is in reset, and ``key_valid`` is low while the key domain is in
-reset. Ready signals and ``reg_ack`` follow the synchronized release, so an
-interface is ready again within four cycles of its own clock after its reset
-pin rises (after the sweep for commands). A transfer offered from the first
-cycle after the reset pin rises is held by its valid/ready or four-phase
-handshake and taken without loss.
+while the core is in reset, and ``key_valid`` is low while the key domain is
+in reset. ``reg_ack`` changes only on ``clk_reg`` edges, is low while
+``rst_reg_n`` is low, falls only after ``reg_req``, and does not rise from
+the third ``clk_reg`` edge of a core reset until the reset ends. In the first
+two edges it can still rise for an access that the core finished before the
+reset, whose acknowledge is then already in the synchronizer. Ready signals and ``reg_ack`` follow the
+synchronized release, so an interface is ready again within four cycles of its
+own clock after its reset pin rises (after the sweep for commands). A transfer
+offered from the first cycle after the reset pin rises is held by its
+valid/ready or four-phase handshake and taken without loss.
 
 Message streams
 ---------------
@@ -161,10 +174,11 @@ Message streams
 A receive frame is written into a free receive bank (``rx0`` before ``rx1``).
 ``rx_ready`` is high while a bank is free and the core is out of reset. Each
 bank holds one message of up to 4,096 bytes. The frame's length is
-``8 x (beats - 1)`` plus the number of set bits of ``rx_keep`` on the last beat;
-``rx_keep`` of other beats is ignored, and the set bits of the last beat must
-be the lowest ones. One cycle after the last beat the bank becomes full, its
-length is recorded and interrupt ``RX0`` or ``RX1`` is raised. A frame longer
+``8 x (beats - 1)`` plus the number of set bits of ``rx_keep`` on the last beat.
+``rx_keep`` of other beats is ignored. The last beat must keep at least one
+byte, and its set bits must be the lowest ones. One cycle after the last beat
+the bank becomes full, its length is recorded and interrupt ``RX0`` or ``RX1``
+is raised. A frame longer
 than 4,096 bytes is taken to its end and dropped, the bank stays free and
 ``RX_ERR`` is raised. A bank returns to the stream when firmware writes
 ``RX_RELEASE``.
@@ -198,12 +212,14 @@ Register map
    * - ``0x001``
      - ``VERSION``
      - RW
-     - ``[7:4]`` major, ``[3:0]`` minor SPDM version of the labels; reset ``0x12``
+     - ``[7:4]`` major, ``[3:0]`` minor SPDM version of the labels, each 0 to 9; reset ``0x12``
    * - ``0x002``
      - ``STATUS``
      - RO
      - ``[0]`` ready (sweep done), ``[1]`` SHA lane busy, ``[2]`` AES lane busy,
-       ``[3]`` PKA lane busy, ``[4]`` push lane busy, ``[5]`` accelerator request outstanding
+       ``[3]`` PKA lane busy, ``[4]`` push lane busy, ``[5]`` accelerator request
+       outstanding (set when the request's last beat has been read from its
+       sources, cleared when its response is accepted)
    * - ``0x003``
      - ``IRQ_STATUS``
      - RW1C
@@ -243,7 +259,8 @@ Register map
    * - ``0x011``
      - ``AES_RESULT``
      - RO
-     - as ``SHA_RESULT``, and ``[8]`` the previous key was used
+     - as ``SHA_RESULT``, and ``[8]`` the command ended ``OK`` under the previous key
+       (0 after ``TAG_FAIL``)
    * - ``0x012``
      - ``PKA_RESULT``
      - RO
@@ -255,8 +272,9 @@ Register map
    * - ``0x014``
      - ``SLOTS``
      - RO
-     - ``[3:0]`` link-key slot valid, ``[7:4]`` previous receive key valid for
-       (session 0 request, session 0 response, session 1 request, session 1 response)
+     - ``[3:0]`` link-key slot valid (a push leaves it set), ``[7:4]`` previous
+       receive key valid for (session 0 request, session 0 response, session 1
+       request, session 1 response)
    * - ``0x020``
      - ``RX_STATUS``
      - RO
@@ -296,9 +314,9 @@ Register map
      - transmit window, laid out as ``RX_WIN``
 
 The receive window reads a bank only while it is full and no command holds
-it. The transmit window reads and writes a bank only while firmware owns it
-and no command holds it. Otherwise a window read returns zero and a write is
-dropped.
+it, and a read past the frame's length returns what the bank held before. The
+transmit window reads and writes a bank only while firmware owns it and no
+command holds it. Otherwise a window read returns zero and a write is dropped.
 
 Commands
 --------
@@ -342,14 +360,18 @@ names until it ends.
      - the slot or traffic key named is not valid
 
 A range (offset, length) lies within the named bank, and for a receive bank
-within the received frame. A length of zero is out of range. A command that
-reads a receive bank needs it full, and a command that names a transmit bank
-needs it owned by firmware (not queued or being sent). A hash update may read
-a receive bank or a transmit bank. An index beyond its table (context above 3,
-context string above 2, slot above 3) is ``BAD_ARG``. The register file takes
-``ARG0`` to ``ARG2`` at the ``CMD`` write, so they can be rewritten while a
-command runs. The checks are made in this order, and the first that fails
-gives ``ISSUE``:
+within the received frame. A range of length zero is out of range, which
+applies to ranges only and not to the AAD and text lengths of the AES lane. A
+command that reads a receive bank needs it full, and a command that names a
+transmit bank needs it owned by firmware (not queued or being sent). A hash
+update may read a receive bank or a transmit bank. An index beyond its table
+(context above 3, context string above 2, slot above 3) is ``BAD_ARG``.
+Fields and registers that a command's row does not name are ignored. Among
+them are the length fields of ``VERIFY_WRITE``, ``VERIFY_CHECK`` and the PKA
+ranges, whose lengths are fixed, and the index of a ``DECRYPT`` without a
+slot. The register file takes ``ARG0`` to ``ARG2`` at the ``CMD`` write, so
+they can be rewritten while a command runs. The checks are made in this
+order, and the first that fails gives ``ISSUE``:
 
 #. unknown opcode or index: ``BAD_ARG``
 #. lane, bank, session direction or slot in use: ``BUSY``
@@ -381,7 +403,8 @@ SHA lane
      - ``HASH_FINAL``
      - index, session; optional ``ARG1`` offset in a transmit bank given by ``ARG2[13:12]`` when ``ARG1`` length is 48
      - the digest of the message so far becomes the session's transcript digest ``TH``.
-       The context is left as it was, so the hash goes on. With ``ARG1`` length 48 the digest is also written into the bank
+       The context is left as it was, so the hash goes on. With ``ARG1`` length 48 the digest is also written into the bank.
+       Any other ``ARG1`` length writes nothing, and ``ARG1`` and ``ARG2`` are then not checked
    * - ``0x10``
      - ``DERIVE_HS``
      - session
@@ -413,9 +436,10 @@ Context strings: 0 ``responder-key_exchange_rsp signing``, 1
 ``requester-finish signing``, 2 ``responder-challenge_auth signing``.
 
 The key schedule is SPDM 1.2 with SHA-384 (hash length 48). ``bin_str`` is
-the 16-bit length (little-endian), the version string (``"spdm1.2 "`` for the
-reset value of ``VERSION``), the label and the context. HKDF-Expand gives one
-HMAC block, truncated to the length.
+the 16-bit length (little-endian), the version string, the label and the
+context. The version string is ``"spdm"``, the major digit of ``VERSION``, a
+period, the minor digit and a space (``"spdm1.2 "`` for the reset value).
+HKDF-Expand gives one HMAC block, truncated to the length.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +483,21 @@ times, zero bytes up to 100 bytes less the context string, the context string,
 and ``TH`` (148 bytes in all).
 
 ``DERIVE_HS`` and ``DERIVE_DATA`` make the previous keys of the session
-invalid. A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction used by a
-running AES command is refused with ``BUSY``, and so is an AES command on a
-session direction that such a command is deriving. Key, IV and sequence number
+invalid. A ``KEY_UPDATE`` of a direction without a traffic key is refused with
+``NO_KEY``. A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction
+used by a running AES command is refused with ``BUSY``, and so is an AES
+command on a session direction that such a command is deriving. Key, IV and sequence number
 of a direction are always written together.
+
+The engine does not check the SPDM order, and firmware keeps the order of
+DSP0274. A command out of order runs on the stores as they are, which are zero
+after a core reset. This holds for:
+
+* ``DERIVE_HS`` before any ``PKA_ECDHE`` or ``HASH_FINAL`` of the session,
+* ``DERIVE_DATA`` before ``DERIVE_HS``,
+* ``KEY_UPDATE`` before ``DERIVE_DATA``, which expands the stored data secret,
+* a hash of a context that was never started with ``HASH_INIT``,
+* ``PKA_SIGN`` or ``PKA_VERIFY`` before ``SIGN_DIGEST``.
 
 AES lane
 ~~~~~~~~
@@ -483,9 +518,12 @@ AES lane
      - ``DECRYPT``
      - as ``ENCRYPT`` with a receive bank; optional ``ARG1`` range of 40 plaintext bytes and index = link-key slot 0 to 3
      - the tag after the ciphertext is checked first. On a match the text is decrypted in place.
-       With ``ARG1`` length 40, those plaintext bytes (offsets in the bank) go to the slot and are replaced by zeros in the bank
+       With ``ARG1`` length 40, those plaintext bytes (offsets in the bank) go to the slot, and the bank gets zeros in their place.
+       The 40 bytes must lie within the text (from the AAD length to the AAD length plus the text length), or the command is ``BAD_ARG``.
+       Any other ``ARG1`` length names no slot, and ``ARG1`` and the index are then not checked
 
-The nonce is the direction's 12-byte IV with the 64-bit sequence number XORed
+A text length of zero is allowed, and the tag then covers the AAD alone. The
+nonce is the direction's 12-byte IV with the 64-bit sequence number XORed
 into its first eight bytes, little-endian. The sequence number advances by one
 after every command that ends with ``OK``. A failed tag leaves the bank, the
 sequence numbers and the slots unchanged.
@@ -531,8 +569,9 @@ PKA lane
 
 The header beat holds the operation code (1 ECDHE, 2 SIGN, 3 VERIFY) in
 ``[7:0]`` and a 16-bit request number in ``[31:16]``, other bits zero. The
-accelerator echoes both in its response header. One request is outstanding at a
-time. In release 1.1 request beats leave at most every second cycle, because
+accelerator echoes both in its response header. Only ``[7:0]`` and
+``[31:16]`` of the response header are compared, and its other bits are
+ignored. One request is outstanding at a time. In release 1.1 request beats leave at most every second cycle, because
 ``pka_req_valid`` falls after each beat taken. In releases 1.2 and 2.0 a beat
 leaves in every cycle in which ``pka_req_ready`` is high and a beat is queued,
 and ``pka_req_valid`` stays high between them. The queue is fed by the
@@ -542,7 +581,9 @@ six cycles, and the signing digest takes one context-store read a word. A
 request with ``pka_req_ready`` held high therefore still takes about 3.7
 cycles a beat in every release. The request number advances
 with every request and is not cleared by a core reset, so a response to a
-request from before a reset never matches.
+request from before a reset never matches. A request cut by a core reset may
+already have used up its number, so the next request's number can be more
+than one higher.
 
 A response is accepted only if its header matches the outstanding request and
 ``pka_rsp_last`` comes exactly on the last beat of the operation. Any other
@@ -572,9 +613,9 @@ in order, whole, and a started frame is never cut by the core. The FIFO holds
 one frame beyond the one being sent, and a push waits for room. In release
 1.1 ``key_valid`` falls after each beat taken, so a frame takes at least 20
 cycles of ``clk_key``. In releases 1.2 and 2.0 the ten beats of a frame leave
-in ten consecutive cycles while ``key_ready`` is held high. Between frames
-``key_valid`` is low for some cycles while the next frame's write pointer
-passes its synchronizer.
+in ten consecutive cycles while ``key_ready`` is held high. A frame already
+in the FIFO follows the one before at once. Otherwise ``key_valid`` is low for
+a few cycles while the new frame's write pointer passes its synchronizer.
 
 .. list-table:: Beat rate with ready held high
    :header-rows: 1
@@ -594,8 +635,10 @@ passes its synchronizer.
 
 Each figure runs from the first beat taken of a request or frame to its last
 beat plus one cycle, over its beats, and is the worst of the bench's held-ready
-phase. Releases 1.1 and 1.2 were measured in run R20, and release 2.0 in the
-sign-off's bench run on the RTL of commit 0d2c88b.
+phase. The request figure is the worst over all three operations, so
+``PKA_ECDHE`` and ``PKA_VERIFY`` requests take at most the cycles a beat of
+``PKA_SIGN``. Releases 1.1 and 1.2 were measured in run R20, and release 2.0
+in the sign-off's bench run on the RTL of commit 0d2c88b.
 
 Where requests meet
 -------------------
@@ -611,6 +654,8 @@ Where requests meet
      - read zero, write dropped
    * - ``RX_RELEASE`` or ``TX_SEND`` of a bank held by a command
      - ignored
+   * - ``RX_RELEASE`` of a bank that is not full (empty, or being filled by the stream)
+     - ignored, and the frame is kept
    * - ``TX_SEND`` of a bank already queued, or with a length of 0 or over 4,096
      - ignored
    * - ``KEY_UPDATE`` or ``DERIVE_*`` while an AES command uses that session direction, or the reverse
@@ -626,5 +671,13 @@ Where requests meet
      - the bank becomes full first, so the command sees it full
    * - ``IRQ_STATUS`` clear in the cycle that raises the same bit
      - the bit stays set
-   * - store accesses of two lanes
-     - arbitrated word by word; a key, IV and sequence number group is never split
+   * - ``PKA_ECDHE`` of a session while ``DERIVE_HS`` of that session runs, or the reverse
+     - not allowed, because the derivation can read a mix of old and new secret words.
+       The two must not overlap
+   * - ``SIGN_DIGEST`` while ``PKA_SIGN`` or ``PKA_VERIFY`` runs, or the reverse
+     - not allowed, because the request can carry a mix of old and new digest words.
+       The two must not overlap
+   * - ``VERSION`` write while a SHA-lane command runs
+     - the command keeps the value it read at its start, and the new value applies from the next command
+   * - other store accesses of two lanes
+     - arbitrated word by word, and a key, IV and sequence number group is never split

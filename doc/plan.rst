@@ -131,10 +131,16 @@ The AES unit encrypts only, since GCM needs no inverse cipher. It is an
 iterative 128-bit round with on-the-fly round keys, and ``NSBOX`` S-boxes
 shared between the data round and the key schedule, as in "An Efficient
 Hardware Implementation of ARIA Block Cipher Algorithm", section III. A block
-needs 14 x 16 data and 13 x 4 key lookups, 276 in all, so it takes
-``ceil(276 / NSBOX) + 1`` cycles. ``NSBOX`` is the sizing parameter (4 to 16)
-and is set from the first synthesis. GHASH is a 128 x 8 digit-serial
-multiplier, 16 cycles a block, so it keeps pace up to 16 S-boxes.
+needs 14 x 16 data and 13 x 4 key lookups, 276 in all, so it takes at least
+``ceil(276 / NSBOX) + 1`` cycles. That bound leaves out the wait between
+rounds. A step never chains two S-boxes, so the lookups of a round wait for
+the step that ends the round before, and a step ends early when its next
+lookup must wait. The table gives the cycles of the lookup schedule in
+``sse_aes_core`` (its steps plus one), which meet the bound at 4 to 6, 8 and
+10 S-boxes. ``NSBOX`` is the sizing parameter (4 to 16) and is set from the
+first synthesis. At 8 S-boxes the required 36 cycles are met. GHASH is a
+128 x 8 digit-serial multiplier, 16 cycles a block, so it keeps pace at every
+size.
 
 .. list-table::
    :header-rows: 1
@@ -145,20 +151,37 @@ multiplier, 16 cycles a block, so it keeps pace up to 16 S-boxes.
    * - 4
      - 70
      - 27
+   * - 5
+     - 57
+     - 33
+   * - 6
+     - 47
+     - 40
+   * - 7
+     - 43
+     - 44
    * - 8
      - 36
      - 52
+   * - 9
+     - 33
+     - 57
+   * - 10 to 15
+     - 29
+     - 65
    * - 16
-     - 19
-     - 99
+     - 22
+     - 86
 
 Decryption checks the tag before it writes anything. The first pass runs
 GHASH over the AAD and the ciphertext, and only a matching tag starts the
 second pass that decrypts in place. A failed tag therefore leaves the bank, the
 sequence number and every slot as they were, and the previous key (kept after a
 key update) can be tried on the same ciphertext. A decrypt that names a
-key-store slot captures the 40 plaintext bytes of the IDE key, writes zeros in
-their place in the bank, and writes the slot after the pass. The slot's valid
+key-store slot takes the 40 plaintext bytes of the IDE key from the keystream
+into a capture register as their blocks are decrypted. Each such block is
+written to the bank with zeros over those bytes, so the key never stands in
+the bank, and the slot is written after the pass. The slot's valid
 bit is cleared before its first word is written and set after its last, so a
 push never reads a mixed key.
 
@@ -433,7 +456,7 @@ each side of every long store and bank path.
    * - AES lane
      - slot capture (``capture``)
      - 320
-     - the 40 bytes of an IDE key, held from the read-back until the slot write
+     - the 40 bytes of an IDE key, held from the decrypt pass until the slot write
    * - AES lane
      - read beat, write data (``beat``, ``aes_wr_data``, ``write_high``)
      - 192
@@ -574,7 +597,7 @@ bits, not a key and a copy. ``aes_out`` is the core's round state and
      - needed, the assembled block, the round state and the accumulator
    * - ``u_aes.capture``
      - 320
-     - needed in the present order of work, where the slot is written from the captured bytes after the bank is zeroed
+     - needed, since the key bytes go to the slot only after the pass and never to the bank
    * - ``u_aes.write_high``
      - 64
      - holds the upper half of a block while the lower half is sent, because the keystream may already be reloaded
@@ -626,9 +649,6 @@ lengths and touch none of them.
    * - stage the derived traffic key in the key store's spare words (``0x68`` to ``0x6F`` and ``0xD8`` to ``0xDF``) and write the group through ``copy_word``
      - 256
      - about 16 more store cycles per derivation, the locked group write becomes a copy, and the key-update and derivation runs of the bench must be checked. Low timing risk.
-   * - write the slot from the read-back beats as they arrive and zero the bank after
-     - 256 of the 320 in ``capture``
-     - the read stream stalls on key store grants, and the valid bit order must be kept. Medium risk to the slot tests.
    * - one frame in the key FIFO instead of two
      - 320 plus 8 of stream and slot
      - a second push waits for the first frame to drain (five ``clk_key`` beats and the pointer crossing), and the pointer width and the crossing list change. Medium risk.
@@ -934,7 +954,7 @@ Targets are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup and
 * A message word from the farthest read register, over about 1.5 mm, takes
   about 6.6 ns.
 * Crossings are bounded by ``set_max_delay`` of at most 8.5 ns, with
-  ``set_false_path -hold``.
+  ``set_false_path -hold`` in ``func``.
 
 Cell lists
 ~~~~~~~~~~
@@ -1061,13 +1081,14 @@ will see. The layer correlation compares like with like at the slow corner.
 Timing exceptions
 -----------------
 
-R12's sign-off counts 16 exceptions in the two modes. Two are the case
-analysis of ``scan_mode``, and 14 are path exceptions in the shared interface
-constraints: a delay bound and a hold cut for each reset port and for each
-pair of clocks that data crosses. The counts are the endpoints each exception
-reaches at the slow corner, 284 in ``func`` and 40,049 in ``shift``. The
-sign-off adds them over exceptions and modes to 40,333 of 76,822 timed
-endpoints, so an endpoint under both a bound and a hold cut counts twice.
+The constraints hold 16 exceptions in the two modes. Two are the case
+analysis of ``scan_mode``, and 14 are path exceptions of the interfaces: a
+delay bound and a hold cut for each reset port and for each pair of clocks
+that data crosses. The hold cuts between clocks apply in ``func`` only. The
+counts are the endpoints each exception reaches at the slow corner in R12's
+sign-off, 284 in ``func`` and 16,057 in ``shift``. Added over exceptions and
+modes they make 16,341 of 76,822 timed endpoints, so an endpoint under both a
+bound and a hold cut counts twice.
 
 .. list-table::
    :header-rows: 1
@@ -1123,9 +1144,9 @@ endpoints, so an endpoint under both a bound and a hold cut counts twice.
      - 46
      - bridge request level and held fields, which settle within a core period of the level
    * - ``set_false_path -hold`` from ``clk_reg`` to ``clk_core``
-     - both
+     - func
      - 46
-     - 11,901
+     - none
      - asynchronous clocks
    * - ``set_max_delay 8.5`` from ``clk_core`` registers to ``clk_reg``
      - both
@@ -1133,9 +1154,9 @@ endpoints, so an endpoint under both a bound and a hold cut counts twice.
      - 34
      - bridge acknowledge, held read data and interrupt level
    * - ``set_false_path -hold`` from ``clk_core`` to ``clk_reg``
-     - both
+     - func
      - 34
-     - 122
+     - none
      - asynchronous clocks
    * - ``set_max_delay 8.5`` from ``clk_core`` registers to ``clk_key``
      - both
@@ -1143,9 +1164,9 @@ endpoints, so an endpoint under both a bound and a hold cut counts twice.
      - 47
      - key FIFO write pointer in Gray code and the words it qualifies
    * - ``set_false_path -hold`` from ``clk_core`` to ``clk_key``
-     - both
+     - func
      - 47
-     - 110
+     - none
      - asynchronous clocks
    * - ``set_max_delay 8.5`` from ``clk_key`` registers to ``clk_core``
      - both
@@ -1153,9 +1174,9 @@ endpoints, so an endpoint under both a bound and a hold cut counts twice.
      - 4
      - key FIFO read pointer and the key side's reset request
    * - ``set_false_path -hold`` from ``clk_key`` to ``clk_core``
-     - both
+     - func
      - 4
-     - 11,859
+     - none
      - asynchronous clocks
 
 None of them is a multicycle path, and none cuts a path that starts and ends
@@ -1177,12 +1198,12 @@ is therefore not invoked. What each relies on instead:
   another that is asynchronous to it, and the sign-off's crossing check finds
   each one listed as a synchronizer, a qualified bus or a reset. The bound of
   8.5 ns is at most one period of the fastest receiving clock.
-* Hold cuts between clocks. In ``func`` they cover the same endpoints as the
-  bounds. In ``shift`` they also reach the port paths of ``scan_en`` and
-  ``scan_in`` given against the other two clocks (for example ``scan_en``
-  against ``clk_reg`` into about 11,850 ``clk_core`` endpoints). The hold check of those
-  ports against the flop's own clock is kept, because every scan port has a
-  budget against each clock it reaches.
+* Hold cuts between clocks. They cover the same endpoints as the bounds and
+  apply in ``func`` only. In ``shift`` the three clocks are one tester clock
+  with aligned edges, so hold between them is timed, including the port paths
+  of ``scan_en`` and ``scan_in`` given against the other two clocks (for
+  example ``scan_en`` against ``clk_reg`` into about 11,850 ``clk_core``
+  endpoints). Every scan port has a budget against each clock it reaches.
 
 The qualified buses (the bridge's held address, data and read data, 77 bits,
 and the key FIFO's 664 storage bits) depend on their data staying constant
