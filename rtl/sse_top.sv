@@ -733,6 +733,7 @@ module sse_top #(
     .clk_key        (clk_key),
     .rst_key_n      (key_rst_n),
     .scan_mode      (scan_mode),
+    .rst_core_raw_n (rst_core_n),
     .cmd_start      (push_start),
     .cmd_slot       (cmd_index[1:0]),
     .cmd_stream     (cmd_stream),
