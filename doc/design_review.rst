@@ -606,3 +606,79 @@ read places and the request queue, 0.6 to 0.7 point of utilization, for
 requests of 7 to 19 beats that go ahead of a P-384 operation lasting far
 longer. Release 1.2 keeps its goal of 1.0, and its record keeps the listed
 miss.
+
+Faults of release 2.0
+---------------------
+
+Seven faults were found in release 2.0 after R28, each as an input sequence
+against a rule of the interface page or the integration notes. Each was
+mended at its cause, and each has a test in the project's own benches that
+fails on the R28 RTL and passes on the mended one. The repaired design was
+laid out once more, in run R29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - ``KEY_UPDATE`` of a direction without a traffic key was accepted. It
+       set the previous key over the swept zeros, which ``DECRYPT`` then
+       tried, so a record sealed under a zero key was opened and its slot
+       bytes were written to a link-key slot.
+     - ``NO_KEY`` covers ``KEY_UPDATE`` (check 5).
+     - ``tb/unit/sse_regs_tb.sv``, key update of a direction without a key,
+       and the locked bench's ``reset_core``
+   * - F2
+     - high
+     - A ``DECRYPT`` into a slot wrote the whole plaintext into the bank and
+       zeroed the slot bytes after the pass, so a core reset in between left
+       the IDE key readable through ``RX_WIN``.
+     - The slot bytes go from the keystream into ``capture``, and their blocks
+       are written with zeros over them.
+     - ``tb/unit/sse_aes_gcm_tb.sv``, the slot write guard and
+       ``run_reset_sweep``
+   * - F3
+     - high
+     - A core reset cleared ``reg_ack`` between ``clk_reg`` edges with
+       ``reg_req`` high, and after the reset the core took the answered
+       access again and acknowledged it for the master's next access.
+     - A handshake in ``clk_reg`` that drops the request level as ``reg_ack``
+       rises and clears nothing on the core reset.
+     - ``tb/unit/sse_reg_if_tb.sv``, ``run_core_reset_after_ack`` and the
+       edge checks, and the locked bench's ``reset_core`` and ``reset_all``
+   * - F4
+     - medium
+     - A second accelerator answer in the cycle after the good one matched
+       the request still outstanding and overwrote the staging words during
+       their copy.
+     - The good answer's last beat ends the request, and no header matches
+       before the request has left the port.
+     - ``tb/unit/sse_pka_link_tb.sv``, ``run_second_answer`` and
+       ``run_early_answer``
+   * - F5
+     - low
+     - An index beyond its table gave ``BUSY`` while its lane ran, and a slot
+       conflict compared two bits of the index.
+     - ``BAD_ARG`` for the index is judged with the opcode, and the whole
+       index is compared.
+     - ``tb/unit/sse_regs_tb.sv``, index beyond its table with the lane busy
+   * - F6
+     - low
+     - ``reg_rdata`` took the addressed register's value on a write's
+       acknowledge.
+     - ``reg_rdata`` loads only for a read.
+     - ``tb/unit/sse_reg_if_tb.sv``, ``run_read_then_write``
+   * - F7
+     - medium
+     - The hold cuts between the clocks applied in ``shift`` too, where the
+       three clocks are one tester clock, so hold across the domains was
+       checked nowhere.
+     - The cuts move into the functional SDC, and the flow times and repairs
+       hold across the domains.
+     - sign-off ``slack`` in ``shift`` on run R29

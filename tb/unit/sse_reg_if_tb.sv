@@ -423,6 +423,58 @@ module sse_reg_if_tb;
     #($urandom_range(150, 300));
   endtask
 
+  // A read issued during a register reset is already waiting at the first clk_reg edge after
+  // rst_reg_n rises. The bridge must take it on that edge, so core_req rises by the third core
+  // edge after it. With answer_pending the reset cuts the previous read's acknowledge in the
+  // synchronizer, and the first access after the reset must not wait for it.
+  task automatic run_request_across_reset(input bit answer_pending, input real offset);
+    int first_id;
+    int second_id;
+    int core_edges;
+
+    if (answer_pending) begin
+      directed_access(1'b0, ADDR_ID, 0, first_id);
+      @(ack_seen);
+      #(offset);
+      if (!dut.ack_sync) begin
+        $display("ERROR %0t: acknowledge of request %0d gone before the reset", $time, first_id);
+        errors++;
+      end
+    end else begin
+      #(offset);
+    end
+
+    fork
+      reset_pulse(1'b0, 1'b1, RESET_NS);
+      directed_access(1'b0, ADDR_VERSION, 0, second_id);
+    join
+    wait (rst_reg_n);
+    if (!reg_req) begin
+      $display("ERROR %0t: request %0d not waiting at the register reset release", $time, second_id);
+      errors++;
+    end
+
+    @(posedge clk_reg);
+    core_edges = 0;
+    while (!core_req && core_edges < 8) begin
+      @(posedge clk_core);
+      #0.1;
+      core_edges++;
+    end
+    if (core_edges > 3) begin
+      $display("ERROR %0t: request %0d reached core_req %0d core edges after the register reset",
+               $time, second_id, core_edges);
+      errors++;
+    end
+
+    wait_closed(second_id);
+    if (request_runs[second_id] != 1) begin
+      $display("ERROR %0t: core ran request %0d %0d times", $time, second_id, request_runs[second_id]);
+      errors++;
+    end
+    #($urandom_range(150, 300));
+  endtask
+
   // WATCHDOG
   initial begin
     #10ms;
@@ -445,6 +497,11 @@ module sse_reg_if_tb;
         run_core_reset_after_ack(hold, 0.1 + 2.5 * position);
         sweep_count++;
       end
+    end
+    for (int position = 0; position < 8; position++) begin
+      run_request_across_reset(1'b0, 0.3 + 2.5 * position);
+      run_request_across_reset(1'b1, 0.3 + 2.5 * position);
+      sweep_count += 2;
     end
     $display("directed accesses %0d, errors %0d", request_count, errors);
 
