@@ -358,7 +358,7 @@ are on the chains of their clocks.
 
 Release 2.0's new trees set a new clock arrival at the registers, from which
 every budget is counted and which the Liberty models include. The mean
-insertion delays of run R28, from the sign-off's extracted parasitics:
+insertion delays of run R29, from the sign-off's extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -369,24 +369,27 @@ insertion delays of run R28, from the sign-off's extracted parasitics:
      - fast corner
      - release 1.1, slow corner (R24)
    * - ``clk_core``
-     - 1.955 ns
-     - 1.284 ns
-     - 0.895 ns
+     - 1.921 ns
+     - 1.262 ns
+     - 0.879 ns
      - 3.242 ns
    * - ``clk_reg``
-     - 0.653 ns
-     - 0.411 ns
-     - 0.276 ns
+     - 0.659 ns
+     - 0.414 ns
+     - 0.278 ns
      - 0.869 ns
    * - ``clk_key``
-     - 0.670 ns
-     - 0.422 ns
-     - 0.284 ns
+     - 0.694 ns
+     - 0.436 ns
+     - 0.292 ns
      - 0.446 ns
 
-In R28 the scan chains hold 2,028 or 2,029 flops in ``clk_core``, 88 in
-``clk_reg`` and 109 in ``clk_key``, the static IR drop is 0.058% (0.69 mV),
-and setup is met with 0.268 ns at the slow corner.
+In R29 the scan chains hold 2,033 or 2,034 flops in ``clk_core``, 86 in
+``clk_reg`` and 109 in ``clk_key``, and the static IR drop is 0.105%
+(1.26 mV). Setup misses by 0.074 ns at one endpoint at the slow corner, and
+six SRAM address pins are over their slew limit (see the README's open
+list). Hold is met in both modes, across the clocks in ``shift`` too, with
+0.003 ns at the fast corner.
 
 In release 1.2 (R24) the worst ``pka_req_ready`` path meets setup with
 0.21 ns to spare at the slow corner. All 66 new ``clk_core`` flops are on

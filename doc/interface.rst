@@ -638,7 +638,7 @@ beat plus one cycle, over its beats, and is the worst of the bench's held-ready
 phase. The request figure is the worst over all three operations, so
 ``PKA_ECDHE`` and ``PKA_VERIFY`` requests take at most the cycles a beat of
 ``PKA_SIGN``. Releases 1.1 and 1.2 were measured in run R20, and release 2.0
-in the sign-off's bench run on the RTL of commit 0d2c88b.
+in the sign-off's bench run of R29 (commit 3d8f793).
 
 Where requests meet
 -------------------

@@ -1085,10 +1085,12 @@ The constraints hold 16 exceptions in the two modes. Two are the case
 analysis of ``scan_mode``, and 14 are path exceptions of the interfaces: a
 delay bound and a hold cut for each reset port and for each pair of clocks
 that data crosses. The hold cuts between clocks apply in ``func`` only. The
-counts are the endpoints each exception reaches at the slow corner in R12's
-sign-off, 284 in ``func`` and 16,057 in ``shift``. Added over exceptions and
-modes they make 16,341 of 76,822 timed endpoints, so an endpoint under both a
-bound and a hold cut counts twice.
+counts in the table are the endpoints each exception reaches at the slow
+corner in R12's sign-off, when the hold cuts between clocks applied in
+``shift`` too. The sign-off adds them over exceptions and modes, so an
+endpoint under both a bound and a hold cut counts twice. With the cuts in
+``func`` alone, R29's sign-off counts 16,691 excepted endpoints of 79,125
+timed, against 41,413 of 78,923 in R28.
 
 .. list-table::
    :header-rows: 1

@@ -302,3 +302,13 @@ cell area before routing.
      - 0
      - 1,564,744 (finish)
      - r28_release20_signoff.rst
+   * - R29
+     - 3d8f793 (``make signoff``, uninterrupted)
+     - release 2.0 with F1 to F7, SIGNOFF FAIL (slack, mutants and electrical, listed)
+     - -0.074
+     - -0.074
+     - +0.003
+     - 0 (after the second route from scratch)
+     - 0
+     - 1,561,743 (finish)
+     - r29_repairs_signoff.rst
