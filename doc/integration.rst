@@ -191,17 +191,20 @@ released in any order and at any time.
        stores are cleared. Poll ``STATUS[0]`` before issuing.
    * - ``rst_reg_n``
      - ``clk_reg``
-     - 100 ns, every clock running
+     - 100 ns, every clock running, or 14 ``clk_core`` periods less 40 ns if
+       that is longer (a ``clk_core`` period above 10 ns)
      - core state is kept
    * - ``rst_key_n``
      - ``clk_key``
      - 100 ns, every clock running
      - key frames in flight and queued are dropped
 
-The 100 ns are five periods of the slowest clock (``clk_reg``). Each interface
-is ready again within four cycles of its own clock after its reset rises. The
-effect of each reset on the other interfaces is given in *Interface of
-sse_top*, section Resets.
+The 100 ns are five periods of the slowest clock (``clk_reg``) and hold at the
+rated clock periods. A slower ``clk_core`` lengthens the register reset,
+because a register access that the core has taken must end before the register
+side can start the next one. Each interface is ready again within four cycles
+of its own clock after its reset rises. The effect of each reset on the other
+interfaces is given in *Interface of sse_top*, section Resets.
 
 The mailbox must be reset with ``rst_core_n``, because the remaining beats of a
 receive frame that it started before the reset would otherwise arrive as a new

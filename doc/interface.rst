@@ -116,10 +116,10 @@ Resets
 ------
 
 Each reset is asynchronous, active low, and is released inside the engine
-through a synchronizer of its own clock. Each must be held low for at least
-100 ns, which is five periods of the slowest clock (``clk_reg``), with every
-clock running. The resets can be asserted and released in any order and at any
-time.
+through a synchronizer of its own clock. At the rated clock periods each must
+be held low for at least 100 ns, which is five periods of the slowest clock
+(``clk_reg``), with every clock running. The resets can be asserted and
+released in any order and at any time.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +139,10 @@ time.
        its response is discarded when it arrives. Every register access in
        flight is acknowledged exactly once. An access whose acknowledge reached
        the port before the reset is not done again, and one whose acknowledge
-       had not is done after the reset. Key frames queued in the key FIFO and
-       not yet started are discarded, and a key frame already started on the
-       key port is finished.
+       had not is done after the reset. Key frames queued in the key FIFO are
+       discarded. A key frame already started on the key port is finished,
+       and so is the frame behind it if the port has already moved that
+       frame's first beat into its registers.
    * - ``rst_reg_n``
      - Clears ``reg_ack`` and ``reg_irq``. An access that the core has accepted
        is completed in the core, and its acknowledge is dropped. Core state is
@@ -167,6 +168,32 @@ synchronized release, so an interface is ready again within four cycles of its
 own clock after its reset pin rises (after the sweep for commands). A transfer
 offered from the first cycle after the reset pin rises is held by its
 valid/ready or four-phase handshake and taken without loss.
+
+With a ``clk_core`` period T above 8.5 ns, ``rst_reg_n`` must be held low for
+at least 14 T less two ``clk_reg`` periods (40 ns), and for no less than
+100 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` period
+     - least low time of ``rst_reg_n``
+   * - up to 10 ns
+     - 100 ns
+   * - 12.5 ns
+     - 135 ns (10.8 periods)
+   * - 16 ns
+     - 184 ns (11.5 periods)
+   * - 20 ns
+     - 240 ns (12 periods)
+
+The core can take a register access up to two of its cycles after ``rst_reg_n``
+falls. The longest access is a window read that waits for the read and the
+write stream of the lane holding the other bank of the same kind (receive or
+transmit), and it clears its acknowledge level 12 core cycles after it was
+taken. The register side starts its next access no earlier than two
+``clk_reg`` periods after the pin rises, and an acknowledge level still high
+then would answer that access with the old access's data.
 
 Message streams
 ---------------
@@ -357,7 +384,7 @@ names until it ends.
      - the accelerator reported a bad signature
    * - 7
      - ``NO_KEY``
-     - the slot or traffic key named is not valid
+     - the named slot or session direction has no valid key
 
 A range (offset, length) lies within the named bank, and for a receive bank
 within the received frame. A range of length zero is out of range, which
@@ -377,7 +404,7 @@ order, and the first that fails gives ``ISSUE``:
 #. lane, bank, session direction or slot in use: ``BUSY``
 #. range, bank kind or ownership: ``BAD_ARG``
 #. sweep not ended: ``NOT_READY``
-#. traffic key or slot not valid: ``NO_KEY``
+#. no valid key in the session direction or slot: ``NO_KEY``
 
 A refused command changes only ``ISSUE``.
 
@@ -483,11 +510,11 @@ times, zero bytes up to 100 bytes less the context string, the context string,
 and ``TH`` (148 bytes in all).
 
 ``DERIVE_HS`` and ``DERIVE_DATA`` make the previous keys of the session
-invalid. A ``KEY_UPDATE`` of a direction without a traffic key is refused with
-``NO_KEY``. A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session direction
-used by a running AES command is refused with ``BUSY``, and so is an AES
-command on a session direction that such a command is deriving. Key, IV and sequence number
-of a direction are always written together.
+invalid. A ``KEY_UPDATE`` of a direction without a key (handshake or data) is
+refused with ``NO_KEY``. A ``KEY_UPDATE`` or ``DERIVE_*`` that names a session
+direction used by a running AES command is refused with ``BUSY``, and so is an
+AES command on a session direction that such a command is deriving. Key, IV
+and sequence number of a direction are always written together.
 
 The engine does not check the SPDM order, and firmware keeps the order of
 DSP0274. A command out of order runs on the stores as they are, which are zero

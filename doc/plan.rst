@@ -719,11 +719,14 @@ crossing goes through ``sse_sync``.
 
 Each reset asserts asynchronously and is released by its own domain's
 synchronizer. What a reset of one domain alone does is given in the interface
-page. The minimum length is 100 ns, five ``clk_reg`` periods. The longest
-chain that a reset must clear is the other side's view of it: a domain's reset
-state passes a two-flop synchronizer in each other domain, and at 20 ns a
-period that takes at most three ``clk_reg`` edges (60 ns). The rest is margin
-for the release synchronizer.
+page. The minimum length at the rated clocks is 100 ns, five ``clk_reg``
+periods, and it covers two chains. A domain's reset state passes a two-flop
+synchronizer in each other domain, which at a 20 ns period takes at most three
+``clk_reg`` edges (60 ns). A register access that the core took as
+``rst_reg_n`` fell ends within 14 ``clk_core`` cycles (119 ns), and the
+register side starts again no earlier than two ``clk_reg`` periods after the
+release (140 ns after the assertion). With a slower ``clk_core`` the second
+chain sets the register reset's length, which the interface page gives.
 
 The register bridge keeps its held address, write flag and data without reset,
 loads them only while its side is idle, and lets only the handshake levels

@@ -141,9 +141,12 @@ Open:
 * `reg_ack` can still rise in the first two `clk_reg` edges of a core reset,
   for an access that the core finished before the reset, because its
   acknowledge is then already in the synchronizer. The interface page says
-  so. A register reset in the middle of a core access that outlasts it
-  (about 140 ns) can let that access's late acknowledge answer the master's
-  next access, as in R28's bridge.
+  so.
+* The register reset's least length with a `clk_core` slower than rated
+  (interface page, section Resets) rests on the RTL's cycle count. No
+  committed bench runs a slower `clk_core`, and the register bridge's unit
+  bench raises `core_done` at most six core cycles after the request, where
+  the longest window read takes nine.
 * The four-state check passes on its verdict line while its run prints two
   assertion messages of the hub at the first `clk_core` edge (4.25 ns),
   where the reset synchronizers are still unknown. It does not count them.
